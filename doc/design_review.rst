@@ -1,0 +1,196 @@
+.. ============================================================================
+.. design_review.rst  Failing cases found in the plan and their fixes
+.. ============================================================================
+
+=======================
+Divot-JRX Design Review
+=======================
+
+The plan was reviewed by engineers who had no part in it, working concrete
+cases through it, and the table below keeps each case that failed with its fix
+and the test or run that covers it. Rows R1 to R12 come from the first review
+and rows S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - SYNC~ could be deasserted at any of the eight multiframe slots. With the
+       release at frame 192, a link whose code group synchronization ended in
+       slot 1 buffered 96 frames and one that ended in slot 0 buffered 160, so
+       its output moved by 64 frames between resynchronizations. A link that
+       resynchronized alone came back 32 to 224 frames off the others.
+     - serious
+     - SYNC~ is deasserted only at one programmed slot, each lane writes its
+       ILAS from the address of the next slot, and all lanes read at the
+       counter less RELEASE_DELAY (specification, sections 5.2 and 5.3).
+     - resync_a, resync_b
+   * - R2
+     - A write accepted while rst_n held the core in reset took effect after
+       the reset. A read after selecting a stopped dev_clk_b never returned
+       RVALID. aresetn alone during a clock switch let a stale acknowledge
+       complete the next read with old data.
+     - serious
+     - Four-phase handshake whose core half is cleared by either reset,
+       core-in-reset status that holds the ready signals low, core clock
+       activity detector that ends the access with SLVERR, clock select in
+       the aclk domain (specification, section 3.10).
+     - resets, mode_switch
+   * - R3
+     - K28.5 as octet 0 of a user data frame passed the disparity,
+       not-in-table and code group checks and corrupted the descrambler
+       without being counted.
+     - serious
+     - Control characters are checked by octet position, and a misplaced one
+       is counted and reported as an unexpected control character.
+     - errors
+   * - R4
+     - A SYSREF every 64 frames re-zeroed the 256-frame counter, so
+       programmed slots 2 to 7 never occurred.
+     - serious
+     - The first edge after arming aligns the counter and later edges are
+       only checked, an off-phase edge sets an error bit, the counter is
+       re-armed after every clock switch and a status bit shows the capture
+       (specification, section 5.1).
+     - sysref
+   * - R5
+     - The out_clk divider started from reset while the data phase came from
+       SYSREF. After a mode switch with SYSREF taken on an even edge, data
+       changed on the out_clk edges, about 6.3 ns outside the window, which
+       static timing cannot see.
+     - serious
+     - The divider, the DDR load enable and the sample delay selects are
+       decoded from the distributed counter (specification, section 5.4).
+     - resync_a, resync_b, mode_switch (phase checked at the pins)
+   * - R6
+     - With the DDR window checked against out_clk_N, data launched on the
+       core edge that also moves the clock gave a hold slack of about
+       -6.27 ns in mode A on every data pin.
+     - serious
+     - The window [-(T - 1.0), T - 1.0] is kept, with a one-cycle hold
+       multicycle on the DDR data registers, whose load phase a testbench
+       assertion checks (specification, section 9.3).
+     - timing in mode_a and mode_b, assertion in every run
+   * - R7
+     - The partition outline of 790 x 1,000 um had been sized as the core. It
+       left a 755 x 965 um core, 56.9% full before scan and about 61% after.
+     - serious
+     - The core is sized at 53% from the placed area with scan flip-flops,
+       about 0.84 mm2, giving an outline of about 870 x 1,035 um and a die of
+       about 3,640 x 1,455 um (specification, section 10.2).
+     - floorplan target script (utilization of the placed partition)
+   * - R8
+     - SYSREF was budgeted on dev_clk_a, whose only registers are the
+       multiplexer synchronizers at about 0.3 ns, against a capture register
+       on the core tree at about 5.1 ns. Hold slack was near -4.3 ns and
+       would have been hidden by declaring the clocks asynchronous.
+     - serious
+     - The budget is on core_clk, which is timed with its source, and the
+       integration notes give the pin timing per corner from the Liberty view
+       of the top. S2 later moved the sampling register to the tree root.
+     - timing, flat timing script
+   * - R9
+     - PHY words went straight into the partition. The top had no reference
+       register (or only a synchronizer at about 0.4 ns) while the partition
+       captured at about 2.7 ns, and hold failed by about 1.55 ns at the slow
+       corner.
+     - serious
+     - Capture registers in the south strip of the top, balanced to the lane
+       registers of the partition (specification, section 3.6).
+     - timing of the top, flat timing script
+   * - R10
+     - A lane reset synchronized on core_clk released the lane flip-flops at
+       an arbitrary point of rx_clk_N.
+     - minor
+     - The raw rst_n enters the partition, which contains the synchronizers
+       for core_clk and both lanes.
+     - crossings, resets
+   * - R11
+     - dev_clk_a and dev_clk_b were not defined in shift, leaving the
+       multiplexer synchronizers without a clock.
+     - minor
+     - Both clocks are defined in shift, and the synchronizers are held by
+       test_mode and left out of the chains with a written reason.
+     - constrained in shift
+   * - R12
+     - The west column was 3,300 - (4 x 790 + 75) = 65 um wide for about 280
+       flip-flops and the clock trunk.
+     - minor
+     - The AXI4-Lite slave and the register file moved to the west end of the
+       north strip. The west column keeps the clock multiplexers, the SYSREF
+       capture, the counter and the test pin buffers.
+     - floorplan target script on the placed top
+   * - S1
+     - With the multiframe boundary of the transmitter 4 frames after that of
+       the counter, SYNC~ seen at frame 3.9 started the ILAS at frame 4 and
+       SYNC~ seen at frame 4.1 at frame 36. Both were written from the same
+       address, so the same analog instant left 32 frames (465 ns in mode A)
+       apart while the 20-resynchronization count still agreed.
+     - serious
+     - SYNC_CFG.offset places the deassertion inside the multiframe, and the
+       arrival must lie at least 4 frames from either boundary of the
+       transmitter (interface specification, section 4.1, and specification,
+       section 5.2).
+     - window
+   * - S2
+     - Input budgets counted from the mean clock arrival pass sign-off while
+       the pins fail. rx_data changes 0.6 to 5.8 ns after rx_clk at the pin,
+       but the capture registers see that edge about 2.7 ns later at the slow
+       corner. SYSREF (0.4 to 3.3 ns) against a core_clk insertion of 5.1 ns
+       slow and about half that fast is taken one core cycle apart across
+       corners, which breaks the fixed latency.
+     - serious
+     - rx_data paths are delayed beyond the rx_clk insertion, and sysref is
+       sampled by a core_clk register at the root of the tree and passed to
+       the counter as a timed path (specification, section 9.2).
+     - flat timing script with pin-referenced inputs at both corners, not yet
+       run
+   * - S3
+     - Software selects a stopped dev_clk_b and rst_n pulses alone. The
+       core-in-reset status never clears because its synchronizer needs
+       core_clk edges, the ready signals stay low and the clock select still
+       points at dev_clk_b, so the port is locked.
+     - serious
+     - The core-in-reset stall applies only to core and link addresses while
+       core_clk runs, aclk registers are always served, core and link
+       accesses get SLVERR while core_clk is stopped, and rst_n returns the
+       clock select to dev_clk_a (interface specification, sections 6 and
+       7.1).
+     - resets, mode_switch
+   * - S4
+     - A read starts in the core half, core_clk stops and the aclk side times
+       out with SLVERR. Software switches back and reads another register,
+       and the late acknowledge of the old read completes the new one with
+       the wrong data.
+     - serious
+     - After a timeout every core and link access gets SLVERR until the old
+       handshake has completed and its result has been discarded. A timed-out
+       write may still take effect (interface specification, section 7.1).
+     - mode_switch
+   * - S5
+     - With the clock select reset by aresetn, a pulse of aresetn in mode B
+       moved core_clk to dev_clk_a under running links. Reads overtook writes
+       and the counter lost its SYSREF phase.
+     - serious
+     - CLOCK_SELECT is reset only by rst_n (interface specification, sections
+       6 and 7.2).
+     - mode_switch, resets (aresetn alone in both modes)
+
+The reviews also made these lesser observations, which the plan already
+covered:
+
+- The TopMetal2 straps of the top are fed only at their east and west ends,
+  and their width and pitch are sized for the drop (specification, section
+  12.3).
+- Registers on port paths stay within 300 ps of the mean arrival of their
+  clock.
+- A scan chain holds one clock domain or has a lockup latch at each change.
+- The overflow and underflow checks are masked from the assertion of SYNC~
+  until the ILAS start of the lane has been written.
+- SYSREF is re-armed after every mode switch.

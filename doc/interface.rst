@@ -1,0 +1,560 @@
+.. ===========================================================================
+.. interface.rst  Divot-JRX ports, registers and visible behaviour
+.. ===========================================================================
+
+=================================
+Divot-JRX Interface Specification
+=================================
+
+Divot-JRX receives eight JESD204B subclass 1 lanes from an on-chip PHY as
+four two-lane links, releases all eight lanes on one core clock edge at a
+fixed time after SYSREF and sends each link to an FPGA on a 32-bit DDR bus.
+This document gives what is seen at the ports and registers of the top level
+(``jrx_top``) and of the link partition (``jrx_link``), with the outcome
+wherever two requests can meet on one address or resource. The JESD204B
+link-layer overview is the reference for the link protocol, and section
+numbers below that start with "reference" point into it.
+
+1 Link Parameters
+=================
+
+Every link uses one fixed configuration.
+
+===========  =====  ===================================================
+Parameter    Value  Meaning
+===========  =====  ===================================================
+L            2      lanes per link
+M            2      converters per link
+F            2      octets per frame per lane
+S            1      samples per converter per frame
+N, N'        16     sample and container width
+K            32     frames per multiframe
+CS, CF, HD   0      no control bits or words, no high density
+SCR          1      scrambled, polynomial 1 + x^14 + x^15
+Subclass     1      SYSREF aligns the multiframe counter
+JESDV        1      JESD204B
+===========  =====  ===================================================
+
+One 20-bit PHY word carries one frame of one lane. The frame rate equals the
+lane clock, and the core clock runs at twice the frame rate, so each core
+frame has two core cycles (phase 0 and phase 1).
+
+=========  ===========  ===========  ==========  ==========
+Mode       Lane rate    rx_clk_N     core_clk    out_clk_N
+=========  ===========  ===========  ==========  ==========
+mode_a     1.375 Gb/s   68.75 MHz    137.5 MHz   34.375 MHz
+mode_b     1.0 Gb/s     50 MHz       100 MHz     25 MHz
+shift      --           25 MHz       25 MHz      --
+=========  ===========  ===========  ==========  ==========
+
+2 Top-Level Ports
+=================
+
+The top-level ports are listed in the table below. Lanes and links are
+numbered from west to east, and lane 2n and 2n+1 belong to link n.
+
+===================  ====  =====  =========  =================================================
+Port                 Dir   Width  Clock      Function
+===================  ====  =====  =========  =================================================
+dev_clk_a            in    1      --         137.5 MHz device clock, mode A
+dev_clk_b            in    1      --         100 MHz device clock, mode B
+sysref               in    1      core_clk   SYSREF, sampled on core_clk
+rx_clk_0 .. 7        in    1      --         lane clock from the PHY
+rx_data_0 .. 7       in    20     rx_clk_N   PHY word, bit 0 received first
+out_data_0 .. 3      out   32     out_clk_N  DDR sample bus of link n
+out_clk_0 .. 3       out   1      --         forwarded clock, core_clk / 4
+sync_n_0 .. 3        out   1      core_clk   SYNC~ of link n, active low
+aclk                 in    1      --         AXI4-Lite clock, dev_clk_a / 2
+aresetn              in    1      aclk       AXI4-Lite reset, active low, asynchronous
+s_axi_awvalid        in    1      aclk       write address valid
+s_axi_awready        out   1      aclk       write address ready
+s_axi_awaddr         in    12     aclk       write byte address
+s_axi_wvalid         in    1      aclk       write data valid
+s_axi_wready         out   1      aclk       write data ready
+s_axi_wdata          in    32     aclk       write data
+s_axi_wstrb          in    4      aclk       write strobes
+s_axi_bvalid         out   1      aclk       write response valid
+s_axi_bready         in    1      aclk       write response ready
+s_axi_bresp          out   2      aclk       write response
+s_axi_arvalid        in    1      aclk       read address valid
+s_axi_arready        out   1      aclk       read address ready
+s_axi_araddr         in    12     aclk       read byte address
+s_axi_rvalid         out   1      aclk       read data valid
+s_axi_rready         in    1      aclk       read data ready
+s_axi_rdata          out   32     aclk       read data
+s_axi_rresp          out   2      aclk       read response
+rst_n                in    1      --         chip reset, active low, asynchronous
+test_mode            in    1      --         selects scan_clk and bypasses reset synchronizers
+scan_clk             in    1      --         25 MHz shift clock
+scan_en              in    1      scan_clk   scan shift enable
+scan_in              in    16     scan_clk   scan chain inputs
+scan_out             out   16     scan_clk   scan chain outputs
+===================  ====  =====  =========  =================================================
+
+Scan chains 3n to 3n+2 run through partition n (chain 3n on core_clk, 3n+1
+on the lane clock of lane 2n, 3n+2 on that of lane 2n+1). Chains 12 to 15
+hold the top's own registers: 12 core_clk, 13 aclk, 14 the PHY capture
+registers of lanes 0 to 3 and 15 those of lanes 4 to 7. A chain that changes
+clock domain has a lockup latch at each change. The scan ports are declared
+in the RTL and are connected by the scan insertion step. Until then the
+outputs are driven low.
+
+2.1 PHY Words
+-------------
+
+rx_data_N[19:0] carries 20 line bits per rx_clk_N cycle, bit 0 received
+first. A 10-bit code group is written abcdeifghj with bit a first. The words
+are not aligned to code groups. The lane receiver searches two consecutive
+words (40 bits) for the comma pattern of K28.5 (0011111 or 1100000 in bits
+abcdeif) and locks a bit offset from 0 to 19. After alignment the earlier
+code group of a frame is octet 0 and the later one octet 1. Octet 0 of a
+frame is the first code group after the bit offset. The frame boundary is
+fixed by the first /R/ (K28.0) of the ILAS, which must fall on octet 0.
+
+2.2 Device Clocks and SYSREF
+----------------------------
+
+core_clk is dev_clk_a or dev_clk_b, chosen by CLOCK_SELECT through a
+glitch-free clock multiplexer, and scan_clk when test_mode is high. A switch
+never gives a core_clk high or low phase shorter than half a dev_clk_a
+period (3.636 ns), also when the clock being left or the clock being taken
+is stopped. If the clock being taken is stopped, core_clk stays low until it
+runs. The select lives in the aclk domain, so it always accepts a write. A
+switch back from a clock that was taken while stopped completes at once,
+because that branch never started. A switch away from a clock that stopped
+while it was driving core_clk completes only when that clock runs again, or
+at rst_n.
+
+sysref is sampled by core_clk. An edge is a sample of 1 after a sample of 0.
+The high time must be at least two core cycles. SYSREF may be one-shot or
+periodic with a period that is a whole number of multiframes (64 core
+cycles).
+
+2.3 DDR Output
+--------------
+
+Each link drives one 32-bit frame (two samples) on out_data_N every two core
+cycles. out_clk_N has a period of four core cycles, and each of its edges
+lies one core period after a data change, in the middle of the bit. A rising
+out_clk_N edge marks a word loaded while the output cluster's copy of the
+multiframe counter shows an even frame, and a falling edge one loaded on an
+odd frame. Both the divider and the data load are decoded from the multiframe
+counter, so their phase is fixed by SYSREF and is the same in every link and
+after every mode switch.
+
+=================  ==========================================================
+Bits               Content
+=================  ==========================================================
+out_data_N[15:0]   converter 0 sample, from lane 2n (octet 0 is bits 15:8)
+out_data_N[31:16]  converter 1 sample, from lane 2n+1 (octet 0 is bits 31:24)
+=================  ==========================================================
+
+While the link has no valid user data the bus is driven with zeros. When
+training is enabled for a link (OUTPUT_CTRL), the bus carries the training
+pattern instead of samples: word k of the sequence drives bit b with bit
+((k + b) mod 8) of TRAIN_PATTERN, so every bit repeats the 8-bit pattern,
+each bit one word later than the bit below it. The sequence index k is the
+frame number of the output cluster's counter copy at the load, modulo 8.
+
+2.4 SYNC~
+---------
+
+sync_n_N is low (asserted) while link n requests synchronization, and while
+the multiframe counter has not been aligned by SYSREF. It is deasserted only
+at the programmed slot of the counter (section 4.1). An error report is a
+low pulse of exactly two frames (four core cycles), started at a frame
+boundary.
+
+3 Partition Ports (jrx_link)
+============================
+
+All ports except rx_clk_*, rx_data_* and rst_n are on core_clk. rst_n is the
+raw asynchronous reset, synchronized inside the partition for each domain.
+
+=================  ====  =====  ==========  ==================================================
+Port               Dir   Width  Clock       Function
+=================  ====  =====  ==========  ==================================================
+rx_clk_0           in    1      --          lane clock of lane 2n
+rx_clk_1           in    1      --          lane clock of lane 2n+1
+rx_data_0          in    20     rx_clk_0    PHY word of the first lane, from the top's capture register
+rx_data_1          in    20     rx_clk_1    PHY word of the second lane
+core_clk           in    1      --          core clock
+rst_n              in    1      --          raw reset, active low
+reg_req            in    1      core_clk    register access, one-cycle pulse
+reg_write          in    1      core_clk    1 write, 0 read
+reg_addr           in    6      core_clk    word address in the link's block
+reg_wdata          in    32     core_clk    write data
+reg_ack            out   1      core_clk    access done, one-cycle pulse
+reg_rdata          out   32     core_clk    read data, valid with reg_ack
+lmfc_frame         in    8      core_clk    frame count of the multiframe counter, 0 to 255
+lmfc_phase         in    1      core_clk    core cycle within the frame, 0 or 1
+lmfc_valid         in    1      core_clk    counter aligned by SYSREF
+frame_data         out   32     core_clk    released frame, after the sample delay
+frame_valid        out   1      core_clk    frame_data holds user data
+sync_req           out   1      core_clk    1 while SYNC~ is asserted for this link
+test_mode          in    1      --          bypasses reset synchronizers, held in shift
+scan_en            in    1      scan_clk    scan shift enable
+scan_in            in    3      scan_clk    chains 0 core_clk, 1 and 2 the lanes
+scan_out           out   3      scan_clk    chain outputs
+=================  ====  =====  ==========  ==================================================
+
+3.1 Register Bus
+----------------
+
+The top issues at most one access at a time to a link. An access is a
+one-cycle reg_req pulse with reg_write, reg_addr and reg_wdata valid in that
+cycle. The partition answers with a one-cycle reg_ack pulse exactly two core
+cycles later (in the cycle after the registered decode), with reg_rdata valid
+in the ack cycle and zero otherwise. A write takes effect in the ack cycle. An
+address without a register reads zero and ignores writes. reg_ack is never
+asserted while the partition's core domain is in reset.
+
+3.2 Counter Distribution
+------------------------
+
+lmfc_frame, lmfc_phase and lmfc_valid reach every partition and every DDR
+cluster through the same number of registers (three after the counter), so
+all four links and the output clusters see one counter value on one edge.
+lmfc_phase is 0 on the first core cycle of each frame. The frame value
+increments when phase returns to 0.
+
+frame_data and frame_valid change only in the core cycle after phase 0
+(on the edge that ends phase 0 of the partition's copy), so a frame is held
+for two core cycles.
+
+4 Link Operation
+================
+
+4.1 Bring-Up
+------------
+
+A link is held in synchronization (sync_req high) while LINK_CTRL.enable is
+0, while lmfc_valid is 0, and while either lane is not in code group sync.
+The lane receiver follows the code group synchronization of reference
+section 3.2 with these states.
+
+==========  ===================================================================
+State       Behaviour
+==========  ===================================================================
+CS_INIT     SYNC~ requested. Each K28.5 moves to CS_CHECK with a count of one.
+CS_CHECK    Counts consecutive K28.5 octets. Any other octet returns to
+            CS_INIT. The fourth K28.5 moves to CS_DATA: the lane's code group
+            sync is complete.
+CS_DATA     An invalid octet (disparity or not-in-table) adds one to an error
+            count, and four valid octets in a row take one off (not below
+            zero). A count of three returns to CS_INIT and is a code group
+            synchronization error.
+==========  ===================================================================
+
+Once both lanes are in CS_DATA, the link deasserts sync_req at the first core
+edge at which lmfc_frame equals 32 x SYNC_CFG.slot + SYNC_CFG.offset and
+lmfc_phase is 0. The transmitter starts its ILAS at its first multiframe
+boundary after it sees SYNC~ high. Each lane writes its first ILAS frame (the
+frame with /R/ in octet 0) to elastic buffer address 32 x ((slot + 1) mod 8)
+and then one address per frame.
+
+SYNC_CFG.offset must be set so that the deassertion reaches the transmitter at
+least 4 frames after one of its multiframe boundaries and at least 4 frames
+before the next one. The ILAS then starts at one known boundary, and the
+latency from the transmitter does not change between resynchronizations or
+between boards with the same offset. If the transmitter's multiframe boundary
+lies phi frames after the counter's (0 <= phi < 32) and the SYNC~ path takes p
+frames, an offset in [phi - p + 4, phi - p + 28] (mod 32) meets this.
+
+4.2 ILAS and Configuration Check
+--------------------------------
+
+The ILAS is four multiframes. Each starts with /R/ (K28.0) in octet 0 of its
+first frame and ends with /A/ (K28.3) in octet 1 of its last frame. The
+second multiframe has /Q/ (K28.4) in octet 1 of its first frame and the 14
+configuration octets in frames 1 to 7 (octet 0 of frame 1 is configuration
+octet 0). The lane captures the configuration octets (ILAS_LANE registers)
+and compares them with the expected values below. FCHK is the sum of the
+configuration fields (not of the octets) modulo 256, as the reference's
+Table 21 lists them: DID, BID, ADJCNT, LID, PHADJ, ADJDIR, L-1, SCR, F-1,
+K-1, M-1, N-1, CS, N'-1, SUBCLASSV, S-1, JESDV, CF and HD.
+
+=======  =====================  ===============================
+Octet    Field                  Expected
+=======  =====================  ===============================
+0        DID                    EXPECT_ID.did
+1        ADJCNT[7:4], BID[3:0]  0, EXPECT_ID.bid
+2        ADJDIR, PHADJ, LID     0, 0, EXPECT_ID.lid of the lane
+3        SCR[7], L-1[4:0]       1, 1
+4        F-1                    1
+5        K-1[4:0]               31
+6        M-1                    1
+7        CS[7:6], N-1[4:0]      0, 15
+8        SUBCLASSV[7:5], N'-1   1, 15
+9        JESDV[7:5], S-1[4:0]   1, 0
+10       HD[7], CF[4:0]         0, 0
+11, 12   RES1, RES2             not checked
+13       FCHK                   sum of fields
+=======  =====================  ===============================
+
+A mismatch sets the lane's config error flag and counts. It does not stop the
+link. An ILAS octet that breaks the structure above (a missing /R/, /Q/ or /A/,
+or a control character elsewhere) is an ILAS sequence error and also an
+unexpected control character.
+
+4.3 User Data
+-------------
+
+User data starts with the first frame after the ILAS. It is descrambled per
+lane with 1 + x^14 + x^15, bit 7 of octet 0 first. The descrambler state is
+cleared at the end of the ILAS, so a transmitter that starts its scrambler at
+zero gives correct data from the first frame. In user data, K28.7 is accepted
+only in octet 1 (the last octet of a frame) and stands for the data octet
+0xFC, and K28.3 only in octet 1 of the last frame of a multiframe and stands
+for 0x7C. Every other control character in user data is an unexpected
+control character, and its octet is taken as zero.
+
+4.4 Required Errors and Their Actions
+-------------------------------------
+
+The required errors of reference section 5.2 are detected on every lane.
+
+===========================  =============================  ================================================
+Error                        Detected                       Action
+===========================  =============================  ================================================
+Disparity                    any state after CS_INIT        flag, count, SYNC~ error report (if enabled)
+Not-in-table                 any state after CS_INIT        flag, count, SYNC~ error report (if enabled)
+Unexpected control           ILAS and user data             flag, count, SYNC~ error report (if enabled)
+Code group synchronization   CS_DATA returns to CS_INIT     flag, count, resynchronization of the link
+===========================  =============================  ================================================
+
+An error report starts at the next frame boundary after the error and holds
+SYNC~ low for two frames. Errors seen during a report or in the two frames
+after it start no new report. A report is not sent while the link requests
+synchronization.
+
+The optional errors with flags and counters are the configuration mismatch,
+the ILAS sequence error and the buffer overflow and underflow.
+
+4.5 Elastic Buffer and Release
+------------------------------
+
+Each lane has a 256-frame buffer. The release edge of the frame at address A
+is the core edge at which the multiframe counter itself (section 5, before the
+distribution registers) shows frame A + RELEASE_DELAY (mod 256) and phase 0.
+The partition reads address A when its own copy of the counter (lmfc_frame,
+lmfc_phase) shows that value, a fixed number of cycles later, and this delay
+is part of the release-to-pin latency. Both lanes of every link read the same
+address on the same edge. A lane's delay from the counter
+to its buffer write must lie in the window
+
+    RELEASE_DELAY - 252 <= d <= RELEASE_DELAY - 4   (frames)
+
+where d counts from the counter's value of the write address to the arrival of
+the frame at the buffer. The four frames at each end are the margin for the
+pointer synchronization. A lane outside the window flags an overflow (a
+write reaches unread data) or an underflow (a read reaches an address that
+has not been written). Both checks are masked from SYNC~ assertion until the
+lane's first ILAS frame has been written. A lane delay outside the window
+therefore shows as a flag and a count, never as silently wrong latency.
+
+frame_valid rises with the first user data frame of both lanes, that is the
+frame at the ILAS start address + 128 (mod 256), and falls when the link
+requests synchronization or is reset. While frame_valid is 0, frame_data is 0.
+
+4.6 Sample Delay
+----------------
+
+Each link delays its frames by SAMPLE_DELAY frames (0 to 255) in a
+single-port 256 x 32 SRAM. The SRAM is written in phase 0 and read in phase 1
+of each frame, so a read and a write never meet in one cycle. With a delay of
+0 the frame read is the one written in the same frame. The delay changes the
+latency by exactly SAMPLE_DELAY frames, and a change of SAMPLE_DELAY takes
+effect on the next frame.
+
+4.7 Latency
+-----------
+
+At SAMPLE_DELAY = 0 a frame reaches out_data_N a fixed number of core cycles
+after its release edge, at most 16. The count ends at the core edge that
+drives the frame onto out_data_N. The count is the same for every link, in
+both modes and after every resynchronization. Its value is measured by the
+testbench and stated in the specification.
+
+5 Multiframe Counter
+====================
+
+The counter counts 256 frames of two core cycles. It is armed at reset, by a
+write of 1 to SYSREF_CTRL.arm, and after every clock switch has completed.
+While armed, lmfc_valid is 0. The first SYSREF edge after arming aligns the
+counter: if the edge is sampled at core edge E, the counter shows frame 0,
+phase 0 at edge E + 4 (before the three distribution registers). Every later
+edge is only checked. An edge whose sample edge would not align to frame 0
+mod 32, phase 0 sets SYSREF_STATUS.phase_error and leaves the counter as it
+is.
+
+6 Resets
+========
+
+Each clock domain has its own reset synchronizer (assert asynchronously,
+release after two clock edges). test_mode bypasses the synchronizers so that
+the tester drives rst_n directly.
+
+===================  ==================================  ===============================================================
+Reset                Clears                              Effect on running traffic
+===================  ==================================  ===============================================================
+rst_n                every core_clk and rx_clk domain,   all links resynchronize, counter re-armed, clock select returns
+                     the clock select                    to dev_clk_a, aclk registers other than the clock select kept
+aresetn              the AXI4-Lite slave and the aclk    links keep running, clock select and all core and link
+                     registers except CLOCK_SELECT       registers kept, an access in flight is lost without a response
+lane soft reset      one lane's rx_clk domain            that link resynchronizes alone and comes back aligned with the
+                                                         others, the other links are not disturbed
+datapath soft reset  the link's core datapath (buffer    frame_valid falls, the link resynchronizes alone and comes
+                     read, deframer, sample delay)       back aligned
+===================  ==================================  ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The first
+access after a reset ends is served normally.
+
+7 Register Interface
+====================
+
+7.1 AXI4-Lite Slave
+-------------------
+
+The slave serves one access at a time. If a write (address and data both
+valid) and a read are both waiting in one aclk cycle, the write is served
+first, so a read of the same register returns the new value. Writes always
+write the whole word, and s_axi_wstrb is ignored. awready and wready rise
+together in one cycle for one write. Responses are OKAY (00) or SLVERR (10).
+
+==========================================  ==================================================
+Access                                      Outcome
+==========================================  ==================================================
+aclk register (0x000 to 0x0FF)              always served at once, OKAY
+core or link register, core_clk running,    passed to core_clk by the four-phase handshake,
+core domain out of reset                    OKAY
+core or link register while the core        the access waits (ready low) until the reset ends,
+domain is in reset and core_clk runs        then is served
+core or link register while core_clk is     accepted, SLVERR after at most 64 aclk cycles,
+stopped                                     a write has no effect
+any access after a timed-out one whose      accepted, SLVERR, until the old handshake has
+handshake has not completed                 completed and its result has been discarded
+address with no register                    SLVERR, a write has no effect
+==========================================  ==================================================
+
+core_clk counts as stopped when the aclk side sees no core_clk activity for
+16 aclk cycles. A timed-out write may still take effect later, when core_clk
+resumes, unless a reset clears the core half first. Software reads back to
+check.
+
+The core-in-reset status is set while the core domain's reset is active and
+for at least 8 core cycles after it ends, so the aclk side always sees it.
+
+7.2 Register Map
+----------------
+
+Addresses are byte addresses. Link n's block starts at 0x400 + 0x100 x n, and
+the link register offsets below are added to it. Registers reset to the
+values shown by the reset that clears their domain (section 6). W1C bits are
+cleared by writing 1, W1 bits act on a write of 1 and read 0.
+
+aclk registers (always served):
+
+=======  ==============  ======  ========  ============================================
+Address  Name            Access  Reset     Fields
+=======  ==============  ======  ========  ============================================
+0x000    ID              RO      --        identification, 0x4A525801
+0x004    CLOCK_SELECT    RW      0         [0] select: 0 dev_clk_a, 1 dev_clk_b (reset by rst_n only)
+0x008    CLOCK_STATUS    RO      --        [0] select in effect, [1] core_clk running,
+                                           [2] core in reset, [3] switch in progress
+0x00C    ACCESS_STATUS   W1C     0         [0] timeout seen, [1] stale handshake pending (RO)
+0x010    SCRATCH         RW      0         [31:0] free for software
+=======  ==============  ======  ========  ============================================
+
+Top core registers (served through the handshake):
+
+=======  ==============  ======  ========  ============================================
+Address  Name            Access  Reset     Fields
+=======  ==============  ======  ========  ============================================
+0x100    SYSREF_CTRL     W1      0         [0] arm: re-arm the multiframe counter
+0x104    SYSREF_STATUS   RO/W1C  0         [0] captured (RO), [1] phase error (W1C),
+                                           [15:8] edges seen, saturating (RO)
+0x108    OUTPUT_CTRL     RW      0         [3:0] training enable of links 0 to 3
+0x10C    TRAIN_PATTERN   RW      0x35      [7:0] training pattern
+=======  ==============  ======  ========  ============================================
+
+Link registers (offset from the link's block):
+
+======  ==============  ======  ==========  ==================================================
+Offset  Name            Access  Reset       Fields
+======  ==============  ======  ==========  ==================================================
+0x00    LINK_CTRL       RW/W1   0x04        [0] enable, [1] resync (W1), [2] error report
+                                            enable, [4] datapath soft reset, [5] lane 0 soft
+                                            reset, [6] lane 1 soft reset
+0x04    SYNC_CFG        RW      0x00000800  [2:0] slot, [12:8] offset (frames)
+0x08    RELEASE_DELAY   RW      0x40        [7:0] release delay (frames)
+0x0C    SAMPLE_DELAY    RW      0           [7:0] sample delay (frames)
+0x10    EXPECT_ID       RW      0x01000000  [7:0] DID, [11:8] BID, [20:16] LID of lane 0,
+                                            [28:24] LID of lane 1
+0x14    LINK_STATUS     RO      --          lane 0 in [7:0], lane 1 in [15:8]: [0] CS_DATA,
+                                            [1] frame aligned, [2] ILAS done, [3] config
+                                            match, [4] buffer started; [16] frame_valid,
+                                            [17] sync_req
+0x18    LINK_ERRORS     W1C     0           lane 0 in [7:0], lane 1 in [15:8]: [0] disparity,
+                                            [1] not-in-table, [2] unexpected control, [3] code
+                                            group sync, [4] config mismatch, [5] overflow,
+                                            [6] underflow, [7] ILAS sequence
+0x1C    SNAPSHOT        W1/RO   0           write: copy every counter of both lanes;
+                                            read [0] snapshot in progress
+0x20    ILAS_LANE0_0    RO      0           configuration octets 3..0 of lane 0 (octet 0 in [7:0])
+0x24    ILAS_LANE0_1    RO      0           octets 7..4
+0x28    ILAS_LANE0_2    RO      0           octets 11..8
+0x2C    ILAS_LANE0_3    RO      0           octets 13..12 in [15:0]
+0x30    ILAS_LANE1_0    RO      0           lane 1, as above
+0x34    ILAS_LANE1_1    RO      0
+0x38    ILAS_LANE1_2    RO      0
+0x3C    ILAS_LANE1_3    RO      0
+0x40    COUNT_LANE0_i   RO      0           counter i of lane 0 at 0x40 + 4i, i = 0 .. 9
+0x80    COUNT_LANE1_i   RO      0           counter i of lane 1 at 0x80 + 4i
+0xC0    COUNT_CLEAR     W1      --          write: clear every counter of both lanes
+======  ==============  ======  ==========  ==================================================
+
+Each lane has MON_COUNTERS monitor counters (parameter, 4 to 10) of 32 bits
+that stop at 0xFFFFFFFF. Counter i counts the event below. Counters at or
+above MON_COUNTERS are not built and read zero.
+
+===  ================================================
+i    Event
+===  ================================================
+0    disparity errors
+1    not-in-table errors
+2    unexpected control characters
+3    code group synchronization errors
+4    configuration mismatches
+5    ILAS sequence errors
+6    alignment characters replaced (/F/ and /A/)
+7    user data frames received
+8    buffer overflows
+9    buffer underflows
+===  ================================================
+
+Counter reads return the value of the last snapshot. A snapshot copies the
+counters of both lanes within 8 lane clock cycles after the SNAPSHOT write,
+and SNAPSHOT[0] reads 1 until it has. An event in the same lane cycle as the
+copy is counted in the live counter and shows in the next snapshot, so no
+event is lost or counted twice. A COUNT_CLEAR that meets an event in the same
+lane cycle clears the counter and drops that event.
+
+7.3 Requests on One Resource
+----------------------------
+
+=====================================  ===========================================================
+Requests                               Outcome
+=====================================  ===========================================================
+buffer write and read on one address   never in one cycle within the window (4 frames margin);
+                                       outside it an overflow or underflow is flagged and the
+                                       data of that frame is not defined
+sample delay SRAM write and read       write in phase 0, read in phase 1, never together
+AXI write and read, one register       write first, the read returns the new value
+counter snapshot and increment         the increment goes to the live counter and shows in the
+                                       next snapshot
+counter clear and increment            the clear wins, that event is dropped
+SYNC_CFG write during synchronization  takes effect at the next deassertion check
+register write and reset               the reset wins; the write waits or is refused (7.1)
+=====================================  ===========================================================
