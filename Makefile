@@ -1,0 +1,46 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of Divot-JRX
+# ============================================================================
+
+SHELL      := /bin/bash
+export TMPDIR := /tmp
+
+RTL_FILES  := $(sort $(wildcard rtl/*.sv))
+SIGNOFF_J  ?= 4
+
+.PHONY: ci check-function check-early model signoff clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: check-function link-gpl floorplan-check check-early
+
+check-function:
+	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff/ci_link
+
+check-early: link-gpl top-synth
+	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) --early build/jrx_link/results/3_3_place_gp.odb --out build/signoff/early_link
+	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) --early build/jrx_top/results/1_synth.v --out build/signoff/early_top
+
+# ----------------------------------------------------------------------------
+# Models (outside CI)
+# ----------------------------------------------------------------------------
+
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Implementation flow
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Project netlist checks
+# ----------------------------------------------------------------------------
+
+-include scripts/checks.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,118 @@
+# ============================================================================
+# floorplan.tcl  Link partition outline, scan flops, macros and pins
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+
+read_physical_libraries
+read_timing_libraries slow
+read_verilog $result_dir/1_synth.v
+link_design $design_name
+read_checked_sdc $flow_sdc
+check_constrained
+
+# Synthesis buffers
+remove_buffers
+count_logic_cells $stage_dir/cell_count.txt
+
+# ----------------------------------------------------------------------------
+# Outline and rows
+# ----------------------------------------------------------------------------
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# The rows snap the core to the site grid
+set core [[block] getCoreArea]
+set core_x0 [to_um [$core xMin]]
+set core_y0 [to_um [$core yMin]]
+set core_x1 [to_um [$core xMax]]
+set core_y1 [to_um [$core yMax]]
+
+# The cells' own grid, 0.48 um across and 0.42 um up, on every signal layer
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+insert_scan_flops
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The SRAMs stand in one column on the west side, with a strip of rows
+# between them and the core edge. From the south: the lane receivers' band,
+# the lower elastic buffer (mirrored, pins up), the band with both buffer
+# ports and the deframer, the upper elastic buffer (pins down), a channel,
+# the sample delay SRAM (mirrored, pins up) and the north band with the
+# output registers. The logic column east of the SRAMs joins the bands.
+
+set row_height [to_um [[[lindex [[block] getRows] 0] getSite] getHeight]]
+set site_width [to_um [[[lindex [[block] getRows] 0] getSite] getWidth]]
+
+set macro_x [snap [expr {$core_x0 + $edge_channel}] $core_x0 $site_width]
+set gap_below [dict create lower_buffer $lane_band upper_buffer $buffer_band sample_delay $delay_gap]
+set macro_y [expr {$core_y0}]
+set unplaced [macro_instances]
+
+foreach {master pattern orientation role} $macro_plan {
+    set chosen ""
+    foreach inst $unplaced {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            set chosen $inst
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        puts "Error: no instance of $master matching $pattern for $role"
+        exit 1
+    }
+    set unplaced [lsearch -all -inline -not -exact $unplaced $chosen]
+
+    set macro_y [snap [expr {$macro_y + [dict get $gap_below $role]}] $core_y0 $row_height]
+    place_macro -macro_name [$chosen getName] -location [list $macro_x $macro_y] \
+        -orientation $orientation -exact
+    puts [format "%-14s %-40s %s at %.2f %.2f" $role [$chosen getName] $orientation $macro_x $macro_y]
+    set macro_y [to_um [[$chosen getBBox] yMax]]
+}
+
+if {[llength $unplaced]} {
+    puts "Error: macros left out of the plan: [lmap inst $unplaced {$inst getName}]"
+    exit 1
+}
+
+# Keep-out: no rows under a macro or within its halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+check_macros $macro_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# The PHY side enters on the south edge, lane 0 west of lane 1, under its
+# receiver. Everything else leaves north, with core_clk at the middle.
+
+set middle [expr {$die_width / 2.0}]
+set lane_0 [port_names {rx_clk_0 rx_data_0[*]}]
+set lane_1 [port_names {rx_clk_1 rx_data_1[*]}]
+set north {}
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name ni [concat $lane_0 $lane_1 core_clk]} { lappend north $name }
+}
+
+set_io_pin_constraint -pin_names $lane_0 -region bottom:$core_x0-$middle
+set_io_pin_constraint -pin_names $lane_1 -region bottom:$middle-$core_x1
+set_io_pin_constraint -pin_names core_clk \
+    -region top:[expr {$middle - $clock_pin_window / 2}]-[expr {$middle + $clock_pin_window / 2}]
+set_io_pin_constraint -pin_names $north -region top:$core_x0-$core_x1
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude left:* -exclude right:* -min_distance 2.0
+
+save_stage 2_1_floorplan
