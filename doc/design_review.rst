@@ -1,5 +1,5 @@
 .. ============================================================================
-.. design_review.rst  Failing cases found in the plan and their fixes
+.. design_review.rst  Review cases of the plan and known RTL weaknesses
 .. ============================================================================
 
 =======================
@@ -7,8 +7,14 @@ Divot-JRX Design Review
 =======================
 
 The plan was reviewed by engineers who had no part in it, working concrete
-cases through it, and the table below keeps each case that failed with its fix
-and the test or run that covers it. Rows R1 to R12 come from the first review
+cases through it. Section 1 keeps each case that failed with its fix and the
+test or run that covers it, and section 2 lists the known weaknesses of the
+RTL as built.
+
+1 Failing Cases of the Plan
+===========================
+
+The failing cases are listed below. Rows R1 to R12 come from the first review
 and rows S1 to S5 from the second.
 
 .. list-table::
@@ -93,7 +99,7 @@ and rows S1 to S5 from the second.
      - serious
      - The budget is on core_clk, which is timed with its source, and the
        integration notes give the pin timing per corner from the Liberty view
-       of the top. S2 later moved the sampling register to the tree root.
+       of the top. The sampling register is still on the balanced tree (S2).
      - timing, flat timing script
    * - R9
      - PHY words went straight into the partition. The top had no reference
@@ -146,11 +152,14 @@ and rows S1 to S5 from the second.
        slow and about half that fast is taken one core cycle apart across
        corners, which breaks the fixed latency.
      - serious
-     - rx_data paths are delayed beyond the rx_clk insertion, and sysref is
-       sampled by a core_clk register at the root of the tree and passed to
-       the counter as a timed path (specification, section 9.2).
-     - flat timing script with pin-referenced inputs at both corners, not yet
-       run
+     - rx_data paths are delayed beyond the rx_clk insertion by hold repair
+       referenced to the rx_clk pin. sysref is still sampled by
+       u_sysref/sysref_sample, placed at the southwest corner on the balanced
+       tree. The planned fix is a core_clk register at the root of the tree
+       with a timed path to the counter (specification, section 9.2).
+     - open, because capture across corners is not yet checked from the
+       pins. The flat timing script with pin-referenced inputs at both
+       corners has not been run.
    * - S3
      - Software selects a stopped dev_clk_b and rst_n pulses alone. The
        core-in-reset status never clears because its synchronizer needs
@@ -194,3 +203,73 @@ covered:
 - The overflow and underflow checks are masked from the assertion of SYNC~
   until the ILAS start of the lane has been written.
 - SYSREF is re-armed after every mode switch.
+
+2 Known Weaknesses of the RTL
+=============================
+
+The known weaknesses of the RTL as built are listed below with their status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 30 15
+
+   * - ID
+     - Weakness
+     - Status
+     - Covered by
+   * - W1
+     - After a resynchronization request a K28.7 in leftover user data can
+       form a false comma. The lane may lock on it in CS_INIT and then count
+       the following octets as disparity or not-in-table errors in CS_CHECK,
+       as the interface specification, section 4.4, counts them in any state
+       after CS_INIT.
+     - counting only in CS_DATA would avoid it, not decided
+     - none
+   * - W2
+     - The clock multiplexer has no watchdog. A switch away from a device
+       clock that stopped while it drove core_clk completes only when the
+       clock runs again or at rst_n, and core_clk is stopped until then.
+     - accepted, stated in the integration notes, section 3
+     - mode_switch
+   * - W3
+     - If dev_clk_b stops in the one or two cycles after its request
+       synchronizer has taken a request, the request stays in the
+       synchronizer. When the select returns to dev_clk_a and dev_clk_b later
+       runs again, enable_b rises for one cycle while enable_a is high, which
+       gives a core_clk phase far shorter than half a dev_clk_a period.
+     - open, needs an RTL fix, and the integration notes forbid the stop
+     - not covered, the required switch simulation stops dev_clk_b only
+       while deselected
+   * - W4
+     - The fill limits of 3 and 252 frames let a lane less than about 1.5
+       frames beyond the upper end of the release window read correct data
+       without an underflow flag, while the interface specification, section
+       4.5, asks for a flag outside the window. A lower limit of 4 would flag
+       a lane inside the window at some clock phases.
+     - open, the rule or the check must change
+     - not covered, the window run takes the upper end from the last delay
+       without a flag
+   * - W5
+     - A lane reset during a counter or ILAS register read of that lane can
+       return bits that are changing.
+     - accepted, the read data is not defined (interface specification,
+       section 7.3)
+     - none
+   * - W6
+     - Two clear toggles into a lane less than two lane cycles apart could
+       cancel in its synchronizer. Register accesses through the AXI4-Lite
+       port are further apart than that.
+     - accepted
+     - none needed
+   * - W7
+     - The buffer checks take RELEASE_DELAY and SYNC_CFG.offset only at the
+       end of a synchronization request, so a later change leaves them on the
+       old values.
+     - accepted, a resynchronization is required (interface specification,
+       section 4.5)
+     - none
+   * - W8
+     - The copy enable of the lane snapshot drives about 150 loads from one
+       XOR gate.
+     - the flow must buffer it
+     - timing of the placed partition

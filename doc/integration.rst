@@ -51,7 +51,9 @@ clocks reach their registers later, and that insertion changes with the corner
 therefore taken at the pins, from the Liberty view of the top at each corner.
 The setup value is how long before the clock edge at the pin the input must be
 stable, and the hold value how long after it. sysref is referenced to the
-device clock of the mode, because core_clk is made inside the block.
+device clock of the mode, because core_clk is made inside the block. Its
+capture register is on the balanced core tree, and whether the sysref rows
+fit at both corners is still open (specification, section 9.2).
 
 The budget of the PHY fits when, at every corner, the setup value is at most
 T - 5.8 ns for rx_data (T the rx_clk period) or T - 3.3 ns for sysref (T the
@@ -83,7 +85,8 @@ Clock       Frequency          Requirement
 dev_clk_a   137.5 MHz          always running while the block is in use, because aclk is
                                made from it and rst_n returns core_clk to it
 dev_clk_b   100 MHz            asynchronous to dev_clk_a, needed in mode B only, may stop
-                               while not selected
+                               while not selected, must not stop between a write that
+                               selects it and the end of a later switch away from it
 aclk        68.75 MHz          dev_clk_a / 2 from the clock generator, any phase
 rx_clk_N    68.75 MHz (mode    frequency-locked to the device clock of the mode, with any
             A), 50 MHz         phase and any skew between lanes that the release window
@@ -94,6 +97,12 @@ sysref      --                 edges from the device clock of the mode, period a
                                in mode A, 20 ns in mode B)
 scan_clk    25 MHz             shift only
 ==========  =================  ===========================================================
+
+A switch away from a dev_clk_b that has stopped completes only when it runs
+again or at rst_n, and core_clk is stopped until then. A stop of dev_clk_b
+during the switch to it can also leave a request in its synchronizer that
+glitches core_clk when the clock returns (design review, section 2). A
+completed switch shows as CLOCK_STATUS[3] = 0.
 
 The lane clocks must be frequency-locked and not merely close. The elastic
 buffer absorbs a fixed phase of each lane, but a frequency offset would walk
@@ -118,13 +127,16 @@ those of the interface specification, section 7.2.
    and no switch in progress.
 4. Program each link: SYNC_CFG (slot, and the offset for the board as the
    specification, section 5.2, derives it), RELEASE_DELAY, SAMPLE_DELAY and
-   EXPECT_ID.
+   EXPECT_ID. RELEASE_DELAY and SYNC_CFG are taken by the buffer checks when
+   SYNC~ is released, so a later change must be followed by a write of 1 to
+   LINK_CTRL.resync.
 5. Enable the links by LINK_CTRL.enable, with the error report enabled as
    wanted. The links hold SYNC~ low until the counter is aligned.
 6. Arm SYSREF by a write of 1 to SYSREF_CTRL.arm and send SYSREF to the block
    and the transmitters. SYSREF_STATUS.captured shows the alignment.
-7. Wait until LINK_STATUS shows frame_valid on every link, and read
-   LINK_ERRORS.
+7. Wait until LINK_STATUS shows frame_valid on every link. Write 0xFFFF to
+   LINK_ERRORS to clear any flag left from bring-up, and read it later to
+   check the links.
 8. Train the input delays of the FPGA with the training pattern
    (OUTPUT_CTRL and TRAIN_PATTERN), then clear OUTPUT_CTRL.
 

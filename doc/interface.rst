@@ -104,12 +104,13 @@ outputs are driven low.
 
 rx_data_N[19:0] carries 20 line bits per rx_clk_N cycle, bit 0 received
 first. A 10-bit code group is written abcdeifghj with bit a first. The words
-are not aligned to code groups. The lane receiver searches two consecutive
-words (40 bits) for the comma pattern of K28.5 (0011111 or 1100000 in bits
-abcdeif) and locks a bit offset from 0 to 19. After alignment the earlier
-code group of a frame is octet 0 and the later one octet 1. Octet 0 of a
-frame is the first code group after the bit offset. The frame boundary is
-fixed by the first /R/ (K28.0) of the ILAS, which must fall on octet 0.
+are not aligned to code groups. In CS_INIT the lane receiver searches the
+current word and the end of the previous one for the comma pattern of K28.5
+(0011111 or 1100000 in bits abcdeif) at every bit position and locks the code
+group boundary. Which code group of a word becomes octet 0 of a frame is
+fixed by the start of the ILAS (section 4.2), so a frame may span two words.
+The delay from rx_data_N to the elastic buffer is the same for every bit
+position and in both cases.
 
 2.2 Device Clocks and SYSREF
 ----------------------------
@@ -120,10 +121,11 @@ never gives a core_clk high or low phase shorter than half a dev_clk_a
 period (3.636 ns), also when the clock being left or the clock being taken
 is stopped. If the clock being taken is stopped, core_clk stays low until it
 runs. The select lives in the aclk domain, so it always accepts a write. A
-switch back from a clock that was taken while stopped completes at once,
-because that branch never started. A switch away from a clock that stopped
-while it was driving core_clk completes only when that clock runs again, or
-at rst_n.
+change made within 8 aclk cycles of the previous one is applied when those
+cycles have passed. A switch back from a clock that was taken while stopped
+completes at once, because that branch never started. A switch away from a
+clock that stopped while it was driving core_clk completes only when that
+clock runs again, or at rst_n.
 
 sysref is sampled by core_clk. An edge is a sample of 1 after a sample of 0.
 The high time must be at least two core cycles. SYSREF may be one-shot or
@@ -201,7 +203,7 @@ scan_out           out   3      scan_clk    chain outputs
 3.1 Register Bus
 ----------------
 
-The top issues at most one access at a time to a link. An access is a
+The top sends at most one access at a time to a link. An access is a
 one-cycle reg_req pulse with reg_write, reg_addr and reg_wdata valid in that
 cycle. The partition answers with a one-cycle reg_ack pulse exactly two core
 cycles later (in the cycle after the registered decode), with reg_rdata valid
@@ -212,15 +214,16 @@ asserted while the partition's core domain is in reset.
 3.2 Counter Distribution
 ------------------------
 
-lmfc_frame, lmfc_phase and lmfc_valid reach every partition and every DDR
-cluster through the same number of registers (three after the counter), so
-all four links and the output clusters see one counter value on one edge.
-lmfc_phase is 0 on the first core cycle of each frame. The frame value
-increments when phase returns to 0.
+lmfc_frame, lmfc_phase and lmfc_valid reach the partition ports two core
+cycles after the multiframe counter (section 5). The partition registers them
+once more at its ports, and each DDR cluster keeps a copy of the same age, so
+every copy in use is three cycles behind the counter and all four links and
+the output clusters see one counter value on one edge. lmfc_phase is 0 on the
+first core cycle of each frame. The frame value increments when phase returns
+to 0.
 
-frame_data and frame_valid change only in the core cycle after phase 0
-(on the edge that ends phase 0 of the partition's copy), so a frame is held
-for two core cycles.
+frame_data and frame_valid change only on the edge that ends phase 0 of the
+partition's own copy, so a frame is held for two core cycles.
 
 4 Link Operation
 ================
@@ -228,10 +231,13 @@ for two core cycles.
 4.1 Bring-Up
 ------------
 
-A link is held in synchronization (sync_req high) while LINK_CTRL.enable is
-0, while lmfc_valid is 0, and while either lane is not in code group sync.
-The lane receiver follows the code group synchronization of reference
-section 3.2 with these states.
+A link requests synchronization (sync_req high) while LINK_CTRL.enable is
+0, while LINK_CTRL[4] (datapath soft reset) is 1, while lmfc_valid is 0 and
+while either lane is not in code group sync, and after a write of 1 to
+LINK_CTRL.resync. The request lasts at least 8 frames after the last of these
+causes has gone. Each lane returns to CS_INIT when the request rises. The
+lane receiver follows the code group synchronization of reference section 3.2
+with these states.
 
 ==========  ===================================================================
 State       Behaviour
@@ -246,12 +252,14 @@ CS_DATA     An invalid octet (disparity or not-in-table) adds one to an error
             synchronization error.
 ==========  ===================================================================
 
-Once both lanes are in CS_DATA, the link deasserts sync_req at the first core
-edge at which lmfc_frame equals 32 x SYNC_CFG.slot + SYNC_CFG.offset and
-lmfc_phase is 0. The transmitter starts its ILAS at its first multiframe
-boundary after it sees SYNC~ high. Each lane writes its first ILAS frame (the
-frame with /R/ in octet 0) to elastic buffer address 32 x ((slot + 1) mod 8)
-and then one address per frame.
+Once both lanes are in CS_DATA and the 8 frames have passed, the link ends
+its request at the next point at which the multiframe counter itself shows
+frame 32 x SYNC_CFG.slot + SYNC_CFG.offset, phase 0. sync_req falls 4 core
+cycles after that edge (2 cycles after lmfc_frame at the partition ports
+shows the value), and sync_n_N rises one cycle later. The transmitter starts
+its ILAS at its first multiframe boundary after it sees SYNC~ high. Each lane
+writes its first ILAS frame (the frame with /R/ in octet 0) to elastic buffer
+address 32 x ((slot + 1) mod 8) and then one address per frame.
 
 SYNC_CFG.offset must be set so that the deassertion reaches the transmitter at
 least 4 frames after one of its multiframe boundaries and at least 4 frames
@@ -259,10 +267,18 @@ before the next one. The ILAS then starts at one known boundary, and the
 latency from the transmitter does not change between resynchronizations or
 between boards with the same offset. If the transmitter's multiframe boundary
 lies phi frames after the counter's (0 <= phi < 32) and the SYNC~ path takes p
-frames, an offset in [phi - p + 4, phi - p + 28] (mod 32) meets this.
+frames, counted from the counter showing the slot value and including the 2.5
+frames to the sync_n_N pin, an offset in [phi - p + 4, phi - p + 28] (mod 32)
+meets this.
 
 4.2 ILAS and Configuration Check
 --------------------------------
+
+A lane looks for the ILAS only in CS_DATA and only after it has seen the
+link's request low. The first octet in the code table that is not K28.5
+starts the ILAS and fixes the frame boundary, so this octet becomes octet 0.
+If it is not /R/, the boundary is still taken from it and the missing /R/ is
+an ILAS sequence error.
 
 The ILAS is four multiframes. Each starts with /R/ (K28.0) in octet 0 of its
 first frame and ends with /A/ (K28.3) in octet 1 of its last frame. The
@@ -292,10 +308,14 @@ Octet    Field                  Expected
 13       FCHK                   sum of fields
 =======  =====================  ===============================
 
-A mismatch sets the lane's config error flag and counts. It does not stop the
-link. An ILAS octet that breaks the structure above (a missing /R/, /Q/ or /A/,
-or a control character elsewhere) is an ILAS sequence error and also an
-unexpected control character.
+Bits that hold no field are not checked. The comparison is made in frame 8
+of the second multiframe. A mismatch sets the lane's config error flag and
+counts once. It does not stop the link. An ILAS octet that breaks the
+structure above is an ILAS sequence error. If that octet is a control
+character (a misplaced one, or a different one where /R/, /Q/ or /A/ belongs)
+it is also an unexpected control character. A data octet where /R/, /Q/ or
+/A/ belongs is a sequence error only, and an octet that is not in the code
+table in a data position of the ILAS is not a sequence error.
 
 4.3 User Data
 -------------
@@ -307,7 +327,8 @@ zero gives correct data from the first frame. In user data, K28.7 is accepted
 only in octet 1 (the last octet of a frame) and stands for the data octet
 0xFC, and K28.3 only in octet 1 of the last frame of a multiframe and stands
 for 0x7C. Every other control character in user data is an unexpected
-control character, and its octet is taken as zero.
+control character and enters the descrambler as 0x00. A user data octet that
+is not in the code table enters the descrambler with an undefined value.
 
 4.4 Required Errors and Their Actions
 -------------------------------------
@@ -337,21 +358,33 @@ the ILAS sequence error and the buffer overflow and underflow.
 Each lane has a 256-frame buffer. The release edge of the frame at address A
 is the core edge at which the multiframe counter itself (section 5, before the
 distribution registers) shows frame A + RELEASE_DELAY (mod 256) and phase 0.
-The partition reads address A when its own copy of the counter (lmfc_frame,
-lmfc_phase) shows that value, a fixed number of cycles later, and this delay
-is part of the release-to-pin latency. Both lanes of every link read the same
-address on the same edge. A lane's delay from the counter
-to its buffer write must lie in the window
+The partition reads address A on the edge that ends phase 0 of that frame in
+its own copy of the counter, 4 core cycles after the release edge, and this
+delay is part of the release-to-pin latency. Both lanes of every link read
+the same address on the same edge. A lane's delay from the counter to its
+buffer write must lie in the window
 
     RELEASE_DELAY - 252 <= d <= RELEASE_DELAY - 4   (frames)
 
 where d counts from the counter's value of the write address to the arrival of
 the frame at the buffer. The four frames at each end are the margin for the
-pointer synchronization. A lane outside the window flags an overflow (a
-write reaches unread data) or an underflow (a read reaches an address that
-has not been written). Both checks are masked from SYNC~ assertion until the
-lane's first ILAS frame has been written. A lane delay outside the window
-therefore shows as a flag and a count, never as silently wrong latency.
+pointer synchronization. Both checks run in the core domain on the
+synchronized write pointer and on a fill count that starts at the end of the
+synchronization request and does not wrap, so a lane a whole buffer lap off
+is flagged as well. No lane inside the window is flagged. A lane more than
+two frames outside the window flags an overflow (a write reaches unread
+data) or an underflow (a read reaches an address that has not been
+written). Within two frames outside the window either outcome can occur,
+and the data read there is still the right frame. Both checks are masked
+from SYNC~ assertion until the lane's first ILAS frame has been written. A
+lane delay outside the window therefore shows as a flag and a count, never
+as silently wrong latency.
+
+The checks take RELEASE_DELAY and SYNC_CFG.offset when the link ends its
+synchronization request. A change of RELEASE_DELAY moves the read address at
+the next frame but not the checks, so RELEASE_DELAY must be written while
+the link requests synchronization or be followed by a write of 1 to
+LINK_CTRL.resync.
 
 frame_valid rises with the first user data frame of both lanes, that is the
 frame at the ILAS start address + 128 (mod 256), and falls when the link
@@ -367,14 +400,19 @@ of each frame, so a read and a write never meet in one cycle. With a delay of
 latency by exactly SAMPLE_DELAY frames, and a change of SAMPLE_DELAY takes
 effect on the next frame.
 
+frame_valid is 1 only for a frame that was user data when it was written. It
+therefore rises SAMPLE_DELAY frames after the first user data frame, and an
+increase of SAMPLE_DELAY beyond the number of user data frames written since
+then clears frame_valid until enough frames have been written.
+
 4.7 Latency
 -----------
 
-At SAMPLE_DELAY = 0 a frame reaches out_data_N a fixed number of core cycles
-after its release edge, at most 16. The count ends at the core edge that
-drives the frame onto out_data_N. The count is the same for every link, in
-both modes and after every resynchronization. Its value is measured by the
-testbench and stated in the specification.
+At SAMPLE_DELAY = 0 a frame reaches out_data_N 12 core cycles after its
+release edge. This count is fixed by construction (specification, section
+5.5), the limit is 16 and the testbench measures it. The count ends at the
+core edge that drives the frame onto out_data_N. It is the same for every
+link, in both modes and after every resynchronization.
 
 5 Multiframe Counter
 ====================
@@ -383,10 +421,11 @@ The counter counts 256 frames of two core cycles. It is armed at reset, by a
 write of 1 to SYSREF_CTRL.arm, and after every clock switch has completed.
 While armed, lmfc_valid is 0. The first SYSREF edge after arming aligns the
 counter: if the edge is sampled at core edge E, the counter shows frame 0,
-phase 0 at edge E + 4 (before the three distribution registers). Every later
-edge is only checked. An edge whose sample edge would not align to frame 0
-mod 32, phase 0 sets SYSREF_STATUS.phase_error and leaves the counter as it
-is.
+phase 0 at edge E + 4, and lmfc_frame at the partition ports shows it at
+E + 6. Every later edge is only checked. An edge whose sample edge would not
+align to frame 0 mod 32, phase 0 sets SYSREF_STATUS.phase_error and leaves
+the counter as it is. A write of SYSREF_CTRL.arm in the cycle that acts on an
+aligning edge wins, and the counter is armed again after that edge.
 
 6 Resets
 ========
@@ -395,6 +434,9 @@ Each clock domain has its own reset synchronizer (assert asynchronously,
 release after two clock edges). test_mode bypasses the synchronizers so that
 the tester drives rst_n directly.
 
+The resets and their effects are listed below. The soft reset bits of
+LINK_CTRL act while they are 1 and are blocked while test_mode is 1.
+
 ===================  ==================================  ===============================================================
 Reset                Clears                              Effect on running traffic
 ===================  ==================================  ===============================================================
@@ -402,10 +444,10 @@ rst_n                every core_clk and rx_clk domain,   all links resynchronize
                      the clock select                    to dev_clk_a, aclk registers other than the clock select kept
 aresetn              the AXI4-Lite slave and the aclk    links keep running, clock select and all core and link
                      registers except CLOCK_SELECT       registers kept, an access in flight is lost without a response
-lane soft reset      one lane's rx_clk domain            that link resynchronizes alone and comes back aligned with the
-                                                         others, the other links are not disturbed
-datapath soft reset  the link's core datapath (buffer    frame_valid falls, the link resynchronizes alone and comes
-                     read, deframer, sample delay)       back aligned
+lane soft reset      one lane's rx_clk domain (lane      that link resynchronizes alone and comes back aligned with the
+(LINK_CTRL[5], [6])  receiver, buffer write side)        others, the other links are not disturbed
+datapath soft reset  the link's release, buffer checks   frame_valid falls, the link requests synchronization while the
+(LINK_CTRL[4])       and sample delay valid state        bit is 1, then resynchronizes alone and comes back aligned
 ===================  ==================================  ===============================================================
 
 No port accepts a transfer while the logic behind it is in reset. The first
@@ -419,142 +461,37 @@ access after a reset ends is served normally.
 
 The slave serves one access at a time. If a write (address and data both
 valid) and a read are both waiting in one aclk cycle, the write is served
-first, so a read of the same register returns the new value. Writes always
-write the whole word, and s_axi_wstrb is ignored. awready and wready rise
-together in one cycle for one write. Responses are OKAY (00) or SLVERR (10).
+first, so a read of the same register returns the new value. The exception is
+a write to a core or link register that is held by the core reset (below),
+while the read can be served, which happens only for a read of an aclk
+register. Writes always write the whole word, s_axi_wstrb and address bits
+[1:0] are ignored, and a write to a read-only register is answered OKAY and
+has no effect. awready and wready rise together in one cycle for one write.
+Responses are OKAY (00) or SLVERR (10), and an SLVERR read returns 0.
 
-==========================================  ==================================================
-Access                                      Outcome
-==========================================  ==================================================
-aclk register (0x000 to 0x0FF)              always served at once, OKAY
-core or link register, core_clk running,    passed to core_clk by the four-phase handshake,
-core domain out of reset                    OKAY
-core or link register while the core        the access waits (ready low) until the reset ends,
-domain is in reset and core_clk runs        then is served
-core or link register while core_clk is     accepted, SLVERR after at most 64 aclk cycles,
-stopped                                     a write has no effect
-any access after a timed-out one whose      accepted, SLVERR, until the old handshake has
-handshake has not completed                 completed and its result has been discarded
-address with no register                    SLVERR, a write has no effect
-==========================================  ==================================================
+The outcome of each kind of access is given below. A response comes within
+64 aclk cycles of the address handshake in every case.
 
-core_clk counts as stopped when the aclk side sees no core_clk activity for
-16 aclk cycles. A timed-out write may still take effect later, when core_clk
-resumes, unless a reset clears the core half first. Software reads back to
-check.
-
-The core-in-reset status is set while the core domain's reset is active and
-for at least 8 core cycles after it ends, so the aclk side always sees it.
-
-7.2 Register Map
-----------------
-
-Addresses are byte addresses. Link n's block starts at 0x400 + 0x100 x n, and
-the link register offsets below are added to it. Registers reset to the
-values shown by the reset that clears their domain (section 6). W1C bits are
-cleared by writing 1, W1 bits act on a write of 1 and read 0.
-
-aclk registers (always served):
-
-=======  ==============  ======  ========  ============================================
-Address  Name            Access  Reset     Fields
-=======  ==============  ======  ========  ============================================
-0x000    ID              RO      --        identification, 0x4A525801
-0x004    CLOCK_SELECT    RW      0         [0] select: 0 dev_clk_a, 1 dev_clk_b (reset by rst_n only)
-0x008    CLOCK_STATUS    RO      --        [0] select in effect, [1] core_clk running,
-                                           [2] core in reset, [3] switch in progress
-0x00C    ACCESS_STATUS   W1C     0         [0] timeout seen, [1] stale handshake pending (RO)
-0x010    SCRATCH         RW      0         [31:0] free for software
-=======  ==============  ======  ========  ============================================
-
-Top core registers (served through the handshake):
-
-=======  ==============  ======  ========  ============================================
-Address  Name            Access  Reset     Fields
-=======  ==============  ======  ========  ============================================
-0x100    SYSREF_CTRL     W1      0         [0] arm: re-arm the multiframe counter
-0x104    SYSREF_STATUS   RO/W1C  0         [0] captured (RO), [1] phase error (W1C),
-                                           [15:8] edges seen, saturating (RO)
-0x108    OUTPUT_CTRL     RW      0         [3:0] training enable of links 0 to 3
-0x10C    TRAIN_PATTERN   RW      0x35      [7:0] training pattern
-=======  ==============  ======  ========  ============================================
-
-Link registers (offset from the link's block):
-
-======  ==============  ======  ==========  ==================================================
-Offset  Name            Access  Reset       Fields
-======  ==============  ======  ==========  ==================================================
-0x00    LINK_CTRL       RW/W1   0x04        [0] enable, [1] resync (W1), [2] error report
-                                            enable, [4] datapath soft reset, [5] lane 0 soft
-                                            reset, [6] lane 1 soft reset
-0x04    SYNC_CFG        RW      0x00000800  [2:0] slot, [12:8] offset (frames)
-0x08    RELEASE_DELAY   RW      0x40        [7:0] release delay (frames)
-0x0C    SAMPLE_DELAY    RW      0           [7:0] sample delay (frames)
-0x10    EXPECT_ID       RW      0x01000000  [7:0] DID, [11:8] BID, [20:16] LID of lane 0,
-                                            [28:24] LID of lane 1
-0x14    LINK_STATUS     RO      --          lane 0 in [7:0], lane 1 in [15:8]: [0] CS_DATA,
-                                            [1] frame aligned, [2] ILAS done, [3] config
-                                            match, [4] buffer started; [16] frame_valid,
-                                            [17] sync_req
-0x18    LINK_ERRORS     W1C     0           lane 0 in [7:0], lane 1 in [15:8]: [0] disparity,
-                                            [1] not-in-table, [2] unexpected control, [3] code
-                                            group sync, [4] config mismatch, [5] overflow,
-                                            [6] underflow, [7] ILAS sequence
-0x1C    SNAPSHOT        W1/RO   0           write: copy every counter of both lanes;
-                                            read [0] snapshot in progress
-0x20    ILAS_LANE0_0    RO      0           configuration octets 3..0 of lane 0 (octet 0 in [7:0])
-0x24    ILAS_LANE0_1    RO      0           octets 7..4
-0x28    ILAS_LANE0_2    RO      0           octets 11..8
-0x2C    ILAS_LANE0_3    RO      0           octets 13..12 in [15:0]
-0x30    ILAS_LANE1_0    RO      0           lane 1, as above
-0x34    ILAS_LANE1_1    RO      0
-0x38    ILAS_LANE1_2    RO      0
-0x3C    ILAS_LANE1_3    RO      0
-0x40    COUNT_LANE0_i   RO      0           counter i of lane 0 at 0x40 + 4i, i = 0 .. 9
-0x80    COUNT_LANE1_i   RO      0           counter i of lane 1 at 0x80 + 4i
-0xC0    COUNT_CLEAR     W1      --          write: clear every counter of both lanes
-======  ==============  ======  ==========  ==================================================
-
-Each lane has MON_COUNTERS monitor counters (parameter, 4 to 10) of 32 bits
-that stop at 0xFFFFFFFF. Counter i counts the event below. Counters at or
-above MON_COUNTERS are not built and read zero.
-
-===  ================================================
-i    Event
-===  ================================================
-0    disparity errors
-1    not-in-table errors
-2    unexpected control characters
-3    code group synchronization errors
-4    configuration mismatches
-5    ILAS sequence errors
-6    alignment characters replaced (/F/ and /A/)
-7    user data frames received
-8    buffer overflows
-9    buffer underflows
-===  ================================================
-
-Counter reads return the value of the last snapshot. A snapshot copies the
-counters of both lanes within 8 lane clock cycles after the SNAPSHOT write,
-and SNAPSHOT[0] reads 1 until it has. An event in the same lane cycle as the
-copy is counted in the live counter and shows in the next snapshot, so no
-event is lost or counted twice. A COUNT_CLEAR that meets an event in the same
-lane cycle clears the counter and drops that event.
-
-7.3 Requests on One Resource
-----------------------------
+=====The outcomes where two requests meet on one register or resource are listed
+below.
 
 =====================================  ===========================================================
 Requests                               Outcome
 =====================================  ===========================================================
-buffer write and read on one address   never in one cycle within the window (4 frames margin);
-                                       outside it an overflow or underflow is flagged and the
-                                       data of that frame is not defined
+buffer write and read on one address   never in one cycle within the window (4 frames margin),
+                                       and outside it an overflow or underflow is flagged and
+                                       the data of that frame is not defined
 sample delay SRAM write and read       write in phase 0, read in phase 1, never together
 AXI write and read, one register       write first, the read returns the new value
+W1C write and a flag being set         the set wins, the flag stays 1
 counter snapshot and increment         the increment goes to the live counter and shows in the
                                        next snapshot
+SNAPSHOT write while a snapshot runs   ignored
 counter clear and increment            the clear wins, that event is dropped
+SYSREF_CTRL.arm and an aligning edge   the arm wins, the counter is armed again after the edge
 SYNC_CFG write during synchronization  takes effect at the next deassertion check
-register write and reset               the reset wins; the write waits or is refused (7.1)
+RELEASE_DELAY write, link running      moves the read address, not the buffer checks (4.5)
+lane soft reset and a counter or ILAS  the read data of that lane is not defined
+read of that lane
+register write and reset               the reset wins, and the write waits or is refused (7.1)
 =====================================  ===========================================================

@@ -40,22 +40,37 @@ throughput.
 The design has two levels. ``jrx_link`` is the hardened partition of one link.
 It is placed four times, as ``u_link_0`` to ``u_link_3`` from west to east,
 and link n holds lanes 2n and 2n+1. ``jrx_top`` contains the four partitions
-and the logic that all links share. The sizes below are the estimates of the
-requirements, and the first synthesis replaces them.
+and the logic that all links share. The table below gives the estimates of
+the requirements and the mapped cells of the first synthesis, counted before
+buffering and scan.
 
-=========  ======  =================  =====
-Level      Copies  Cells per copy     SRAMs
-=========  ======  =================  =====
-jrx_link   4       12,000             3
-jrx_top    1       9,000 of its own   0
-Total              57,000             12
-=========  ======  =================  =====
+=========  ======  ==================  ==================  =====
+Level      Copies  Estimate per copy   First synthesis     SRAMs
+=========  ======  ==================  ==================  =====
+jrx_link   4       12,000              10,065              3
+jrx_top    1       9,000 of its own    2,327 of its own    0
+Total              57,000              42,587              12
+=========  ======  ==================  ==================  =====
 
 The monitor counters move the size most. Each lane has ``MON_COUNTERS`` of
-them (planned 8, accepted 4 to 10). One step of the parameter changes the
-total by about 1,200 cells over the eight lanes, for a 32-bit counter, its
-snapshot copy and its incrementer (estimate). The parameter is set at the
-first synthesis to the value that brings the total nearest 57,000 cells.
+them (planned 8, accepted 4 to 10). The first synthesis of the partition at
+three settings is listed below.
+
+============  ===================
+MON_COUNTERS  jrx_link cells
+============  ===================
+4             7,153
+8             9,066
+10            10,065
+============  ===================
+
+One counter of a lane, with its snapshot copy and registered carry, takes
+about 200 cells. Counters 8 and 9 of both lanes are built in the core domain
+of the partition. ``MON_COUNTERS`` is set to 10, the setting that brings the
+total nearest 57,000 cells. Even so the total stays about 14,000 cells under
+the estimate. Buffering, scan and timing repair will add to it, and the
+placed count is compared with the estimate when the partition has been
+placed. No logic is added to reach a size.
 
 2 Clocks and Modes
 ==================
@@ -120,9 +135,9 @@ Lane receiver (2 per link)       jrx_link  rx_clk_N          comma alignment, 8b
                                                              group synchronization, frame alignment, ILAS
                                                              capture and check, descrambler, monitor counters
 Elastic buffer (2 per link)      jrx_link  rx_clk_N write,   2P 256 x 16 SRAM, write address set at the ILAS
-                                           core_clk read     start, Gray-coded pointers for overflow and underflow
+                                           core_clk read     start, Gray-coded write pointer, fill check
 Release and deframer             jrx_link  core_clk          read address from the counter, lane-to-sample
-                                                             mapping
+                                                             mapping, user data start
 Sample delay                     jrx_link  core_clk          1P 256 x 32 SRAM, 0 to 255 frames
 Link registers                   jrx_link  core_clk          register bus slave, counter snapshots, reset
                                                              synchronizers for core_clk and both lanes
@@ -143,44 +158,60 @@ DDR output (4)                   jrx_top   core_clk          output registers at
 
 Each lane receiver runs on its rx_clk_N and takes one 20-bit word per cycle
 from a capture register of the top. Its stages are listed in order in the
-table below.
+table below, each ending in a register. A frame leaves stage 5 exactly 5
+rx_clk cycles after its word reached the rx_data port of the partition, for
+every bit offset and for either position of the first ILAS character.
 
 =====  ============================================================================
 Stage  Function
 =====  ============================================================================
-1      Comma search for K28.5 over the previous and the current word (40 bits) at
-       all 20 bit offsets
-2      Alignment to the locked offset, giving octet 0 and octet 1 as code groups
+1      Comma search for K28.5 at 20 bit positions of a window made of the current
+       word and the last 9 bits of the previous one
+2      Alignment to the locked code group boundary, giving two code groups
 3      Two 8b/10b decoders, with the running disparity passed from octet 0 to
        octet 1 and on to the next word, and the disparity and not-in-table checks
-4      Code group synchronization, frame alignment and ILAS tracking
-5      Control character check by octet position and replacement of /F/ and /A/
-6      Descrambler, 1 + x^14 + x^15
-7      Frame register to the write port of the elastic buffer
+4      Code group synchronization, ILAS start search and frame alignment
+5      ILAS check, control character check by octet position, replacement of /F/
+       and /A/, descrambler (1 + x^14 + x^15) and the write port of the buffer
 =====  ============================================================================
 
-The bit offset is locked in CS_INIT and changes only there. Because a word
-holds two code groups, the offset also decides which code group is octet 0.
-The frame boundary is set by the first /R/ of the ILAS. If that /R/ arrives as
-octet 1, the offset moves by one code group (10 bits), and the frame that
-starts with the /R/ becomes the first frame written to the buffer.
+The boundary is locked in CS_INIT and changes only there. It is kept in the
+first 10 bits of the window, so a frame always ends in the newer word and
+the delay does not depend on the bit offset. Which code group is octet 0 is
+set by the first ILAS character, the first octet in the code table other
+than K28.5 seen in CS_DATA after the link has ended its request. If that
+character arrives as octet 1, the frame register takes octet 1 of one word
+and octet 0 of the next, again without a change of delay.
 
 The ILAS tracker counts the four ILAS multiframes, checks /R/, /Q/ and /A/ at
-their positions, captures the 14 configuration octets and compares them with
-the fixed configuration and with EXPECT_ID. In user data the position check
-accepts K28.7 and K28.3 only where the interface specification, section 4.3,
-allows them, and replaces them by 0xFC and 0x7C before the descrambler. The
-descrambler is cleared at the end of the ILAS.
+their positions, captures the 14 configuration octets and compares them in
+frame 8 of the second multiframe with the fixed configuration and with
+EXPECT_ID. FCHK is compared with DID + BID + LID + 67, the sum of the
+expected fields, which equals the sum of the received fields whenever every
+other field matches. In user data the position check accepts K28.7 and K28.3
+only where the interface specification, section 4.3, allows them, and passes
+them on as 0xFC and 0x7C. Every other control character enters the
+descrambler as 0x00. The descrambler state is held at zero until the first
+user data frame. ILAS done, frame aligned and config match clear when the
+lane stops writing, and the captured octets keep their last values.
 
-The monitor counters count in the lane domain. A snapshot request from the
-link registers crosses to the lane as a toggle, the lane copies all its
-counters into snapshot registers in one rx_clk cycle and answers with a
-toggle. The snapshot registers change only in the copy cycle, and software
-reads them after SNAPSHOT[0] has returned to 0. They are then stable when read
-from core_clk. COUNT_CLEAR crosses the same way.
+Monitor counters 0 to 7 count in the lane domain. Each is split into two
+16-bit halves with a registered carry. A snapshot request from the link
+registers crosses to the lane as a toggle. The lane copies the low halves in
+the cycle that it sees the toggle and the high halves one cycle later, when
+they already hold any pending carry, so every copy is exact. It then answers
+with a toggle, about 5 lane cycles after the request and at most 8. The link
+registers read a lane's counters as 0 until the answer is back, so a read
+never catches a changing snapshot. COUNT_CLEAR and the clear of the error
+flags cross the same way. Counters 8 and 9 count the buffer flags of
+section 3.2 in the core domain of the partition.
 
-The depth of the lane receiver is part of the lane delay d of section 5.3. It
-does not enter the latency from the release edge.
+The lane error flags are sticky in the lane domain, where a new event in the
+clear cycle keeps its flag set. They cross into core_clk as levels through
+two-flop synchronizers. Each lane takes one clear toggle, so its six flags
+are cleared together (interface specification, section 7.2). The depth of
+the lane receiver is part of the lane delay d of section 5.3. It does not
+enter the latency from the release edge.
 
 3.2 Elastic Buffer
 ------------------
@@ -188,90 +219,119 @@ does not enter the latency from the release edge.
 Each lane writes one frame per rx_clk cycle into port A of its 2P 256 x 16
 SRAM, starting with the first ILAS frame. That frame goes to address
 32 x ((slot + 1) mod 8), and the address then advances by one per frame. The
-start address is registered in the core domain when the link deasserts SYNC~
-and is held until the next deassertion. The lane takes it when the first /R/
-arrives, at least 4 frames after the deassertion has reached the transmitter
-(section 5.2). The value is stable when it crosses and needs no synchronizer.
-This held-value crossing is listed for the crossings check.
+start slot follows SYNC_CFG.slot + 1 in the core domain while the link
+requests synchronization and is held from the end of the request. The lane
+takes it when the first ILAS frame arrives, at least 4 frames after the
+deassertion has reached the transmitter (section 5.2). The value is stable
+when it crosses and needs no synchronizer. This held-value crossing is listed
+for the crossings check.
 
-Port B reads on core_clk at the address of section 3.3, once per frame in
-phase 0. The read data is captured by a register at the pin edge of the macro
-with no logic in front (section 4).
+Port B reads on core_clk at the address of section 3.3, once per frame. The
+read data is captured by a register at the pin edge of the macro with no
+logic in front (section 4).
 
-For overflow and underflow detection each side also keeps its pointer in Gray
-code in a register, and the other side takes it through two synchronizer
-flip-flops. The read side flags an underflow when it reads an address that the
-synchronized write pointer has not yet passed. The write side flags an
-overflow when it writes an address that the synchronized read pointer has not
-passed since the previous write of that address. The synchronized pointer lags
-the true one by at most 3.5 frames on the write side (one core_clk register,
-two rx_clk flip-flops and one rx_clk cycle of sampling phase) and by at most
-2.5 frames on the read side (one rx_clk register, two core_clk flip-flops and
-one core_clk cycle of sampling phase). With the 4-frame margin of section 5.3
-this gives three cases:
+Overflow and underflow are both checked in the core domain. The write side
+registers the address of each write in Gray code, and the core side takes it
+through two synchronizer flip-flops per bit. The core side keeps a fill
+count, the last write address seen less the address read, unwrapped from
+the end of the synchronization request. The fill starts at the distance from
+the read address to the ILAS start address (RELEASE_DELAY + 32 - offset),
+loses one per frame read and gains what the write pointer has moved since the
+previous read. A lane that starts later than the window allows therefore
+shows a fill below the limit and not one wrapped by 256. The checks start with
+the first fill that contains the write pointer, after a toggle from the lane
+has told the core side that the first ILAS frame is written. An underflow is
+flagged when the fill falls below 3 and an overflow when it exceeds 252, once
+per stretch outside these limits.
 
-- a lane inside the window never raises a flag,
-- a lane whose data would be wrong (a read before the write, or a write over
-  an unread frame) always raises one,
-- a lane in one of the two 4-frame margins reads correct data and may or may
-  not raise a flag, depending on the clock phases.
+A lane inside the window of section 5.3 gives a fill of 4 to 252. The
+synchronized pointer lags the write, which can only lower the fill, and the
+lower limit of 3 keeps one frame in hand for that lag, so a lane inside the
+window never raises a flag. A lane whose data would be wrong (a read before
+the write, or a write over an unread frame) always raises one. A lane less
+than about 1.5 frames beyond the upper end of the window still reads correct
+data and raises no underflow. The interface specification, section 4.5,
+asks for a flag there, and this point is open (design review, section 2).
 
-From the time the link asserts SYNC~ until the first ILAS frame of the lane
-has been written, both checks of that lane are masked, because the buffer then
-holds no frame of the new alignment.
+While the link requests synchronization or its datapath soft reset is set,
+the fill is held at its start value and both checks are off, because the
+buffer then holds no frame of the new alignment. The start value is taken
+from RELEASE_DELAY and SYNC_CFG.offset at that time, so a change of
+RELEASE_DELAY must come with a resynchronization.
 
 The wrapper ties A_DLY and B_DLY high, holds the BIST ports inactive and sets
-all bit masks, and a write always writes the whole word. The macro has no
-conflict handling between its ports, and none is needed, because inside the
-window the two ports never address one word within 4 frames of each other.
+the bit masks of the write port, and a write always writes the whole word.
+The macro has no conflict handling between its ports, and none is needed,
+because inside the window the two ports never address one word within 4
+frames of each other.
 
 3.3 Release and Deframer
 ------------------------
 
-The partition reads address A of both buffers when its copy of the counter
-(lmfc_frame, lmfc_phase) shows frame A + RELEASE_DELAY (mod 256) and phase 0,
-so the read address is lmfc_frame - RELEASE_DELAY. All eight lanes read the
-same address on the same edge. The read address is registered, the SRAM output
-is registered at the macro and the deframer places lane 2n in bits 15:0 and
-lane 2n+1 in bits 31:16 (interface specification, section 2.3). With F = 2 and
-S = 1 one lane frame is one whole sample, and the deframer does not reorder
-across frames.
+The partition reads address A of both buffers on the edge that ends phase 0
+of frame A + RELEASE_DELAY (mod 256) in its own copy of the counter, the
+port register behind lmfc_frame and lmfc_phase. The read address,
+frame - (RELEASE_DELAY - 1), is formed and registered in phase 1 of the frame
+before. All eight lanes read the same address on the same edge. The read data
+is registered at the macro, and the deframer places lane 2n in bits 15:0 and
+lane 2n+1 in bits 31:16 (interface specification, section 2.3) without a
+register of its own. With F = 2 and S = 1 one lane frame is one whole sample,
+and the deframer does not reorder across frames.
 
-The deframer sets its valid bit with the first user data frame of both lanes,
-at the ILAS start address + 128, and clears it when the link requests
-synchronization or is reset. While the bit is 0 the frame is forced to zero.
+The deframer sets its valid bit when it reads the ILAS start address + 128,
+the first user data frame, and both lanes have started writing. It clears
+the bit when the link requests synchronization, when the datapath soft reset
+is set and at reset.
 
 3.4 Sample Delay
 ----------------
 
-The sample delay SRAM (1P 256 x 32) is written in phase 0 at the frame count
-of the counter copy and read in phase 1 at that count less SAMPLE_DELAY. A
-read and a write never meet in one cycle. Its read data is registered at the
-macro. With a delay of 0 the frame written in phase 0 is read back in phase 1
-of the same frame.
+The sample delay SRAM (1P 256 x 32) is written on the edge that ends phase 0
+and read on the edge that ends phase 1, so a read and a write never meet in
+one cycle. The write address is the frame count of the counter copy, and the
+read address is that count less SAMPLE_DELAY. The read data is registered at
+the macro. With a delay of 0 the frame written in phase 0 is read back in
+phase 1 of the same frame. The partition output register loads frame_data and
+frame_valid only on the edge that ends phase 0, one cycle after the read data
+register.
 
-frame_valid at the partition output rises SAMPLE_DELAY frames after the valid
-bit of the deframer, when the first user data frame leaves the delay, and
-falls together with it. For this the partition counts frames from the rise of
-the deframer valid bit, saturating at 256. Frames still in the delay when the
-link requests synchronization are dropped, and frame_data is zero while
-frame_valid is 0. Old contents of the SRAM therefore never reach the pins
-after a resynchronization.
+frame_valid rises SAMPLE_DELAY frames after the valid bit of the deframer,
+when the first user data frame leaves the delay. For this the partition counts
+the user data frames written in a row, saturating at 256, and marks a frame
+read back as valid only when the count has reached the SAMPLE_DELAY used for
+that read. An increase of SAMPLE_DELAY beyond the count therefore clears
+frame_valid for a while. The count and the valid bits clear with the deframer
+valid bit, so frames still in the delay are dropped, and frame_data is zero
+while frame_valid is 0. Old contents of the SRAM therefore never reach the
+pins after a resynchronization.
 
 3.5 Link Registers
 ------------------
 
 The link registers answer the register bus of the interface specification,
-section 3.1, and hold the link block of its register map (section 7.2). Lane
-status bits cross into core_clk through two-flop synchronizers. Error events
-cross as toggles and set the W1C flags of LINK_ERRORS. The ILAS octets are
-written once per ILAS and read as held values.
+section 3.1, and hold the link block of its register map (section 7.2). The
+partition registers reg_req, reg_write, reg_addr and reg_wdata at its ports,
+performs the access on the next edge and registers reg_ack and reg_rdata with
+it. Lane status bits and the sticky lane error flags cross into core_clk
+through two-flop synchronizers (section 3.1). The buffer flags are set in the
+core domain. A SNAPSHOT write while a snapshot runs is ignored, because two
+toggles in quick succession could cancel in the lane synchronizer.
+
+The ILAS octets, EXPECT_ID, the start slot and the snapshot registers cross
+between the domains as held values without a synchronizer. Each is read only
+while it cannot change: the ILAS octets once the synchronized ILAS done bit is
+1, EXPECT_ID and the start slot long before the lane uses them, and the
+snapshot registers while no snapshot runs. These crossings are listed for the
+crossings check.
 
 The partition receives the raw rst_n and contains the reset synchronizers for
 core_clk and for each lane clock. A lane soft reset bit joins rst_n in front
 of the synchronizer of its lane, and the lane leaves reset on its own clock.
-The datapath soft reset acts in the core domain on the buffer read, the
-deframer and the sample delay.
+The soft reset bits are blocked while test_mode is 1, because a shift of the
+core chain would otherwise reset the lane chains asynchronously. The datapath
+soft reset is not a reset. It holds the synchronization request of the link
+and clears the deframer valid bit, the buffer checks and the valid state of
+the sample delay.
 
 3.6 PHY Capture
 ---------------
@@ -279,25 +339,43 @@ deframer and the sample delay.
 Each rx_data_N word is captured by 20 registers of the top on rx_clk_N. They
 are placed in the south strip under the rx_data pins of their partition and
 are balanced to the lane registers of the partition. The partition then sees
-register-to-register paths on one tree. They have no reset, because they only
-pass data words to the lane receiver, which holds the reset. Their pin timing
-is described in section 9.2.
+register-to-register paths on one tree. They are cleared by rst_n through the
+reset synchronizer of their lane clock in the top. Their pin timing is
+described in section 9.2.
 
 3.7 Clock and Reset Control
 ---------------------------
 
-The glitch-free multiplexer has one enable path per device clock. Each enable
-is synchronized by two flip-flops on the falling edge of its own clock, and an
-enable rises only after the other one has been seen low. The output then
-changes only while the clock concerned is low. If the clock being taken is
-stopped, core_clk stays low until it runs.
+The glitch-free multiplexer has one branch per device clock, and the two
+requests are cross-coupled: a branch requests its clock only while the
+applied select points at it and the enable of the other branch is low. Each
+request passes a two-flop synchronizer on the rising edge of its own clock,
+and the enable is registered on the falling edge. An AND-OR gate merges the
+two gated clocks, so the output changes only while the clock concerned is
+low. If the clock being taken is stopped, core_clk stays low until it runs,
+and a switch back completes at once, because that branch never started.
 
-A clock being left that has stopped would hold its enable indefinitely. A
-toggle flip-flop on each device clock is watched from the other one for this.
-When the clock being left shows no toggle for 8 cycles of the clock being
-taken, its enable path is cleared asynchronously. At that point its gated
-output has not changed for at least 8 cycles, and clearing it cannot cut a
-phase short. CLOCK_STATUS shows the select in effect and a switch in progress.
+The select is applied from the aclk domain. After each change the applied
+select is held for 8 aclk cycles, longer than either branch takes to hand
+over, because a quick write-back could otherwise start one branch while the
+other still carries its request and enable both. Branch A resets enabled, so
+core_clk runs during reset. The branch flip-flops take rst_n, gated by
+test_mode, without a synchronizer, because at its release every flip-flop
+after the first synchronizer stage already holds its next value.
+
+The multiplexer has no watchdog. If a device clock stops while it drives
+core_clk, its enable stays high, and a switch away from it completes only
+when the clock runs again or at rst_n, which returns the select to
+dev_clk_a. Until then core_clk is stopped, CLOCK_STATUS shows a switch in
+progress and core and link accesses end in SLVERR. dev_clk_b must therefore
+keep running from its selection until a switch away from it has completed
+(integration notes, section 3).
+
+Each branch toggles a flag when its enable rises. The flags are synchronized
+into core_clk, and a change of either flag marks a completed switch and
+re-arms the counter (section 5.1). A toggle is used because a level of the
+enable could be missed after a switch to a stopped clock and back.
+CLOCK_STATUS shows the select in effect and a switch in progress.
 
 Each clock domain of the top passes a test multiplexer that selects scan_clk
 while test_mode is high. The reset synchronizer of each domain asserts
@@ -307,69 +385,115 @@ synchronizers so that the tester drives rst_n directly.
 3.8 SYSREF and Multiframe Counter
 ---------------------------------
 
-sysref is sampled by one core_clk register at the root of the core clock tree,
-next to the multiplexers in the southwest corner (section 9.2 gives the
-reason). A second register on the balanced tree retimes it, and an edge is a
-sample of 1 after a sample of 0. The counter holds 8 bits of frame count and 1
-bit of phase. Arming, alignment and checking are described in section 5.1.
+sysref is sampled by one core_clk register, ``u_sysref/sysref_sample``, with
+no logic in front. It is placed at the southwest corner, next to the sysref
+pin, and is clocked from the balanced core tree like the other registers of
+the top. Section 9.2 gives its pin timing, which is still open. A second
+register keeps the previous sample and a third registers the edge, a sample
+of 1 after a sample of 0. The counter holds 8 bits of frame count and 1 bit of
+phase. An aligning edge sampled at edge E is acted on at E + 2, where the
+counter loads frame 255, phase 0, so that it shows frame 0, phase 0 at E + 4.
+Arming, alignment and checking are described in section 5.1.
 
-The counter value, its phase and lmfc_valid reach the four partitions and the
-four DDR clusters through three registers. The first is at the counter, the
-second at the root of the H-tree in the middle of the north strip and the
-third above each partition. All copies are three cycles old, and the four
-links see one value on one edge.
+The counter value, its phase and lmfc_valid pass a trunk register beside the
+counter and one branch register per link, which drive the partition ports two
+cycles after the counter. The partition registers them once more at its
+ports, and the DDR cluster of the link keeps its own copy, so every copy in
+use is three cycles old and the four links see one value on one edge. The
+four branch registers hold equal values and carry a keep attribute, so that
+synthesis does not merge them into one register far from three of the links.
 
 3.9 SYNC~
 ---------
 
 The partition drives sync_req for both the synchronization request and the
-two-frame error report. The top combines it with lmfc_valid and registers
-sync_n_N next to its pin in the north strip. sync_n_N is low during reset.
+two-frame error report. sync_req falls 4 core cycles after the counter shows
+the slot value (interface specification, section 4.1). The request is held
+for at least 16 core cycles (8 frames) after its last cause. A lane that
+leaves CS_DATA in answer to the request is itself a cause, so the hold starts
+again. The DDR cluster
+combines sync_req with its copy of lmfc_valid and registers sync_n_N next to
+its pin in the north strip, one cycle after sync_req and four registers after
+lmfc_valid. sync_n_N is low during reset.
+
+Each lane sends a toggle for a disparity, not-in-table or unexpected control
+error while it is in CS_DATA and the link does not request synchronization.
+The link starts a report on the next edge that ends phase 0 of its counter
+copy and drops toggles during the report and the two frames after it.
 
 3.10 Register Interface
 -----------------------
 
 The AXI4-Lite slave serves one access at a time with writes first, and the
-aclk registers (0x000 to 0x0FF) are served in the aclk domain. A core or link
+aclk registers (0x000 to 0x010) are served in the aclk domain. A core or link
 access crosses to core_clk by a four-phase handshake. The aclk side holds
 address, data and direction stable and raises a request, which core_clk takes
-through two flip-flops. The core side performs the access, on a top register
-directly or on a link through the register bus, raises an acknowledge with the
-read data held, and drops it when it sees the request low. The aclk side takes
-the acknowledge through two flip-flops, captures the held read data, drops the
-request and raises a new request only after it has seen the acknowledge low.
-rst_n and aresetn (synchronized into core_clk) both clear the core half, to
-avoid an acknowledge from before a reset completing a later access.
+through two flip-flops. The core side takes a request only when it has seen
+it high on two edges in a row, so a synchronizer stage left holding an old
+request over a core_clk pause cannot start an access while the aclk side
+rewrites the payload. It performs the access, on a top register directly or
+on a link through the register bus, raises an acknowledge with the read data
+held, and drops it when it sees the request low. The aclk side takes the
+acknowledge through two flip-flops, samples the read data and confirms the
+answer 3 aclk cycles later, with SLVERR if it has seen a core reset in the
+meantime. It drops the request and raises a new request only after it has
+seen the acknowledge low.
 
-The core clock activity detector samples bit 2 of a free-running core_clk
-counter (core_clk / 8) through two aclk flip-flops and declares core_clk
-stopped after 16 aclk cycles without a change. A plain toggle flip-flop on
-core_clk would not work here, because in mode A it runs at the aclk frequency
-and can be sampled at the same level on every aclk edge while core_clk runs.
+The core half is cleared by rst_n only. After its reset stretch it waits for
+a request seen low, so a request raised before the aclk side has seen the
+reset is never served, and its SLVERR means that it had no effect. aresetn does not reach the
+core half. After aresetn the aclk side raises no request until it has seen
+the core half idle with its acknowledge low, so an answer to an access from
+before aresetn completes nothing. The request payload (address, data and
+direction) is cleared by rst_n and not by aresetn, because aresetn must not
+change the payload while the core half may still be reading it.
+
+The core clock activity detector divides core_clk by 4 in a counter whose
+reset follows aresetn through its own core_clk reset synchronizer, samples
+the top bit through two aclk flip-flops and declares core_clk stopped after
+16 aclk cycles without a change. The divider must not be shorter, because in
+mode A core_clk runs at exactly twice the aclk frequency and a divide by 2
+could be sampled at the same level on every aclk edge while core_clk runs.
 The core-in-reset status is the core reset stretched by 8 core cycles and
 synchronized into aclk. The outcomes of an access while the core domain is in
 reset or core_clk is stopped, and after a timeout, are those of the interface
 specification, section 7.1.
 
 The register bus sends one access at a time to the link selected by the
-address (block 0x400 + 0x100 x n) and waits for its reg_ack.
+address (block 0x400 + 0x100 x n), registered at the top end because the
+farthest link is about 3.6 mm away, and waits for its reg_ack. A link that
+gives no reg_ack within 16 core cycles ends the access with SLVERR.
+
+The latencies below follow from the RTL and vary by a cycle or two with the
+phases of the synchronizers. They are counted in aclk cycles from the address
+handshake to the response, and only the bound of 64 cycles is specified.
+
+================================  ======  ======
+Access                            mode_a  mode_b
+================================  ======  ======
+core register                     10      11
+link register                     12      14
+link that never answers           18      23
+timeout with core_clk stopped     58      58
+================================  ======  ======
 
 3.11 DDR Output
 ---------------
 
 Each link has a DDR cluster in the north strip above its partition, next to
-its out_data_N and out_clk_N pins. A top pipeline register takes frame_data
-from the partition pin, and the output registers load the frame on the core
-edge between two out_clk_N edges. out_clk_N is made by a core_clk flip-flop in
-the same cluster and changes one core cycle after each data change. The load
-enable and the out_clk_N level are decoded from the cluster copy of the
-counter. A rising out_clk_N edge marks a frame from an even buffer address and
-a falling edge one from an odd address (section 5.4).
+its out_data_N and out_clk_N pins. A pipeline register of the cluster takes
+frame_data from the partition pin, and the output registers load on the edge
+that ends phase 0 of the cluster's counter copy. out_clk_N is made by a
+core_clk flip-flop in the same cluster and moves on the edge that ends phase
+1, one core cycle after each data change. A rising out_clk_N edge marks a
+word loaded while the copy shows an even frame and a falling edge one loaded
+on an odd frame (section 5.4). While frame_valid is 0 the registers load
+zeros.
 
 When training is enabled for the link, the output registers load the training
-pattern of the interface specification, section 2.3, instead of the frame. The
-sequence index is the buffer read address mod 8, taken from the same counter
-copy.
+pattern of the interface specification, section 2.3, instead of the frame,
+and training has priority over data. The sequence index is the frame number
+of the cluster's counter copy mod 8.
 
 4 Memories
 ==========
@@ -407,9 +531,11 @@ shipped.
 
 The multiframe counter counts 256 frames (eight multiframes) of two core
 cycles. It is armed at reset, by a write of 1 to SYSREF_CTRL.arm and after
-every clock switch, and lmfc_valid is 0 while it is armed. The first SYSREF
-edge after arming aligns it (interface specification, section 5), sets
-SYSREF_STATUS.captured and sets lmfc_valid.
+every completed clock switch (section 3.7), including the switch back from a
+stopped dev_clk_b, and lmfc_valid is 0 while it is armed. The first SYSREF
+edge after arming aligns it (interface specification, section 5) and sets
+lmfc_valid, which SYSREF_STATUS.captured shows. The edge count of
+SYSREF_STATUS saturates at 255 and is cleared only by rst_n.
 
 Later edges are only checked. An edge that would not align the counter to
 frame 0 mod 32 and phase 0 sets SYSREF_STATUS.phase_error and leaves the
@@ -430,7 +556,8 @@ alone comes back aligned with the others.
 The offset fixes which multiframe boundary of the transmitter starts the ILAS.
 Let the boundaries of the transmitter lie phi frames after those of the
 counter, and let the deassertion take p frames to reach the transmitter, with
-p including the core clock insertion, the output path, the board and the
+p including the 2.5 frames from the counter to the sync_n_N register (section
+3.9), the core clock insertion, the output path, the board and the
 synchronizer of the transmitter. The deassertion then arrives at frame
 32 x slot + offset + p, and the transmitter starts its ILAS at its next
 boundary. If the arrival lies close to one of its boundaries, a small change
@@ -452,8 +579,9 @@ frames on each side and is the value to program when phi and p are known.
 ---------------------------------------
 
 Each lane writes the frame that carries the first /R/ at address
-A0 = 32 x ((slot + 1) mod 8) and each later frame at the next address. All links
-read address A when the counter shows A + RELEASE_DELAY. RELEASE_DELAY is in
+A0 = 32 x ((slot + 1) mod 8) and each later frame at the next address. All
+links release address A when the counter shows A + RELEASE_DELAY and read it
+4 core cycles later (section 3.3). RELEASE_DELAY is in
 frames, that is whole multiframes plus the RBD frame count of the JESD204B
 link-layer overview, section 4.3.
 
@@ -468,8 +596,9 @@ end the lane is released correctly when both conditions below hold. ::
     d <= RELEASE_DELAY - m          written at least m frames before its read
     d >= RELEASE_DELAY - 256 + m    read at least m frames before it is overwritten
 
-The margin covers the lag of the synchronized pointers, at most 3.5 frames
-(section 3.2). With m = 4 the window is
+The margin covers the lag of the synchronized write pointer and the
+sampling of the fill in the core domain (section 3.2). With m = 4 the window
+is
 RELEASE_DELAY - 252 <= d <= RELEASE_DELAY - 4, 248 frames wide (interface
 specification, section 4.5). In mode A that is 3.6 us of lane skew.
 
@@ -501,31 +630,32 @@ timing cannot see this.
 5.5 Release-to-Pin Latency
 --------------------------
 
-The count starts at the release edge, at which the counter itself (before the
-distribution registers) shows A + RELEASE_DELAY and phase 0, and ends at the
-core edge that drives the frame onto out_data_N. The stages at a sample delay
-of 0 are listed below. The figures are estimates from the plan, and the
-testbench measures the count.
+The count starts at the release edge T, at which the counter itself (before
+the distribution registers) shows A + RELEASE_DELAY and phase 0, and ends at
+the core edge that drives the frame onto out_data_N. The stages at a sample
+delay of 0 are listed below.
 
 ==================================================  ===========
-Stage                                               Core edges
+Stage                                               Core edge
 ==================================================  ===========
-Counter distribution (three registers)              3
-Read address register                               1
-SRAM read (address taken by the macro)              1
-Read data register at the macro                     1
-Deframer register                                   1
-Sample delay write (phase 0) and read (phase 1)     2
-Sample delay read data register                     1
-Partition output register (frame_data)              1
-Top pipeline register                               1
-DDR output register                                 1
-Total (estimate)                                    13
+Trunk and branch registers (partition ports)        T + 2
+Partition port register                             T + 3
+Elastic buffer read (address taken by the macro)    T + 4
+Read data register at the macro                     T + 5
+Sample delay write (edge ending phase 0)            T + 6
+Sample delay read (edge ending phase 1)             T + 7
+Read data register at the macro                     T + 8
+Partition output register (frame_data)              T + 10
+DDR cluster pipeline register                       T + 11
+DDR output register (out_data_N)                    T + 12
 ==================================================  ===========
 
-The release of phase 0 places the sample delay write on phase 0 and the DDR
-load on phase 1 without extra cycles. The estimate leaves 3 cycles against the
-limit of 16. A sample delay of D frames adds 2 x D core cycles.
+The partition output register loads only on the edge that ends phase 0, so
+T + 9 passes without a stage, and the DDR load then falls on the edge that
+ends phase 0 of the cluster's copy without further cycles. The count is 12
+core cycles by construction, 4 under the limit of 16. The figure measured by
+the testbench is the result, and this table is its derivation. A sample delay
+of D frames adds 2 x D core cycles.
 
 5.6 Resynchronization Measurement
 ---------------------------------
@@ -536,13 +666,17 @@ one cycle count from SYSREF to the first sample. The count runs from the core
 edge E at which sysref is sampled to the edge that drives the first user data
 frame onto out_data_N. A resynchronization that completes one counter period
 later releases its first frame one period (512 core cycles) later, so the
-count is taken modulo 512. From the rules above it is ::
+count is taken modulo 512.
 
-    count = 4 + 2 x ((A0 + 128 + RELEASE_DELAY) mod 256) + L + 2 x SAMPLE_DELAY   (mod 512)
+The counter shows frame 0, phase 0 at E + 4 (section 3.8). The first user
+data frame is the one at address A0 + 128, whose release edge T comes
+2 x ((A0 + 128 + RELEASE_DELAY) mod 256) core cycles later, and it reaches
+the pins at T + 12 + 2 x SAMPLE_DELAY (section 5.5). The count is therefore ::
 
-where A0 is the ILAS start address of section 5.3 and L the release-to-pin
-count of section 5.5. With the reset values (slot 0, RELEASE_DELAY 64,
-SAMPLE_DELAY 0) the count is 452 + L.
+    count = 16 + 2 x ((A0 + 128 + RELEASE_DELAY) mod 256) + 2 x SAMPLE_DELAY   (mod 512)
+
+where A0 is the ILAS start address of section 5.3. With the reset values
+(slot 0, so A0 = 32, RELEASE_DELAY 64, SAMPLE_DELAY 0) the count is 464.
 
 6 Errors
 ========
@@ -572,10 +706,11 @@ interface specification, section 6, gives what each reset clears and what it
 does to running traffic. The reasons are these.
 
 rst_n clears all core_clk and rx_clk domains and re-arms the counter, and all
-links resynchronize. It also returns CLOCK_SELECT to dev_clk_a. Otherwise a
-chip reset while a stopped dev_clk_b is selected would leave core_clk stopped
-and the core-in-reset status set indefinitely, because the synchronizer needs
-core_clk edges to release.
+links resynchronize. It also returns CLOCK_SELECT and the multiplexer to
+dev_clk_a at once, because the branch flip-flops take rst_n directly (section
+3.7). Otherwise a chip reset while a stopped dev_clk_b is selected would leave
+core_clk stopped and the core-in-reset status set indefinitely, because the
+synchronizer needs core_clk edges to release.
 
 aresetn clears only the AXI4-Lite slave and the aclk registers, and keeps
 CLOCK_SELECT. A clock switch on aresetn alone would move core_clk under
@@ -588,9 +723,10 @@ A lane soft reset clears one lane domain. The lane returns to CS_INIT, its
 link requests synchronization, and the transmitter sends K28.5 on both lanes
 of the link. Because the counter keeps running and the slot fixes the write
 address, the link comes back aligned with the other links, which are not
-disturbed. The datapath soft reset clears the buffer read, the deframer and
-the sample delay of one link, and frame_valid falls. The link resynchronizes
-alone in the same way.
+disturbed. The datapath soft reset holds the synchronization request of one
+link and clears its deframer valid bit, buffer checks and sample delay valid
+state, and frame_valid falls. When the bit is written back to 0, the link
+resynchronizes alone in the same way.
 
 No port accepts a transfer while the logic behind it is in reset. The
 partition gives no reg_ack in reset, the AXI4-Lite slave holds its ready
@@ -633,11 +769,10 @@ Reset, test    rst_n, test_mode, scan_clk,        west             section 9.4
 =============  =================================  ===============  ==================================================
 
 Sign-off counts each budget from the mean clock arrival at the registers of
-the level, and the registers on port paths lie within 300 ps of that mean. The
-sysref root register of section 9.2 is the one exception. The budget of sysref
-is on core_clk, the clock that samples it, and not on the device clock, whose
-only registers are the multiplexer synchronizers. The partition ports are
-register-to-register paths on the balanced trees.
+the level, and the registers on port paths lie within 300 ps of that mean.
+The budget of sysref is on core_clk, the clock that samples it, and not on
+the device clock, whose only registers are the multiplexer synchronizers. The
+partition ports are register-to-register paths on the balanced trees.
 
 9.2 Pin-Referenced Inputs
 -------------------------
@@ -656,16 +791,20 @@ setup (T - 5.8 ns less setup time and uncertainty, about 8.2 ns in mode A)
 leaves ample room. The flow gives hold repair this requirement, referenced to
 the rx_clk pin, so that it inserts the delay.
 
-sysref changes 0.4 to 3.3 ns after the device clock at the pin. A sample
-register on the balanced tree (5.1 ns insertion at the slow corner, about half
-at the fast corner) would take the edge in one core cycle at the slow corner
-and in the next at the fast corner, which breaks the fixed latency. A delay
-that fixes the pin timing fails sign-off setup instead. sysref is therefore
-sampled by one core_clk register at the root of the tree (section 3.8), whose
-clock arrives within about 1 ns of the pin, and the path from it to the
-counter is an ordinary timed core_clk path, repaired for hold by the flow.
-This register is listed, with this reason, as a register clocked apart for pin
-timing in the sign-off configuration of the top.
+sysref changes 0.4 to 3.3 ns after the device clock at the pin. It is
+sampled by ``u_sysref/sysref_sample`` (section 3.8), which sits at the
+southwest corner on the balanced tree (5.1 ns insertion at the slow corner,
+about half at the fast corner). Referenced to the pin, such a register can
+take the edge in one core cycle at the slow corner and in the next at the
+fast corner, which would break the fixed latency, and a delay that fixes the
+pin timing fails sign-off setup instead. Capture across the corners has not
+yet been checked from the pins, because the flat pin-referenced timing check
+has not been run, and design review case S2 stays open. The planned fix is a
+sample register at the root of the tree, whose clock arrives within about
+1 ns of the pin, with an ordinary timed core_clk path to the counter that the
+flow repairs for hold. That register would be listed, with this reason, as a
+register clocked apart for pin timing in the sign-off configuration of the
+top.
 
 The flat timing script checks both inputs from their clock pins at the slow
 and the fast corner.
@@ -746,8 +885,10 @@ Die                  3,640 x 1,455    aspect ratio 2.50
 
 The partition core is sized at 53% utilization (cells and macros over the
 core) from the placed area with scan flip-flops, not from the plain synthesis.
-The figures below are estimates from the plan and are derived again from the
-first placed partition.
+The figures below are estimates from the plan, built on 12,000 cells per
+partition. The first synthesis gives 10,065 cells (section 1.2), so the
+placed area is likely to be lower, but the outline is kept until the first
+placed partition gives the area.
 
 ================================================  ============
 Item                                              Area (um2)
@@ -782,8 +923,9 @@ channels (3 x 25 um) and 25 um at the east edge, 3,640 um in all. The height
 is the south strip (30 um), the partition (1,035 um) and the north strip,
 which takes about 390 um to the die edge (about 375 um inside the core margin)
 and gives 1,455 um and an aspect ratio of 2.50. The north strip is far larger
-than its logic needs (the 9,000 cells of the top fill about 15% of it), which
-leaves room for the clock branches and for later repairs.
+than its logic needs, which leaves room for the clock branches and for later
+repairs. The 9,000 cells of the top in the estimate would fill about 15% of
+it, and the first synthesis gives about 2,300.
 
 The west column keeps about 100 registers and the clock trunk, after the
 AXI4-Lite slave and its registers moved to the north strip (estimate).
@@ -986,5 +1128,6 @@ RTL freeze: not declared.
 
 The partition outline joins the sign-off limits at RTL freeze. The figures
 marked as estimates are those of the plan and the kit data. The first
-synthesis, the first placed partition and the testbench replace them with
-measured values.
+synthesis has given the cell counts of section 1.2, before buffering and
+scan. The first placed partition and the testbench replace the other
+estimates with measured values.
