@@ -41,6 +41,7 @@ check-early: link-gpl top-synth
 # ----------------------------------------------------------------------------
 
 -include scripts/checks.mk
+-include scripts/scan.mk
 
 clean:
 	rm -rf build/*
