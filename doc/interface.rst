@@ -472,7 +472,150 @@ Responses are OKAY (00) or SLVERR (10), and an SLVERR read returns 0.
 The outcome of each kind of access is given below. A response comes within
 64 aclk cycles of the address handshake in every case.
 
-=====The outcomes where two requests meet on one register or resource are listed
+==========================================  ====================================================
+Access                                      Outcome
+==========================================  ====================================================
+aclk register (0x000 to 0x010)              always served at once, OKAY
+core or link register, core_clk running,    passed to core_clk by the four-phase handshake,
+core domain out of reset                    OKAY
+core or link register while the core        waits (ready low) until the reset ends, then is
+domain is in reset and core_clk runs        served
+core or link register, core_clk already     accepted, SLVERR after 2 aclk cycles, no request
+seen stopped                                is raised, a write has no effect
+core or link register, core_clk stops       SLVERR at the end of the wait (56 aclk cycles);
+during the access                           the request stays up (stale handshake)
+any core or link access while a stale       accepted, SLVERR at once, until the old handshake
+handshake is pending                        has completed or the core half was seen in reset
+core reset during an access in flight       SLVERR; the core half refuses a request it did not
+                                            see low after its reset, so the write had no effect
+link that does not answer                   SLVERR after 16 core cycles
+address with no register                    SLVERR, a write has no effect
+==========================================  ====================================================
+
+Addresses with no register are 0x014 to 0x0FF, 0x110 to 0x3FF, 0x800 to
+0xFFF, and the link offsets 0x68 to 0x7C, 0xA8 to 0xBC and 0xC4 to 0xFC.
+core_clk counts as stopped when the aclk side sees no change of core_clk / 4
+for 16 aclk cycles. ACCESS_STATUS[0] is set by a timeout and by a refusal
+for a stopped core_clk. A timed-out write may still take effect later, when
+core_clk resumes, unless a reset clears the core half first. Software reads
+back to check.
+
+The core-in-reset status is set while the core domain's reset is active and
+for 8 core cycles after it ends, so the aclk side always sees it. After
+aresetn the ready signals stay low for 4 to 8 aclk cycles until that status
+is known, and a new request is raised only once the core half is idle with
+its acknowledge low, so an acknowledge from before the reset never completes
+a later access.
+
+7.2 Register Map
+----------------
+
+Addresses are byte addresses. Link n's block starts at 0x400 + 0x100 x n, and
+the link register offsets below are added to it. Registers reset to the
+values shown by the reset that clears their domain (section 6). W1C bits are
+cleared by writing 1, W1 bits act on a write of 1 and read 0.
+
+aclk registers (always served):
+
+=======  ==============  ======  ========  ============================================
+Address  Name            Access  Reset     Fields
+=======  ==============  ======  ========  ============================================
+0x000    ID              RO      --        identification, 0x4A525801
+0x004    CLOCK_SELECT    RW      0         [0] select: 0 dev_clk_a, 1 dev_clk_b (reset by rst_n only)
+0x008    CLOCK_STATUS    RO      --        [0] select in effect, [1] core_clk running,
+                                           [2] core in reset, [3] switch in progress
+0x00C    ACCESS_STATUS   W1C     0         [0] timeout seen, [1] stale handshake pending (RO)
+0x010    SCRATCH         RW      0         [31:0] free for software
+=======  ==============  ======  ========  ============================================
+
+Top core registers (served through the handshake):
+
+=======  ==============  ======  ========  ============================================
+Address  Name            Access  Reset     Fields
+=======  ==============  ======  ========  ============================================
+0x100    SYSREF_CTRL     W1      0         [0] arm: re-arm the multiframe counter
+0x104    SYSREF_STATUS   RO/W1C  0         [0] captured (RO), [1] phase error (W1C),
+                                           [15:8] edges seen, saturating (RO)
+0x108    OUTPUT_CTRL     RW      0         [3:0] training enable of links 0 to 3
+0x10C    TRAIN_PATTERN   RW      0x35      [7:0] training pattern
+=======  ==============  ======  ========  ============================================
+
+Link registers (offset from the link's block):
+
+======  ==============  ======  ==========  ==================================================
+Offset  Name            Access  Reset       Fields
+======  ==============  ======  ==========  ==================================================
+0x00    LINK_CTRL       RW/W1   0x04        [0] enable, [1] resync (W1), [2] error report
+                                            enable, [4] datapath soft reset, [5] lane 0 soft
+                                            reset, [6] lane 1 soft reset
+0x04    SYNC_CFG        RW      0x00000800  [2:0] slot, [12:8] offset (frames)
+0x08    RELEASE_DELAY   RW      0x40        [7:0] release delay (frames)
+0x0C    SAMPLE_DELAY    RW      0           [7:0] sample delay (frames)
+0x10    EXPECT_ID       RW      0x01000000  [7:0] DID, [11:8] BID, [20:16] LID of lane 0,
+                                            [28:24] LID of lane 1
+0x14    LINK_STATUS     RO      --          lane 0 in [7:0], lane 1 in [15:8]: [0] CS_DATA,
+                                            [1] frame aligned, [2] ILAS done, [3] config
+                                            match, [4] buffer started; [16] frame_valid,
+                                            [17] sync_req
+0x18    LINK_ERRORS     W1C     0           lane 0 in [7:0], lane 1 in [15:8]: [0] disparity,
+                                            [1] not-in-table, [2] unexpected control, [3] code
+                                            group sync, [4] config mismatch, [5] overflow,
+                                            [6] underflow, [7] ILAS sequence
+0x1C    SNAPSHOT        W1/RO   0           write: copy every counter of both lanes;
+                                            read [0] snapshot in progress
+0x20    ILAS_LANE0_0    RO      0           configuration octets 3..0 of lane 0 (octet 0 in [7:0])
+0x24    ILAS_LANE0_1    RO      0           octets 7..4
+0x28    ILAS_LANE0_2    RO      0           octets 11..8
+0x2C    ILAS_LANE0_3    RO      0           octets 13..12 in [15:0]
+0x30    ILAS_LANE1_0    RO      0           lane 1, as above
+0x34    ILAS_LANE1_1    RO      0
+0x38    ILAS_LANE1_2    RO      0
+0x3C    ILAS_LANE1_3    RO      0
+0x40    COUNT_LANE0_i   RO      0           counter i of lane 0 at 0x40 + 4i, i = 0 .. 9
+0x80    COUNT_LANE1_i   RO      0           counter i of lane 1 at 0x80 + 4i
+0xC0    COUNT_CLEAR     W1      --          write: clear every counter of both lanes
+======  ==============  ======  ==========  ==================================================
+
+Each lane has MON_COUNTERS monitor counters (parameter, 4 to 10) of 32 bits
+that stop at 0xFFFFFFFF. Counter i counts the event below. Counters at or
+above MON_COUNTERS are not built and read zero.
+
+===  ================================================
+i    Event
+===  ================================================
+0    disparity errors
+1    not-in-table errors
+2    unexpected control characters
+3    code group synchronization errors
+4    configuration mismatches
+5    ILAS sequence errors
+6    alignment characters replaced (/F/ and /A/)
+7    user data frames received
+8    buffer overflows
+9    buffer underflows
+===  ================================================
+
+Counters 0 to 7 count on the lane clock and counters 8 and 9 in the core
+domain, where the buffer checks are made; each stretch of a lane outside the
+window counts once. Counter reads return the value of the last snapshot. A
+snapshot copies the counters of both lanes within 8 lane clock cycles after
+the SNAPSHOT write, and SNAPSHOT[0] reads 1 until it has; a lane's counters
+read zero while its copy runs. An event in the same lane cycle as the copy is
+counted in the live counter and shows in the next snapshot, so no event is
+lost or counted twice. COUNT_CLEAR clears the live counters, not the last
+snapshot, and a clear that meets an event in the same lane cycle drops that
+event.
+
+The ILAS_LANE registers read zero until the lane's ILAS is done. A write of 1
+to any lane-owned bit of LINK_ERRORS (bits 0 to 4 and 7 of that lane) clears
+all of that lane's lane-owned flags, because the lane has one clear; bits 5
+and 6 clear one by one. A flag set in the same cycle as its clear stays 1.
+The SYSREF edge count is cleared only by reset.
+
+7.3 Requests on One Resource
+----------------------------
+
+The outcomes where two requests meet on one register or resource are listed
 below.
 
 =====================================  ===========================================================

@@ -87,11 +87,25 @@ module jrx_clock_switch (
     end
 
     // Branch B
+    //
+    // The request synchronizer is cleared while dev_clk_b is deselected and
+    // enable_b is low. A request taken just before dev_clk_b stopped would
+    // otherwise stay there and raise enable_b under a running branch A when
+    // the clock returns. Holding the clear off while enable_b is high lets a
+    // switch away from a running branch drain as before. The select hold
+    // outlasts a handover to a running dev_clk_b, so the clear never lands
+    // between request_b_sync rising and enable_b taking it, and request_b is
+    // still low when the clear is released. Branch A needs no clear, because
+    // aclk stops with dev_clk_a.
+    logic request_b_rst_n;
+
+    assign request_b_rst_n = branch_rst_n & (select_applied | enable_b);
+
     jrx_sync #(
         .RESET_VALUE(1'b0)
     ) u_request_sync_b (
         .clk   (dev_clk_b),
-        .rst_n (branch_rst_n),
+        .rst_n (request_b_rst_n),
         .d     (request_b),
         .q     (request_b_sync)
     );
