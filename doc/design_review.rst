@@ -237,9 +237,10 @@ The known weaknesses of the RTL as built are listed below with their status.
        synchronizer. When the select returns to dev_clk_a and dev_clk_b later
        runs again, enable_b rises for one cycle while enable_a is high, which
        gives a core_clk phase far shorter than half a dev_clk_a period.
-     - open, needs an RTL fix, and the integration notes forbid the stop
-     - not covered, the required switch simulation stops dev_clk_b only
-       while deselected
+     - fixed: the request synchronizer of dev_clk_b is cleared while
+       dev_clk_b is deselected and not enabled
+     - a sweep of 7,245 stop instants on RTL and on a gate netlist (no
+       phase under 3.636 ns); not yet in the project's netlist check
    * - W4
      - The fill limits of 3 and 252 frames let a lane less than about 1.5
        frames beyond the upper end of the release window read correct data

@@ -85,8 +85,8 @@ Clock       Frequency          Requirement
 dev_clk_a   137.5 MHz          always running while the block is in use, because aclk is
                                made from it and rst_n returns core_clk to it
 dev_clk_b   100 MHz            asynchronous to dev_clk_a, needed in mode B only, may stop
-                               while not selected, must not stop between a write that
-                               selects it and the end of a later switch away from it
+                               while not selected; if it stops while it drives core_clk,
+                               a switch back to dev_clk_a waits until it runs again
 aclk        68.75 MHz          dev_clk_a / 2 from the clock generator, any phase
 rx_clk_N    68.75 MHz (mode    frequency-locked to the device clock of the mode, with any
             A), 50 MHz         phase and any skew between lanes that the release window
