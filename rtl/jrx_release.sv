@@ -61,16 +61,27 @@ module jrx_release (
     // User data starts four multiframes after the ILAS start address, which
     // inverts the top bit of the slot.
     logic [7:0] first_address;
+    logic       first_read;
+    logic       lap_pending;
 
     assign first_address = {start_slot ^ 3'b100, 5'd0};
+    assign first_read    = read_enable & (read_address == first_address);
 
+    // The first user frame is read fill_start + 128 frames after the SYNC~
+    // release. Beyond 256 frames the read address passes the first address
+    // once before that frame is written, so that pass is skipped.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_valid <= 1'b0;
+            lap_pending   <= 1'b0;
         end else if (clear) begin
             release_valid <= 1'b0;
-        end else if (read_enable & (read_address == first_address) & (&lane_started)) begin
-            release_valid <= 1'b1;
+            lap_pending   <= fill_start > 10'd128;
+        end else if (first_read) begin
+            lap_pending <= 1'b0;
+            if (!lap_pending && (&lane_started)) begin
+                release_valid <= 1'b1;
+            end
         end
     end
 
