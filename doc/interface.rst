@@ -389,6 +389,10 @@ LINK_CTRL.resync.
 frame_valid rises with the first user data frame of both lanes, that is the
 frame at the ILAS start address + 128 (mod 256), and falls when the link
 requests synchronization or is reset. While frame_valid is 0, frame_data is 0.
+That frame is read RELEASE_DELAY + 160 - SYNC_CFG.offset frames after the end
+of the synchronization request. Where this exceeds 256 frames, the read
+address passes the same address once before the frame is written, and that
+pass does not raise frame_valid.
 
 4.6 Sample Delay
 ----------------
