@@ -1,0 +1,1958 @@
+// ============================================================================
+// jrx_tb.sv  Self-checking top-level testbench for jrx_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module jrx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ID_REG        = 12'h000;
+  localparam logic [11:0] CLOCK_SELECT  = 12'h004;
+  localparam logic [11:0] CLOCK_STATUS  = 12'h008;
+  localparam logic [11:0] ACCESS_STATUS = 12'h00C;
+  localparam logic [11:0] SCRATCH       = 12'h010;
+  localparam logic [11:0] SYSREF_CTRL   = 12'h100;
+  localparam logic [11:0] SYSREF_STATUS = 12'h104;
+  localparam logic [11:0] OUTPUT_CTRL   = 12'h108;
+  localparam logic [11:0] TRAIN_PATTERN = 12'h10C;
+
+  localparam int LINK_CTRL     = 'h00;
+  localparam int SYNC_CFG      = 'h04;
+  localparam int RELEASE_DELAY = 'h08;
+  localparam int SAMPLE_DELAY  = 'h0C;
+  localparam int EXPECT_ID     = 'h10;
+  localparam int LINK_STATUS   = 'h14;
+  localparam int LINK_ERRORS   = 'h18;
+  localparam int SNAPSHOT      = 'h1C;
+  localparam int ILAS_LANE0    = 'h20;
+  localparam int ILAS_LANE1    = 'h30;
+  localparam int COUNT_LANE0   = 'h40;
+  localparam int COUNT_LANE1   = 'h80;
+  localparam int COUNT_CLEAR   = 'hC0;
+
+  localparam logic [31:0] LINK_ENABLE     = 32'h0000_0005;
+  localparam logic [31:0] LINK_RESYNC     = 32'h0000_0007;
+  localparam logic [31:0] DATAPATH_RESET  = 32'h0000_0015;
+  localparam logic [31:0] LINK_UP_STATUS  = 32'h0001_1F1F;
+
+  localparam int OKAY   = 0;
+  localparam int SLVERR = 2;
+
+  localparam int TX_CGS = 0;
+
+  localparam int INJECT_DISPARITY    = 1;
+  localparam int INJECT_NOT_IN_TABLE = 2;
+  localparam int INJECT_CONTROL      = 3;
+  localparam int INJECT_SYNC_LOSS    = 4;
+  localparam int INJECT_ILAS_ORDER   = 5;
+
+  localparam int CHECK_RUN  = 3;
+  localparam int CHECK_DONE = 4;
+
+  function automatic logic [11:0] link_register(input int link, input int offset);
+    return 12'(12'h400 + 12'h100 * link + offset);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  period_a;
+  real  period_b;
+  real  period_aclk;
+  logic dev_clk_a;
+  logic dev_clk_b;
+  logic aclk;
+  logic stop_b;
+  int   phy_mode;
+  logic [7:0] rx_clk;
+
+  initial begin
+    period_a = 7.272;
+    period_b = 10.0;
+    period_aclk = 14.545;
+    stop_b = 1'b0;
+    phy_mode = 0;
+    void'($value$plusargs("period_ns=%f", period_a));
+    dev_clk_a = 1'b0;
+    forever #(period_a / 2.0) dev_clk_a = ~dev_clk_a;
+  end
+
+  // dev_clk_b starts at a phase that no multiple of dev_clk_a meets
+  initial begin
+    dev_clk_b = 1'b0;
+    #2.345;
+    forever begin
+      #(period_b / 2.0);
+      dev_clk_b = stop_b ? 1'b0 : ~dev_clk_b;
+    end
+  end
+
+  initial begin
+    aclk = 1'b0;
+    #1.1;
+    forever #(period_aclk / 2.0) aclk = ~aclk;
+  end
+
+  // Lane clocks at twice the device clock period, each with its own phase
+  for (genvar lane = 0; lane < 8; lane++) begin : g_rx_clock
+    initial begin
+      rx_clk[lane] = 1'b0;
+      #(0.37 + 1.713 * lane);
+      forever begin
+        #((phy_mode == 1) ? period_b : period_a);
+        rx_clk[lane] = ~rx_clk[lane];
+      end
+    end
+  end
+
+  // The bench copy of core_clk: the device clock in effect
+  int   mode;
+  real  t_core;
+  logic core_ref;
+
+  assign core_ref = (mode == 1) ? dev_clk_b : dev_clk_a;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        rst_n;
+  logic        aresetn;
+  logic        sysref;
+  logic        test_mode;
+  logic        scan_clk;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic [19:0] rx_data [8];
+  logic [31:0] out_data [4];
+  logic [3:0]  out_clk;
+  logic [3:0]  sync_n;
+
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+
+  initial begin
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    sysref = 1'b0;
+    test_mode = 1'b0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  jrx_top dut (
+    .dev_clk_a     (dev_clk_a),
+    .dev_clk_b     (dev_clk_b),
+    .sysref        (sysref),
+    .rx_clk_0      (rx_clk[0]),
+    .rx_clk_1      (rx_clk[1]),
+    .rx_clk_2      (rx_clk[2]),
+    .rx_clk_3      (rx_clk[3]),
+    .rx_clk_4      (rx_clk[4]),
+    .rx_clk_5      (rx_clk[5]),
+    .rx_clk_6      (rx_clk[6]),
+    .rx_clk_7      (rx_clk[7]),
+    .rx_data_0     (rx_data[0]),
+    .rx_data_1     (rx_data[1]),
+    .rx_data_2     (rx_data[2]),
+    .rx_data_3     (rx_data[3]),
+    .rx_data_4     (rx_data[4]),
+    .rx_data_5     (rx_data[5]),
+    .rx_data_6     (rx_data[6]),
+    .rx_data_7     (rx_data[7]),
+    .out_data_0    (out_data[0]),
+    .out_data_1    (out_data[1]),
+    .out_data_2    (out_data[2]),
+    .out_data_3    (out_data[3]),
+    .out_clk_0     (out_clk[0]),
+    .out_clk_1     (out_clk[1]),
+    .out_clk_2     (out_clk[2]),
+    .out_clk_3     (out_clk[3]),
+    .sync_n_0      (sync_n[0]),
+    .sync_n_1      (sync_n[1]),
+    .sync_n_2      (sync_n[2]),
+    .sync_n_3      (sync_n[3]),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Transmitters
+  // ==========================================================================
+
+  int          lane_delay [8];
+  int          lane_offset [8];
+  int          lane_phi [8];
+  logic [7:0]  lane_did [8];
+  logic [3:0]  lane_bid [8];
+  logic [4:0]  lane_lid [8];
+  logic        cgs_hold [8];
+  logic        force_align [8];
+  logic        playback [8];
+  string       word_file [8];
+  int          align_request [8];
+  real         align_time [8];
+  int          inject_request [8];
+  int          inject_kind [8];
+
+  int          tx_state [8];
+  int          tx_epoch [8];
+  int          tx_user_frames [8];
+  int          tx_align_chars [8];
+  real         tx_sync_seen [8];
+  real         tx_ilas_start [8];
+  int          user_index [8];
+  logic [15:0] user_sample [8];
+  logic        user_corrupt [8];
+  logic        user_toggle [8];
+
+  initial begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_delay[lane] = 0;
+      lane_offset[lane] = 0;
+      lane_phi[lane] = 0;
+      lane_did[lane] = 8'h00;
+      lane_bid[lane] = 4'h0;
+      lane_lid[lane] = 5'(lane);
+      cgs_hold[lane] = 1'b0;
+      force_align[lane] = 1'b0;
+      playback[lane] = 1'b0;
+      word_file[lane] = "";
+      align_request[lane] = 0;
+      align_time[lane] = 0.0;
+      inject_request[lane] = 0;
+      inject_kind[lane] = 0;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    jrx_tx_lane #(.LANE(lane)) u_tx (
+      .rx_clk          (rx_clk[lane]),
+      .sync_n          (sync_n[lane / 2]),
+      .rx_data         (rx_data[lane]),
+      .delay_frames    (lane_delay[lane]),
+      .bit_offset      (lane_offset[lane]),
+      .did             (lane_did[lane]),
+      .bid             (lane_bid[lane]),
+      .lid             (lane_lid[lane]),
+      .cgs_hold        (cgs_hold[lane]),
+      .force_align     (force_align[lane]),
+      .playback        (playback[lane]),
+      .word_file       (word_file[lane]),
+      .align_request   (align_request[lane]),
+      .align_time      (align_time[lane]),
+      .inject_request  (inject_request[lane]),
+      .inject_kind     (inject_kind[lane]),
+      .state           (tx_state[lane]),
+      .epoch           (tx_epoch[lane]),
+      .user_frames     (tx_user_frames[lane]),
+      .align_chars     (tx_align_chars[lane]),
+      .sync_seen_time  (tx_sync_seen[lane]),
+      .ilas_start_time (tx_ilas_start[lane]),
+      .user_index      (user_index[lane]),
+      .user_sample     (user_sample[lane]),
+      .user_corrupt    (user_corrupt[lane]),
+      .user_toggle     (user_toggle[lane])
+    );
+  end
+
+  // ==========================================================================
+  // Multiframe counter of the bench
+  // ==========================================================================
+
+  // Frame 0, phase 0 of the design's counter falls on the core edge at t_zero
+  // (four core edges after the edge that samples the aligning SYSREF edge).
+  real  t_zero;
+  logic counter_valid;
+  logic armed;
+  logic timing_on;
+  logic checks_on;
+
+  initial begin
+    mode = 0;
+    t_core = 7.272;
+    t_zero = 0.0;
+    counter_valid = 1'b0;
+    armed = 1'b1;
+    timing_on = 1'b0;
+    checks_on = 1'b0;
+  end
+
+  function automatic int wrap(input int value, input int modulus);
+    int result = value % modulus;
+    return (result < 0) ? result + modulus : result;
+  endfunction
+
+  function automatic int edge_of(input real t);
+    return $rtoi($floor((t - t_zero) / t_core + 0.5));
+  endfunction
+
+  function automatic real time_of(input int core_edge);
+    return t_zero + real'(core_edge) * t_core;
+  endfunction
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_ref);
+  endtask
+
+  task automatic wait_until(input real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // First core edge after now + margin at which the counter shows frame f, phase 0
+  function automatic int next_frame_edge(input int frame, input int margin);
+    int now_edge;
+    int target;
+    now_edge = edge_of($realtime) + margin;
+    target = now_edge + wrap(2 * frame - now_edge, 512);
+    return target;
+  endfunction
+
+  // ==========================================================================
+  // Errors and reporting
+  // ==========================================================================
+
+  int bench_errors;
+  int printed_errors;
+
+  initial begin
+    bench_errors = 0;
+    printed_errors = 0;
+  end
+
+  function automatic void fail(input string text);
+    bench_errors++;
+    if (printed_errors < 40) $display("ERROR %0.1f ns: %s", $realtime, text);
+    printed_errors++;
+  endfunction
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  int axi_errors;
+  logic axi_checks_on;
+
+  initial axi_checks_on = 1'b0;
+
+  jrx_axi_master axi (
+    .aclk      (aclk),
+    .aresetn   (aresetn),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .awaddr    (s_axi_awaddr),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .bresp     (s_axi_bresp),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .araddr    (s_axi_araddr),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp),
+    .checks_on (axi_checks_on),
+    .errors    (axi_errors)
+  );
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    int response;
+    axi.write(address, data, response);
+    if (response != OKAY) fail($sformatf("write 0x%03h = 0x%08h: response %0d", address, data, response));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    int response;
+    axi.read(address, data, response);
+    if (response != OKAY) fail($sformatf("read 0x%03h: response %0d", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Link configuration kept by the bench
+  // ==========================================================================
+
+  int link_slot [4];
+  int link_offset [4];
+  int link_release [4];
+  int link_sample_delay [4];
+  int link_first_address [4];
+  int link_training [4];
+  logic [7:0] train_pattern;
+
+  initial core_registers_reset();
+
+  task automatic core_registers_reset();
+    for (int link = 0; link < 4; link++) begin
+      link_slot[link] = 0;
+      link_offset[link] = 8;
+      link_release[link] = 64;
+      link_sample_delay[link] = 0;
+      link_first_address[link] = 160;
+      link_training[link] = 0;
+    end
+    train_pattern = 8'h35;
+  endtask
+
+  task automatic set_sync_config(input int link, input int slot, input int offset);
+    link_slot[link] = slot;
+    link_offset[link] = offset;
+    link_first_address[link] = wrap(32 * ((slot + 1) % 8) + 128, 256);
+    write_register(link_register(link, SYNC_CFG), {19'd0, 5'(offset), 5'd0, 3'(slot)});
+  endtask
+
+  task automatic set_release_delay(input int link, input int frames);
+    link_release[link] = frames;
+    write_register(link_register(link, RELEASE_DELAY), 32'(frames));
+  endtask
+
+  task automatic set_sample_delay(input int link, input int frames);
+    link_sample_delay[link] = frames;
+    write_register(link_register(link, SAMPLE_DELAY), 32'(frames));
+  endtask
+
+  function automatic logic [31:0] expect_id_value(input int link);
+    return {3'd0, lane_lid[2 * link + 1], 3'd0, lane_lid[2 * link], 4'd0, lane_bid[2 * link], lane_did[2 * link]};
+  endfunction
+
+  // ==========================================================================
+  // DDR pin checkers
+  // ==========================================================================
+
+  int   restart_request [4];
+  logic drop_allowed [4];
+  logic ignore_data [4];
+  logic vectors_mode [4];
+  string vectors_file [4];
+  int   latency_global;
+  int   phase_global;
+
+  int   check_state [4];
+  int   good_frames [4];
+  int   check_errors [4];
+  int   first_edge [4];
+  int   latency [4];
+  int   starts [4];
+  int   clock_phase [4];
+  int   training_offset [4];
+  int   vectors_left [4];
+  int   starts_before [4];
+
+  initial begin
+    for (int link = 0; link < 4; link++) begin
+      restart_request[link] = 0;
+      drop_allowed[link] = 1'b0;
+      ignore_data[link] = 1'b0;
+      vectors_mode[link] = 1'b0;
+      vectors_file[link] = "";
+      starts_before[link] = 0;
+    end
+    latency_global = -1;
+    phase_global = -1;
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : g_link
+    jrx_ddr_checker #(.LINK(link)) u_check (
+      .out_clk           (out_clk[link]),
+      .out_data          (out_data[link]),
+      .sync_n            (sync_n[link]),
+      .index0            (user_index[2 * link]),
+      .sample0           (user_sample[2 * link]),
+      .corrupt0          (user_corrupt[2 * link]),
+      .toggle0           (user_toggle[2 * link]),
+      .epoch0            (tx_epoch[2 * link]),
+      .index1            (user_index[2 * link + 1]),
+      .sample1           (user_sample[2 * link + 1]),
+      .corrupt1          (user_corrupt[2 * link + 1]),
+      .toggle1           (user_toggle[2 * link + 1]),
+      .epoch1            (tx_epoch[2 * link + 1]),
+      .t_zero            (t_zero),
+      .t_core            (t_core),
+      .counter_valid     (counter_valid),
+      .timing_on         (timing_on),
+      .first_address     (link_first_address[link]),
+      .release_delay     (link_release[link]),
+      .sample_delay      (link_sample_delay[link]),
+      .latency_reference (latency_global),
+      .training          (link_training[link]),
+      .train_pattern     (train_pattern),
+      .restart_request   (restart_request[link]),
+      .checks_on         (checks_on),
+      .ignore            (ignore_data[link]),
+      .drop_allowed      (drop_allowed[link]),
+      .phase_expected    (phase_global),
+      .vectors_mode      (vectors_mode[link]),
+      .vectors_file      (vectors_file[link]),
+      .state             (check_state[link]),
+      .good_frames       (good_frames[link]),
+      .errors            (check_errors[link]),
+      .first_edge        (first_edge[link]),
+      .latency           (latency[link]),
+      .starts            (starts[link]),
+      .clock_phase       (clock_phase[link]),
+      .training_offset   (training_offset[link]),
+      .vectors_left      (vectors_left[link])
+    );
+  end
+
+  // All four forwarded clocks come from one counter
+  always @(negedge core_ref) begin
+    if (timing_on && counter_valid && checks_on) begin
+      if (out_clk !== 4'b0000 && out_clk !== 4'b1111) fail($sformatf("out_clk of the links differ: %b", out_clk));
+    end
+  end
+
+  // ==========================================================================
+  // SYNC~ monitors
+  // ==========================================================================
+
+  // sync_constant is the core edge of every deassertion, counted from the
+  // counter's edge of frame 32 x slot + offset, phase 0.
+  int   sync_constant;
+  int   reports_seen [4];
+  logic report_allowed [4];
+  logic resync_allowed [4];
+  logic sync_checks_on;
+  real  sync_fall_time [4];
+
+  initial begin
+    sync_constant = -1;
+    sync_checks_on = 1'b0;
+    for (int link = 0; link < 4; link++) begin
+      reports_seen[link] = 0;
+      report_allowed[link] = 1'b0;
+      resync_allowed[link] = 1'b1;
+      sync_fall_time[link] = -1.0;
+    end
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : g_sync
+    always @(sync_n[link]) begin
+      real t;
+      real width;
+      int  position;
+      t = $realtime;
+      if (!sync_checks_on) begin
+        sync_fall_time[link] = (sync_n[link] === 1'b0) ? t : -1.0;
+      end else if (sync_n[link] === 1'b0) begin
+        sync_fall_time[link] = t;
+      end else if (sync_n[link] === 1'b1 && sync_fall_time[link] >= 0.0) begin
+        width = t - sync_fall_time[link];
+        if (width > 4.0 * t_core - 0.002 && width < 4.0 * t_core + 0.002) begin
+          reports_seen[link]++;
+          if (!report_allowed[link]) fail($sformatf("error report on sync_n_%0d that no error explains", link));
+          if (counter_valid && sync_constant >= 0 && wrap(edge_of(sync_fall_time[link]) - sync_constant, 2) != 0) begin
+            fail($sformatf("error report on sync_n_%0d not started at a frame boundary", link));
+          end
+        end else begin
+          if (!resync_allowed[link]) begin
+            fail($sformatf("sync_n_%0d low for %0.1f ns with no resynchronization due", link, width));
+          end
+          if (counter_valid) begin
+            position = wrap(edge_of(t) - 2 * (32 * link_slot[link] + link_offset[link]), 512);
+            if (sync_constant < 0) begin
+              sync_constant = position;
+              $display("NOTE sync_n deasserts %0d core edges after the counter shows 32 x slot + offset", position);
+            end else if (position != sync_constant) begin
+              fail($sformatf("sync_n_%0d deasserted %0d core edges after its slot, earlier deassertions %0d",
+                             link, position, sync_constant));
+            end
+          end
+        end
+        sync_fall_time[link] = -1.0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bring-up
+  // ==========================================================================
+
+  real  sync_path_frames;
+
+  initial begin
+    sync_path_frames = -1.0;
+  end
+
+  task automatic set_mode(input int new_mode);
+    mode = new_mode;
+    t_core = (new_mode == 1) ? period_b : period_a;
+  endtask
+
+  task automatic power_on();
+    set_mode(0);
+    phy_mode = 0;
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    repeat (6) @(posedge aclk);
+    #3.3;
+    rst_n = 1'b1;
+    @(negedge aclk);
+    aresetn = 1'b1;
+    repeat (4) @(posedge aclk);
+    armed = 1'b1;
+    counter_valid = 1'b0;
+    checks_on = 1'b1;
+    timing_on = 1'b1;
+    axi_checks_on = 1'b1;
+    sync_checks_on = 1'b1;
+    for (int link = 0; link < 4; link++) resync_allowed[link] = 1'b1;
+  endtask
+
+  task automatic configure_links(input logic [3:0] mask = 4'hF);
+    for (int link = 0; link < 4; link++) begin
+      if (mask[link]) begin
+        write_register(link_register(link, EXPECT_ID), expect_id_value(link));
+        write_register(link_register(link, LINK_CTRL), LINK_ENABLE);
+      end
+    end
+  endtask
+
+  task automatic align_lane(input int lane, input int phi);
+    int boundary;
+    lane_phi[lane] = phi;
+    boundary = edge_of($realtime) + 4;
+    boundary = boundary + wrap(2 * phi - boundary, 64);
+    align_time[lane] = time_of(boundary);
+    align_request[lane]++;
+  endtask
+
+  // One SYSREF edge, sampled by the core edge half a period after it is driven
+  task automatic sysref_edge(input int high_cycles = 4);
+    real t_sample;
+    @(negedge core_ref);
+    sysref = 1'b1;
+    t_sample = $realtime + t_core / 2.0;
+    if (armed) begin
+      timing_on = 1'b0;
+      t_zero = t_sample + 4.0 * t_core;
+      counter_valid = 1'b1;
+      armed = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        align_time[lane] = t_zero + 2.0 * t_core * lane_phi[lane];
+        align_request[lane]++;
+      end
+    end
+    repeat (high_cycles) @(negedge core_ref);
+    sysref = 1'b0;
+    if (!timing_on && counter_valid) begin
+      wait_until(t_zero + 16.0 * t_core);
+      timing_on = 1'b1;
+    end
+  endtask
+
+  // SYSREF edge whose sample lands offset core edges after a multiframe boundary
+  task automatic sysref_at(input int offset_cycles, input int multiframes, input int high_cycles = 4);
+    int target;
+    target = edge_of($realtime) + 8;
+    target = target + wrap(-4 + offset_cycles - target, 64 * multiframes);
+    wait_until(time_of(target) - t_core / 2.0 - 0.05);
+    sysref_edge(high_cycles);
+  endtask
+
+  task automatic restart(input int link);
+    restart_request[link]++;
+    resync_allowed[link] = 1'b1;
+    starts_before[link] = starts[link];
+  endtask
+
+  task automatic check_latency(input int link);
+    if (latency[link] < 0) return;
+    if (latency_global < 0) begin
+      latency_global = latency[link];
+      if (latency_global > 16) fail($sformatf("release-to-pin latency %0d core cycles, more than 16", latency_global));
+    end else if (latency[link] != latency_global) begin
+      fail($sformatf("link %0d release-to-pin latency %0d core cycles, earlier %0d", link, latency[link], latency_global));
+    end
+    if (phase_global < 0 && clock_phase[link] >= 0) phase_global = clock_phase[link];
+  endtask
+
+  task automatic wait_up(input logic [3:0] mask, input int timeout_cycles = 4000);
+    bit done;
+    for (int cycle = 0; cycle < timeout_cycles; cycle++) begin
+      @(posedge core_ref);
+      done = 1;
+      for (int link = 0; link < 4; link++) begin
+        if (mask[link] && !(check_state[link] == CHECK_RUN && starts[link] > starts_before[link])) done = 0;
+      end
+      if (done) break;
+    end
+    for (int link = 0; link < 4; link++) begin
+      if (mask[link]) begin
+        if (!(starts[link] > starts_before[link])) begin
+          fail($sformatf("link %0d: no user data at the pins within %0d core cycles (sync_n %b, checker state %0d)",
+                         link, timeout_cycles, sync_n[link], check_state[link]));
+        end else begin
+          check_latency(link);
+        end
+        resync_allowed[link] = 1'b0;
+      end
+    end
+  endtask
+
+  // Frames from the counter's deassertion frame to the transmitter seeing SYNC~ high
+  task automatic measure_sync_path(input int link);
+    real frames;
+    for (int lane = 2 * link; lane <= 2 * link + 1; lane++) begin
+      frames = (tx_sync_seen[lane] - t_zero) / (2.0 * t_core) - real'(32 * link_slot[link] + link_offset[link]);
+      frames = frames - 256.0 * $floor(frames / 256.0);
+      if (frames > sync_path_frames) sync_path_frames = frames;
+    end
+  endtask
+
+  // SYNC_CFG.offset in the middle of the range of the specification's rule
+  function automatic int rule_offset(input int phi);
+    return wrap(phi - $rtoi($ceil(sync_path_frames)) + 16, 32);
+  endfunction
+
+  task automatic bring_up(input logic [3:0] mask = 4'hF);
+    configure_links(mask);
+    for (int link = 0; link < 4; link++) if (mask[link]) restart(link);
+    sysref_edge();
+    wait_up(mask);
+    for (int link = 0; link < 4; link++) if (mask[link]) measure_sync_path(link);
+    $display("NOTE links up: release-to-pin %0d core cycles, SYNC~ path %0.2f frames", latency_global, sync_path_frames);
+  endtask
+
+  task automatic check_links_clean(input logic [3:0] mask = 4'hF);
+    for (int link = 0; link < 4; link++) begin
+      if (mask[link]) begin
+        expect_register(link_register(link, LINK_STATUS), LINK_UP_STATUS);
+        expect_register(link_register(link, LINK_ERRORS), 32'h0, 32'h0000_FFFF);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  typedef int counter_set_t [2][10];
+
+  task automatic snapshot(input int link, output counter_set_t counters);
+    logic [31:0] data;
+    write_register(link_register(link, SNAPSHOT), 32'h1);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      read_register(link_register(link, SNAPSHOT), data);
+      if (data[0] == 1'b0) break;
+      if (attempt == 19) fail($sformatf("link %0d snapshot still in progress", link));
+    end
+    for (int i = 0; i < 10; i++) begin
+      read_register(link_register(link, COUNT_LANE0 + 4 * i), data);
+      counters[0][i] = int'(data);
+      read_register(link_register(link, COUNT_LANE1 + 4 * i), data);
+      counters[1][i] = int'(data);
+    end
+  endtask
+
+  // Counters at or above MON_COUNTERS are not built and read zero, so the
+  // counters that read nonzero must form a prefix of the list.
+  int counters_built;
+
+  initial counters_built = -1;
+
+  task automatic note_counters_built(input counter_set_t counters);
+    int highest;
+    highest = 3;
+    for (int i = 4; i < 10; i++) if (counters[0][i] != 0 || counters[1][i] != 0) highest = i;
+    if (highest + 1 > counters_built) counters_built = highest + 1;
+  endtask
+
+  // ==========================================================================
+  // Periodic SYSREF
+  // ==========================================================================
+
+  int periodic_multiframes;
+
+  initial periodic_multiframes = 0;
+
+  initial begin
+    forever begin
+      wait (periodic_multiframes > 0);
+      sysref_at(0, periodic_multiframes);
+    end
+  end
+
+  // ==========================================================================
+  // Clock switching
+  // ==========================================================================
+
+  task automatic switch_clock(input int new_mode);
+    bit done;
+    for (int link = 0; link < 4; link++) restart(link);
+    timing_on = 1'b0;
+    write_register(CLOCK_SELECT, 32'(new_mode));
+    phy_mode = new_mode;
+    wait_clock_status(new_mode, done);
+    set_mode(new_mode);
+    armed = 1'b1;
+    counter_valid = 1'b0;
+    wait_core(32);
+    for (int link = 0; link < 4; link++) begin
+      if (sync_n[link] !== 1'b0) fail($sformatf("link %0d still synchronized after the clock switch", link));
+    end
+    timing_on = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  int sysref_counts [$];
+
+  task automatic record_sysref_count(input logic [3:0] mask);
+    for (int link = 0; link < 4; link++) begin
+      if (mask[link] && latency[link] >= 0) sysref_counts.push_back(wrap(first_edge[link] + 4, 512));
+    end
+  endtask
+
+  function automatic int spread(input int values [$]);
+    int low;
+    int high;
+    if (values.size() == 0) return -1;
+    low = values[0];
+    high = values[0];
+    foreach (values[i]) begin
+      if (values[i] < low) low = values[i];
+      if (values[i] > high) high = values[i];
+    end
+    return high - low;
+  endfunction
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int           delays [8] = '{2, 9, 0, 17, 5, 31, 11, 24};
+    int           offsets [8] = '{0, 7, 13, 19, 3, 10, 16, 1};
+    int           earlier [4];
+    int           fewest;
+    counter_set_t first [4];
+    counter_set_t second [4];
+    int           frames_sent [4][2];
+    int           chars_sent [4][2];
+    int           difference;
+
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_delay[lane] = delays[lane];
+      lane_offset[lane] = offsets[lane];
+      force_align[lane] = 1'b1;
+    end
+    power_on();
+    bring_up();
+    check_links_clean();
+    expect_register(SYSREF_STATUS, 32'h0000_0101, 32'h0000_FF03);
+
+    // counters over a stretch of steady traffic
+    for (int link = 0; link < 4; link++) begin
+      write_register(link_register(link, COUNT_CLEAR), 32'h1);
+      snapshot(link, first[link]);
+      for (int lane = 0; lane < 2; lane++) begin
+        frames_sent[link][lane] = tx_user_frames[2 * link + lane];
+        chars_sent[link][lane] = tx_align_chars[2 * link + lane];
+      end
+    end
+
+    @(negedge core_ref);
+    for (int link = 0; link < 4; link++) earlier[link] = good_frames[link];
+    repeat (1000) @(negedge core_ref);
+    fewest = 1 << 30;
+    for (int link = 0; link < 4; link++) begin
+      if (2 * (good_frames[link] - earlier[link]) < fewest) fewest = 2 * (good_frames[link] - earlier[link]);
+    end
+
+    wait_core(2000);
+    for (int link = 0; link < 4; link++) begin
+      snapshot(link, second[link]);
+      note_counters_built(second[link]);
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < 6; i++) begin
+          if (second[link][lane][i] != 0) fail($sformatf("link %0d lane %0d counter %0d is %0d in clean traffic", link, lane, i, second[link][lane][i]));
+        end
+        if (counters_built > 7) begin
+          difference = (second[link][lane][7] - first[link][lane][7]) - (tx_user_frames[2 * link + lane] - frames_sent[link][lane]);
+          if (difference > 40 || difference < -40) begin
+            fail($sformatf("link %0d lane %0d counted %0d user frames, the transmitter sent about %0d", link, lane,
+                           second[link][lane][7] - first[link][lane][7], tx_user_frames[2 * link + lane] - frames_sent[link][lane]));
+          end
+        end
+        if (counters_built > 6) begin
+          difference = (second[link][lane][6] - first[link][lane][6]) - (tx_align_chars[2 * link + lane] - chars_sent[link][lane]);
+          if (difference > 8 || difference < -8) begin
+            fail($sformatf("link %0d lane %0d counted %0d alignment characters, the transmitter sent about %0d", link, lane,
+                           second[link][lane][6] - first[link][lane][6], tx_align_chars[2 * link + lane] - chars_sent[link][lane]));
+          end
+        end
+      end
+    end
+    check_links_clean();
+    $display("NOTE monitor counters built: %0d or more", counters_built);
+    $display("FIGURE link_samples_per_kcycle %0d", fewest);
+    $display("FIGURE release_to_pin_cycles %0d", latency_global);
+  endtask
+
+  // ==========================================================================
+  // Test: resynchronization
+  // ==========================================================================
+
+  task automatic resync_trigger(input int kind, input int link, input int lane);
+    case (kind)
+      0, 3: write_register(link_register(link, LINK_CTRL), LINK_RESYNC);
+      1: begin
+        write_register(link_register(link, LINK_CTRL), LINK_ENABLE | (32'h20 << lane));
+        write_register(link_register(link, LINK_CTRL), LINK_ENABLE);
+      end
+      2: begin
+        write_register(link_register(link, LINK_CTRL), DATAPATH_RESET);
+        write_register(link_register(link, LINK_CTRL), LINK_ENABLE);
+      end
+      default: write_register(SYSREF_CTRL, 32'h1);
+    endcase
+  endtask
+
+  // Wait until both transmitters of the link send code group sync
+  task automatic wait_tx_cgs(input int link);
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge core_ref);
+      if (tx_state[2 * link] == TX_CGS && tx_state[2 * link + 1] == TX_CGS) return;
+    end
+    fail($sformatf("transmitters of link %0d never saw a synchronization request", link));
+  endtask
+
+  // Resynchronize a link and keep its transmitters in invalid code groups,
+  // so that it stays in synchronization while it is reconfigured.
+  task automatic hold_link(input int link);
+    cgs_hold[2 * link] = 1'b1;
+    cgs_hold[2 * link + 1] = 1'b1;
+    restart(link);
+    write_register(link_register(link, LINK_CTRL), LINK_RESYNC);
+    wait_tx_cgs(link);
+    wait_core(16);
+  endtask
+
+  task automatic test_resync(input int resync_mode);
+    int          counts_a [$];
+    int          counts [$];
+    int          spread_a;
+    int          spread_here;
+    int          kind;
+    int          link;
+    logic [3:0]  mask;
+    int          slot_target;
+    int          phis [4] = '{3, 7, 12, 0};
+    int          shift;
+
+    power_on();
+    bring_up();
+    check_links_clean();
+    for (int l = 0; l < 4; l++) if (latency[l] >= 0) counts_a.push_back(wrap(first_edge[l] + 4, 512));
+
+    if (resync_mode == 1) begin
+      switch_clock(1);
+      sysref_edge();
+      wait_up(4'hF);
+      check_links_clean();
+    end
+
+    // common configuration: slot 5, release delay 180, offset by the rule
+    for (int l = 0; l < 4; l++) begin
+      cgs_hold[2 * l] = 1'b1;
+      cgs_hold[2 * l + 1] = 1'b1;
+      restart(l);
+    end
+    write_register(SYSREF_CTRL, 32'h1);
+    for (int l = 0; l < 4; l++) wait_tx_cgs(l);
+    counter_valid = 1'b0;
+    armed = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      lane_phi[2 * l] = phis[l];
+      lane_phi[2 * l + 1] = phis[l];
+      set_sync_config(l, 5, rule_offset(phis[l]));
+      set_release_delay(l, 180);
+    end
+    sysref_edge();
+    for (int l = 0; l < 8; l++) cgs_hold[l] = 1'b0;
+    wait_up(4'hF);
+    periodic_multiframes = 8;
+
+    for (int round = 0; round < 20; round++) begin
+      kind = round % 5;
+      link = round % 4;
+      mask = (kind == 4) ? 4'hF : 4'(1 << link);
+      slot_target = round % 8;
+
+      for (int l = 0; l < 4; l++) begin
+        if (mask[l]) begin
+          cgs_hold[2 * l] = 1'b1;
+          cgs_hold[2 * l + 1] = 1'b1;
+          restart(l);
+        end
+      end
+
+      if (kind == 4) begin
+        // re-arm and align the counter again at another phase
+        periodic_multiframes = 0;
+        wait_core(600);
+        resync_trigger(kind, link, 0);
+        counter_valid = 1'b0;
+        armed = 1'b1;
+        timing_on = 1'b0;
+        shift = 37 + 11 * round;
+        wait_core(shift);
+        sysref_edge();
+      end else begin
+        resync_trigger(kind, link, round % 2);
+      end
+
+      // lane delays spread over most of the release window
+      for (int l = 0; l < 4; l++) begin
+        if (mask[l]) begin
+          wait_tx_cgs(l);
+          lane_delay[2 * l] = (round * 37 + 13 * l) % 150;
+          lane_delay[2 * l + 1] = (round * 61 + 75 + 7 * l) % 150;
+        end
+      end
+
+      // splicing the lane delays may have left code errors behind
+      wait_core(40);
+      for (int l = 0; l < 4; l++) if (mask[l]) write_register(link_register(l, LINK_ERRORS), 32'h0000_FFFF);
+
+      // code group sync completes in slot slot_target of the counter
+      wait_until(time_of(next_frame_edge(32 * slot_target + 2, 8)));
+      for (int l = 0; l < 4; l++) begin
+        if (mask[l]) begin
+          cgs_hold[2 * l] = 1'b0;
+          cgs_hold[2 * l + 1] = 1'b0;
+        end
+      end
+      if (kind == 4) periodic_multiframes = 8;
+      wait_up(mask, 3000);
+      for (int l = 0; l < 4; l++) begin
+        if (mask[l] && latency[l] >= 0) counts.push_back(wrap(first_edge[l] + 4, 512));
+      end
+      $display("NOTE resync %0d (kind %0d, link mask %b, code group sync in slot %0d): SYSREF to first sample %0d core cycles",
+               round, kind, mask, slot_target, counts[counts.size() - 1]);
+    end
+    periodic_multiframes = 0;
+    check_links_clean();
+
+    spread_here = spread(counts);
+    if (counts.size() < 20) fail($sformatf("only %0d resynchronizations measured", counts.size()));
+    if (resync_mode == 1) begin
+      spread_a = spread(counts_a);
+      $display("NOTE mode A bring-up spread %0d, mode B spread %0d over %0d", spread_a, spread_here, counts.size());
+      if (spread_a > spread_here) spread_here = spread_a;
+    end
+    if (spread_here != 0) fail($sformatf("SYSREF-to-first-sample count varies by %0d core cycles", spread_here));
+    $display("FIGURE resync_spread_cycles %0d", spread_here);
+  endtask
+
+  // ==========================================================================
+  // Test: SYSREF
+  // ==========================================================================
+
+  task automatic test_sysref();
+    logic [31:0] status;
+    int          edges;
+    int          periods [4] = '{1, 2, 4, 8};
+
+    for (int lane = 0; lane < 8; lane++) lane_delay[lane] = 3 * lane;
+    power_on();
+    expect_register(SYSREF_STATUS, 32'h0, 32'h0000_0003);
+    bring_up();
+    expect_register(SYSREF_STATUS, 32'h0000_0101, 32'h0000_FF03);
+    edges = 1;
+
+    // periodic SYSREF keeps the counter where it is
+    foreach (periods[i]) begin
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) sysref_at(0, periods[i]);
+      edges += 3;
+      wait_core(16);
+      expect_register(SYSREF_STATUS, {16'd0, 8'(edges), 8'h01}, 32'h0000_FF03);
+    end
+
+    // edges off the multiframe grid: flagged, counter and data untouched
+    sysref_at(2, 1);
+    wait_core(16);
+    expect_register(SYSREF_STATUS, {16'd0, 8'(edges + 1), 8'h03}, 32'h0000_FF03);
+    write_register(SYSREF_STATUS, 32'h2);
+    expect_register(SYSREF_STATUS, {16'd0, 8'(edges + 1), 8'h01}, 32'h0000_FF03);
+    sysref_at(1, 1);
+    wait_core(16);
+    expect_register(SYSREF_STATUS, {16'd0, 8'(edges + 2), 8'h03}, 32'h0000_FF03);
+    edges += 2;
+
+    // edges seen saturate
+    for (int i = 0; i < 260; i++) begin
+      sysref_edge(2);
+      @(negedge core_ref);
+    end
+    wait_core(16);
+    expect_register(SYSREF_STATUS, 32'h0000_FF03, 32'h0000_FF03);
+    write_register(SYSREF_STATUS, 32'h2);
+    expect_register(SYSREF_STATUS, 32'h0000_FF01, 32'h0000_FF03);
+    wait_core(200);
+    check_links_clean();
+
+    // re-arm: every link resynchronizes to the new alignment
+    for (int link = 0; link < 4; link++) restart(link);
+    write_register(SYSREF_CTRL, 32'h1);
+    timing_on = 1'b0;
+    counter_valid = 1'b0;
+    armed = 1'b1;
+    wait_core(40);
+    expect_register(SYSREF_STATUS, 32'h0, 32'h0000_0001);
+    wait_core(101);
+    sysref_edge();
+    wait_up(4'hF);
+    expect_register(SYSREF_STATUS, 32'h1, 32'h0000_0003);
+    wait_core(300);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
+  // Test: mode switching
+  // ==========================================================================
+
+  task automatic aresetn_alone(input int expected_mode);
+    logic [31:0] data;
+    int          response;
+    write_register(SCRATCH, 32'h1234_5678);
+    wait_core(7);
+    #1.7;
+    aresetn = 1'b0;
+    repeat (5) @(posedge aclk);
+    @(negedge aclk);
+    aresetn = 1'b1;
+    axi.read(SCRATCH, data, response, 1);
+    if (response != OKAY || data !== 32'h0) fail($sformatf("SCRATCH after aresetn: response %0d, 0x%08h", response, data));
+    expect_register(CLOCK_SELECT, 32'(expected_mode), 32'h1);
+    expect_register(CLOCK_STATUS, 32'h2 | 32'(expected_mode), 32'h0000_000B);
+    expect_register(link_register(1, EXPECT_ID), expect_id_value(1));
+    wait_core(200);
+    check_links_clean();
+  endtask
+
+  task automatic test_mode_switch();
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_delay[lane] = 5 * lane + 1;
+      lane_offset[lane] = (3 * lane) % 20;
+    end
+    power_on();
+    bring_up();
+    wait_core(200);
+
+    for (int i = 0; i < 4; i++) begin
+      switch_clock((i % 2 == 0) ? 1 : 0);
+      sysref_edge();
+      wait_up(4'hF);
+      wait_core(200);
+      check_links_clean();
+      if (i == 0) aresetn_alone(1);
+      if (i == 2) begin
+        // re-arm in mode B at another phase
+        for (int link = 0; link < 4; link++) restart(link);
+        write_register(SYSREF_CTRL, 32'h1);
+        timing_on = 1'b0;
+        counter_valid = 1'b0;
+        armed = 1'b1;
+        wait_core(77);
+        sysref_edge();
+        wait_up(4'hF);
+        check_links_clean();
+      end
+    end
+    aresetn_alone(0);
+  endtask
+
+  // ==========================================================================
+  // Test: errors
+  // ==========================================================================
+
+  task automatic inject(input int lane, input int kind);
+    inject_kind[lane] = kind;
+    inject_request[lane]++;
+  endtask
+
+  task automatic expect_counters(input int link, input counter_set_t earlier, input int lane, input int index,
+                                 input int increase, input string what);
+    counter_set_t after;
+    snapshot(link, after);
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < 6; i++) begin
+        int expected;
+        expected = earlier[l][i] + ((l == lane && i == index) ? increase : 0);
+        if (after[l][i] != expected) begin
+          fail($sformatf("%s: link %0d lane %0d counter %0d is %0d, expected %0d", what, link, l, i, after[l][i], expected));
+        end
+      end
+    end
+  endtask
+
+  task automatic single_error(input int link, input int lane, input int kind, input int flag_bit, input int counter,
+                              input bit report_on, input string what);
+    counter_set_t earlier;
+    int           reports_before;
+    logic [31:0]  errors;
+    snapshot(link, earlier);
+    reports_before = reports_seen[link];
+    report_allowed[link] = report_on;
+    inject(2 * link + lane, kind);
+    wait_core(120);
+    read_register(link_register(link, LINK_ERRORS), errors);
+    if (errors[15:0] !== 16'(1 << (flag_bit + 8 * lane))) begin
+      fail($sformatf("%s: LINK_ERRORS 0x%04h, expected 0x%04h", what, errors[15:0], 16'(1 << (flag_bit + 8 * lane))));
+    end
+    write_register(link_register(link, LINK_ERRORS), 32'h0000_FFFF);
+    expect_register(link_register(link, LINK_ERRORS), 32'h0, 32'h0000_FFFF);
+    expect_counters(link, earlier, lane, counter, 1, what);
+    if (reports_seen[link] - reports_before != (report_on ? 1 : 0)) begin
+      fail($sformatf("%s: %0d error reports on sync_n_%0d, expected %0d", what, reports_seen[link] - reports_before,
+                     link, report_on ? 1 : 0));
+    end
+    report_allowed[link] = 1'b0;
+  endtask
+
+  task automatic test_errors();
+    counter_set_t earlier;
+    logic [31:0]  errors;
+    int           reports_before;
+
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_delay[lane] = lane;
+      force_align[lane] = 1'b1;
+    end
+    power_on();
+    bring_up();
+    check_links_clean();
+    for (int link = 0; link < 4; link++) write_register(link_register(link, COUNT_CLEAR), 32'h1);
+
+    // the required errors, each with one error report
+    single_error(1, 0, INJECT_DISPARITY, 0, 0, 1, "disparity error");
+    single_error(1, 1, INJECT_NOT_IN_TABLE, 1, 1, 1, "not-in-table error");
+    single_error(1, 0, INJECT_CONTROL, 2, 2, 1, "K28.5 in octet 0 of a user frame");
+    single_error(2, 1, INJECT_DISPARITY, 0, 0, 1, "disparity error on link 2");
+
+    // no report with the report disabled
+    write_register(link_register(3, LINK_CTRL), 32'h1);
+    single_error(3, 0, INJECT_NOT_IN_TABLE, 1, 1, 0, "not-in-table error with the report off");
+    write_register(link_register(3, LINK_CTRL), LINK_ENABLE);
+
+    // two errors within two frames give one report
+    snapshot(0, earlier);
+    reports_before = reports_seen[0];
+    report_allowed[0] = 1'b1;
+    inject(0, INJECT_NOT_IN_TABLE);
+    inject(1, INJECT_NOT_IN_TABLE);
+    wait_core(120);
+    report_allowed[0] = 1'b0;
+    if (reports_seen[0] - reports_before != 1) begin
+      fail($sformatf("two errors in one frame gave %0d error reports", reports_seen[0] - reports_before));
+    end
+    write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+
+    // loss of code group sync: three invalid octets, then a resynchronization
+    snapshot(2, earlier);
+    restart(2);
+    inject(4, INJECT_SYNC_LOSS);
+    wait_up(4'b0100);
+    read_register(link_register(2, LINK_ERRORS), errors);
+    if (errors[15:0] !== 16'h000A) fail($sformatf("code group sync loss: LINK_ERRORS 0x%04h, expected 0x000A", errors[15:0]));
+    begin
+      counter_set_t after;
+      snapshot(2, after);
+      if (after[0][1] != earlier[0][1] + 3) fail($sformatf("code group sync loss: %0d not-in-table errors counted, expected 3", after[0][1] - earlier[0][1]));
+      if (after[0][3] != earlier[0][3] + 1) fail($sformatf("code group sync loss: %0d sync errors counted, expected 1", after[0][3] - earlier[0][3]));
+      if (after[0][0] != earlier[0][0]) fail("code group sync loss counted as a disparity error");
+      note_counters_built(after);
+    end
+    write_register(link_register(2, LINK_ERRORS), 32'h0000_FFFF);
+
+    // configuration mismatch: flagged and counted, the link keeps running
+    snapshot(3, earlier);
+    write_register(link_register(3, EXPECT_ID), expect_id_value(3) ^ 32'h0000_005A);
+    restart(3);
+    write_register(link_register(3, LINK_CTRL), LINK_RESYNC);
+    wait_up(4'b1000);
+    expect_register(link_register(3, LINK_ERRORS), 32'h0000_1010, 32'h0000_FFFF);
+    expect_register(link_register(3, LINK_STATUS), 32'h0001_1717);
+    if (counters_built > 4) begin
+      counter_set_t after;
+      snapshot(3, after);
+      if (after[0][4] != earlier[0][4] + 1 || after[1][4] != earlier[1][4] + 1) fail("configuration mismatch not counted once per lane");
+    end
+    write_register(link_register(3, EXPECT_ID), expect_id_value(3));
+    write_register(link_register(3, LINK_ERRORS), 32'h0000_FFFF);
+    restart(3);
+    write_register(link_register(3, LINK_CTRL), LINK_RESYNC);
+    wait_up(4'b1000);
+
+    // /Q/ repeated in the third ILAS multiframe
+    snapshot(0, earlier);
+    report_allowed[0] = 1'b1;
+    inject(1, INJECT_ILAS_ORDER);
+    restart(0);
+    write_register(link_register(0, LINK_CTRL), LINK_RESYNC);
+    wait_up(4'b0001);
+    report_allowed[0] = 1'b0;
+    expect_register(link_register(0, LINK_ERRORS), 32'h0000_8400, 32'h0000_FFFF);
+    if (counters_built > 5) begin
+      counter_set_t after;
+      snapshot(0, after);
+      if (after[1][5] != earlier[1][5] + 1 || after[1][2] != earlier[1][2] + 1) begin
+        fail("ILAS sequence error not counted as one ILAS sequence error and one unexpected control character");
+      end
+    end
+    write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+
+    wait_core(200);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  // Soft reset through LINK_CTRL, then an access in the first aclk cycle after it
+  task automatic soft_reset(input int link, input logic [31:0] bits);
+    logic [31:0] data;
+    int          response;
+    restart(link);
+    write_register(link_register(link, LINK_CTRL), LINK_ENABLE | bits);
+    wait_core(20);
+    write_register(link_register(link, LINK_CTRL), LINK_ENABLE);
+    axi.read(link_register(link, LINK_CTRL), data, response, 1);
+    if (response != OKAY || data !== LINK_ENABLE) begin
+      fail($sformatf("LINK_CTRL read in the first cycle after a soft reset: response %0d, 0x%08h", response, data));
+    end
+    wait_up(4'(1 << link));
+  endtask
+
+  task automatic wait_clock_status(input int expected_mode, output bit done);
+    logic [31:0] status;
+    done = 0;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_register(CLOCK_STATUS, status);
+      if (status[0] == expected_mode[0] && status[1] == 1'b1 && status[3] == 1'b0) begin
+        done = 1;
+        return;
+      end
+    end
+    fail($sformatf("clock switch to %0d not complete, CLOCK_STATUS 0x%08h", expected_mode, status));
+  endtask
+
+  // Accesses are refused until the old handshake is discarded; the first one
+  // served must return the register's own value.
+  task automatic discard_stale(input int link);
+    logic [31:0] data;
+    int          response;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      axi.read(link_register(link, EXPECT_ID), data, response);
+      if (response == OKAY) begin
+        if (data !== expect_id_value(link)) fail($sformatf("read after a timed-out access returned 0x%08h, expected 0x%08h", data, expect_id_value(link)));
+        break;
+      end
+      if (response != SLVERR) fail($sformatf("read after a timed-out access: response %0d", response));
+      if (attempt == 39) fail("timed-out handshake never discarded");
+    end
+    expect_register(ACCESS_STATUS, 32'h1, 32'h3);
+    write_register(ACCESS_STATUS, 32'h1);
+    expect_register(ACCESS_STATUS, 32'h0, 32'h3);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    int          response;
+    int          cycles;
+    bit          done;
+
+    for (int lane = 0; lane < 8; lane++) lane_delay[lane] = 2 * lane;
+    power_on();
+    bring_up();
+    write_register(SCRATCH, 32'hC0DE_0001);
+
+    // aresetn alone
+    aresetn_alone(0);
+
+    // each lane soft reset and each datapath soft reset
+    for (int lane = 0; lane < 8; lane++) soft_reset(lane / 2, 32'h20 << (lane % 2));
+    for (int link = 0; link < 4; link++) soft_reset(link, 32'h10);
+    check_links_clean();
+
+    // core_clk stopped: select a stopped dev_clk_b
+    stop_b = 1'b1;
+    for (int link = 0; link < 4; link++) restart(link);
+    timing_on = 1'b0;
+    write_register(CLOCK_SELECT, 32'h1);
+    axi.write_strobe(TRAIN_PATTERN, 32'h0000_00C3, 4'hF, response, cycles);
+    if (!(response == SLVERR || response == OKAY) || cycles > 70) begin
+      fail($sformatf("write as core_clk stops: response %0d after %0d cycles", response, cycles));
+    end
+    repeat (40) @(posedge aclk);
+    read_register(CLOCK_STATUS, data);
+    if (data[1] !== 1'b0) fail($sformatf("CLOCK_STATUS 0x%08h shows core_clk running while it is stopped", data));
+    axi.read_timed(link_register(1, EXPECT_ID), data, response, cycles);
+    if (response != SLVERR || cycles > 70) fail($sformatf("read with core_clk stopped: response %0d after %0d cycles", response, cycles));
+    expect_register(ACCESS_STATUS, 32'h1, 32'h1);
+    write_register(CLOCK_SELECT, 32'h0);
+    wait_clock_status(0, done);
+    if (!done) begin
+      // go on with the rest of the run once dev_clk_b runs again
+      stop_b = 1'b0;
+      wait_clock_status(0, done);
+      if (!done) fail("switch back to dev_clk_a not complete even with dev_clk_b running");
+    end
+    discard_stale(1);
+
+    // a handshake cut off by dev_clk_b stopping: its late acknowledge must
+    // not complete the next access
+    stop_b = 1'b0;
+    switch_clock(1);
+    fork
+      axi.read_timed(link_register(1, EXPECT_ID), data, response, cycles);
+      begin
+        @(negedge aclk);
+        stop_b = 1'b1;
+      end
+    join
+    if (response != SLVERR || cycles > 70) fail($sformatf("read cut off by the clock stopping: response %0d after %0d cycles", response, cycles));
+    expect_register(ACCESS_STATUS, 32'h3, 32'h3);
+    timing_on = 1'b0;
+    write_register(CLOCK_SELECT, 32'h0);
+    phy_mode = 0;
+    wait_clock_status(0, done);
+    if (!done) begin
+      stop_b = 1'b0;
+      wait_clock_status(0, done);
+      if (!done) fail("switch back to dev_clk_a not complete even with dev_clk_b running");
+    end
+    set_mode(0);
+    discard_stale(2);
+    stop_b = 1'b0;
+    armed = 1'b1;
+    counter_valid = 1'b0;
+    timing_on = 1'b1;
+    sysref_edge();
+    wait_up(4'hF);
+
+    // rst_n alone in mode B: the clock select returns to dev_clk_a
+    switch_clock(1);
+    sysref_edge();
+    wait_up(4'hF);
+    for (int link = 0; link < 4; link++) restart(link);
+    timing_on = 1'b0;
+    wait_core(13);
+    #0.9;
+    rst_n = 1'b0;
+    core_registers_reset();
+    phy_mode = 0;
+    set_mode(0);
+    armed = 1'b1;
+    counter_valid = 1'b0;
+    repeat (4) @(posedge aclk);
+    @(negedge aclk);
+    rst_n = 1'b1;
+    axi.read(link_register(2, RELEASE_DELAY), data, response, 1);
+    if (response != OKAY || data !== 32'h40) fail($sformatf("RELEASE_DELAY after rst_n: response %0d, 0x%08h", response, data));
+    expect_register(CLOCK_SELECT, 32'h0);
+    expect_register(SCRATCH, 32'h0);
+    expect_register(link_register(1, EXPECT_ID), 32'h0100_0000);
+    write_register(SCRATCH, 32'hC0DE_0002);
+    wait_core(32);
+    timing_on = 1'b1;
+    bring_up();
+    expect_register(SCRATCH, 32'hC0DE_0002);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
+  // Test: sample delay and training pattern
+  // ==========================================================================
+
+  task automatic test_delay_training();
+    int          base_edge;
+    int          long_edge;
+
+    for (int lane = 0; lane < 8; lane++) lane_delay[lane] = lane + 4;
+    power_on();
+    bring_up();
+
+    // delay changes in traffic take effect on the next frame
+    wait_core(700);
+    set_sample_delay(2, 255);
+    wait_core(200);
+    set_sample_delay(0, 17);
+    wait_core(200);
+    set_sample_delay(2, 0);
+    set_sample_delay(0, 0);
+    wait_core(200);
+
+    // 0 and 255 frames, measured from SYSREF after a resynchronization
+    restart(1);
+    write_register(link_register(1, LINK_CTRL), LINK_RESYNC);
+    wait_up(4'b0010);
+    base_edge = wrap(first_edge[1], 512);
+    restart(1);
+    write_register(link_register(1, LINK_CTRL), LINK_RESYNC);
+    wait_tx_cgs(1);
+    set_sample_delay(1, 255);
+    wait_up(4'b0010, 5000);
+    long_edge = wrap(first_edge[1], 512);
+    if (wrap(long_edge - base_edge, 512) != 510) begin
+      fail($sformatf("sample delay 255 moved the first sample by %0d core cycles, expected 510", wrap(long_edge - base_edge, 512)));
+    end
+    set_sample_delay(1, 0);
+    wait_core(200);
+
+    // training pattern on links 0 and 2
+    link_training[0] = 2;
+    link_training[2] = 2;
+    write_register(OUTPUT_CTRL, 32'h5);
+    wait_core(16);
+    link_training[0] = 1;
+    link_training[2] = 1;
+    wait_core(200);
+    link_training[0] = 2;
+    link_training[2] = 2;
+    train_pattern = 8'hA6;
+    write_register(TRAIN_PATTERN, 32'hA6);
+    wait_core(16);
+    link_training[0] = 1;
+    link_training[2] = 1;
+    wait_core(200);
+    link_training[0] = 2;
+    link_training[2] = 2;
+    write_register(OUTPUT_CTRL, 32'h0);
+    wait_core(16);
+    link_training[0] = 0;
+    link_training[2] = 0;
+    $display("NOTE training word index: buffer address of the frame the pins would show + %0d", training_offset[0]);
+    if (training_offset[0] < 0 || training_offset[0] != training_offset[2] || training_offset[0] % 2 != 0) begin
+      fail($sformatf("training word index offsets %0d and %0d: not one even offset for every link",
+                     training_offset[0], training_offset[2]));
+    end
+    wait_core(200);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
+  // Test: register map
+  // ==========================================================================
+
+  task automatic test_regmap();
+    logic [31:0] data;
+    int          response;
+    int          write_response;
+    int          read_response;
+    logic [11:0] unmapped [12] = '{12'h014, 12'h0FC, 12'h110, 12'h1FC, 12'h200, 12'h3FC,
+                                   12'h468, 12'h4C4, 12'h5FC, 12'h800, 12'hA04, 12'hFFC};
+
+    power_on();
+
+    // reset values
+    expect_register(ID_REG, 32'h4A52_5801);
+    expect_register(CLOCK_SELECT, 32'h0);
+    expect_register(CLOCK_STATUS, 32'h2, 32'hF);
+    expect_register(ACCESS_STATUS, 32'h0);
+    expect_register(SCRATCH, 32'h0);
+    expect_register(SYSREF_CTRL, 32'h0);
+    expect_register(SYSREF_STATUS, 32'h0);
+    expect_register(OUTPUT_CTRL, 32'h0);
+    expect_register(TRAIN_PATTERN, 32'h35);
+    for (int link = 0; link < 4; link++) begin
+      expect_register(link_register(link, LINK_CTRL), 32'h04);
+      expect_register(link_register(link, SYNC_CFG), 32'h0000_0800);
+      expect_register(link_register(link, RELEASE_DELAY), 32'h40);
+      expect_register(link_register(link, SAMPLE_DELAY), 32'h0);
+      expect_register(link_register(link, EXPECT_ID), 32'h0100_0000);
+      expect_register(link_register(link, LINK_STATUS), 32'h0002_0000, 32'hFFFF_0000);
+      expect_register(link_register(link, LINK_ERRORS), 32'h0);
+      expect_register(link_register(link, SNAPSHOT), 32'h0);
+      for (int i = 0; i < 8; i++) expect_register(link_register(link, ILAS_LANE0 + 4 * i), 32'h0);
+      for (int i = 0; i < 10; i++) begin
+        expect_register(link_register(link, COUNT_LANE0 + 4 * i), 32'h0);
+        expect_register(link_register(link, COUNT_LANE1 + 4 * i), 32'h0);
+      end
+    end
+
+    // read and write, unused bits read zero, strobes ignored
+    write_register(SCRATCH, 32'hA5A5_5A5A);
+    expect_register(SCRATCH, 32'hA5A5_5A5A);
+    axi.write_strobe(SCRATCH, 32'h0F1E_2D3C, 4'h0, response, read_response);
+    if (response != OKAY) fail("SCRATCH write with no strobes refused");
+    expect_register(SCRATCH, 32'h0F1E_2D3C);
+    for (int link = 0; link < 4; link++) ignore_data[link] = 1'b1;
+    write_register(OUTPUT_CTRL, 32'hFFFF_FFFF);
+    expect_register(OUTPUT_CTRL, 32'hF);
+    write_register(OUTPUT_CTRL, 32'h0);
+    wait_core(8);
+    for (int link = 0; link < 4; link++) ignore_data[link] = 1'b0;
+    write_register(TRAIN_PATTERN, 32'hFFFF_FF5C);
+    expect_register(TRAIN_PATTERN, 32'h5C);
+    write_register(TRAIN_PATTERN, 32'h35);
+    write_register(ID_REG, 32'h0);
+    expect_register(ID_REG, 32'h4A52_5801);
+    for (int link = 0; link < 4; link++) begin
+      write_register(link_register(link, SYNC_CFG), 32'hFFFF_FFFF);
+      expect_register(link_register(link, SYNC_CFG), 32'h0000_1F07);
+      write_register(link_register(link, SYNC_CFG), 32'h0000_0800);
+      write_register(link_register(link, RELEASE_DELAY), 32'hFFFF_FF00 | 32'(link + 1));
+      expect_register(link_register(link, RELEASE_DELAY), 32'(link + 1));
+      write_register(link_register(link, RELEASE_DELAY), 32'h40);
+      write_register(link_register(link, SAMPLE_DELAY), 32'hFFFF_FFFF);
+      expect_register(link_register(link, SAMPLE_DELAY), 32'hFF);
+      write_register(link_register(link, SAMPLE_DELAY), 32'h0);
+      write_register(link_register(link, EXPECT_ID), 32'hFFFF_FFFF);
+      expect_register(link_register(link, EXPECT_ID), 32'h1F1F_0FFF);
+      write_register(link_register(link, EXPECT_ID), 32'h0100_0000);
+      write_register(link_register(link, LINK_CTRL), 32'hFFFF_FFFF);
+      expect_register(link_register(link, LINK_CTRL), 32'h75);
+      write_register(link_register(link, LINK_CTRL), 32'h04);
+      expect_register(link_register(link, LINK_CTRL), 32'h04);
+    end
+
+    // addresses with no register
+    foreach (unmapped[i]) begin
+      axi.read(unmapped[i], data, response);
+      if (response != SLVERR) fail($sformatf("read of unmapped 0x%03h: response %0d", unmapped[i], response));
+      axi.write(unmapped[i], 32'hFFFF_FFFF, response);
+      if (response != SLVERR) fail($sformatf("write of unmapped 0x%03h: response %0d", unmapped[i], response));
+    end
+    expect_register(SCRATCH, 32'h0F1E_2D3C);
+    expect_register(link_register(0, LINK_CTRL), 32'h04);
+
+    // a write and a read waiting together: the write first
+    axi.write_and_read(SCRATCH, 32'h600D_F00D, SCRATCH, data, write_response, read_response);
+    if (write_response != OKAY || read_response != OKAY || data !== 32'h600D_F00D) begin
+      fail($sformatf("SCRATCH write and read together: read 0x%08h, responses %0d and %0d", data, write_response, read_response));
+    end
+    axi.write_and_read(link_register(3, SAMPLE_DELAY), 32'h0000_0042, link_register(3, SAMPLE_DELAY), data,
+                       write_response, read_response);
+    if (write_response != OKAY || read_response != OKAY || data !== 32'h42) begin
+      fail($sformatf("SAMPLE_DELAY write and read together: read 0x%08h, responses %0d and %0d", data, write_response, read_response));
+    end
+    write_register(link_register(3, SAMPLE_DELAY), 32'h0);
+
+    // clock select round trip
+    write_register(CLOCK_SELECT, 32'h1);
+    phy_mode = 1;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(CLOCK_STATUS, data);
+      if (data[0] == 1'b1 && data[3] == 1'b0) break;
+      if (attempt == 99) fail($sformatf("CLOCK_STATUS 0x%08h after selecting dev_clk_b", data));
+    end
+    set_mode(1);
+    expect_register(CLOCK_SELECT, 32'h1);
+    write_register(CLOCK_SELECT, 32'h0);
+    phy_mode = 0;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(CLOCK_STATUS, data);
+      if (data[0] == 1'b0 && data[3] == 1'b0) break;
+      if (attempt == 99) fail($sformatf("CLOCK_STATUS 0x%08h after selecting dev_clk_a", data));
+    end
+    set_mode(0);
+
+    // links come up with the register values written back
+    bring_up();
+    for (int link = 0; link < 4; link++) begin
+      logic [31:0] octets [4];
+      for (int lane = 0; lane < 2; lane++) begin
+        int id;
+        id = 2 * link + lane;
+        octets[0] = {8'h81, 3'd0, lane_lid[id], 4'd0, lane_bid[id], lane_did[id]};
+        octets[1] = 32'h0F01_1F01;
+        octets[2] = 32'h0000_202F;
+        octets[3] = {16'd0, 8'(lane_did[id] + lane_bid[id] + lane_lid[id] + 67), 8'h00};
+        for (int i = 0; i < 4; i++) expect_register(link_register(link, (lane == 0 ? ILAS_LANE0 : ILAS_LANE1) + 4 * i), octets[i]);
+      end
+    end
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
+  // Test: release window
+  // ==========================================================================
+
+  // One resynchronization of link 0 with the given lane delays and settings;
+  // returns the overflow and underflow flags of both lanes.
+  task automatic window_trial(input int delay0, input int delay1, input int release_frames, input int phi,
+                              input int offset, input bit expect_up, output logic [3:0] flags,
+                              output real d_tx0, output real d_tx1);
+    logic [31:0] errors;
+    int          slot;
+    ignore_data[0] = 1'b1;
+    hold_link(0);
+    ignore_data[0] = !expect_up;
+    lane_delay[0] = delay0;
+    lane_delay[1] = delay1;
+    align_lane(0, phi);
+    align_lane(1, phi);
+    slot = wrap(edge_of($realtime) / 64 + 3, 8);
+    set_sync_config(0, slot, offset);
+    set_release_delay(0, release_frames);
+    wait_core(32);
+    write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+    cgs_hold[0] = 1'b0;
+    cgs_hold[1] = 1'b0;
+    if (expect_up) begin
+      wait_up(4'b0001, 4000);
+    end else begin
+      wait_core(2 * (2 * 256 + 128 + release_frames + 64));
+      resync_allowed[0] = 1'b0;
+    end
+    read_register(link_register(0, LINK_ERRORS), errors);
+    flags = {errors[14:13], errors[6:5]};
+    d_tx0 = wrap_frames((tx_ilas_start[0] - t_zero) / (2.0 * t_core) - real'(32 * ((slot + 1) % 8)));
+    d_tx1 = wrap_frames((tx_ilas_start[1] - t_zero) / (2.0 * t_core) - real'(32 * ((slot + 1) % 8)));
+  endtask
+
+  function automatic real wrap_frames(input real frames);
+    real result;
+    result = frames - 256.0 * $floor(frames / 256.0);
+    return (result >= 128.0) ? result - 256.0 : result;
+  endfunction
+
+  task automatic test_window();
+    logic [3:0]  flags;
+    real         d_tx0;
+    real         d_tx1;
+    int          good [2];
+    int          bad [2];
+    int          middle [2];
+    real         pipeline [2];
+    int          upper0;
+    int          lower1;
+    int          release_frames;
+    int          phi_early;
+    int          phis [5] = '{0, 9, 17, 26, 31};
+    int          counts [$];
+
+    power_on();
+    bring_up();
+    ignore_data[0] = 1'b0;
+
+    // search the last lane delay without a flag at release delay 64
+    good = '{0, 0};
+    bad = '{61, 61};
+    while (bad[0] - good[0] > 1 || bad[1] - good[1] > 1) begin
+      middle[0] = (good[0] + bad[0]) / 2;
+      middle[1] = (good[1] + bad[1]) / 2;
+      window_trial(middle[0], middle[1], 64, 0, rule_offset(0), 0, flags, d_tx0, d_tx1);
+      if (flags[1:0] == 2'b00) good[0] = middle[0]; else bad[0] = middle[0];
+      if (flags[3:2] == 2'b00) good[1] = middle[1]; else bad[1] = middle[1];
+      $display("NOTE window search: delays %0d %0d flags %b", middle[0], middle[1], flags);
+    end
+    pipeline[0] = real'(64 - 4) - (d_tx0 + real'(good[0]));
+    pipeline[1] = real'(64 - 4) - (d_tx1 + real'(good[1]));
+    $display("NOTE upper end at lane delays %0d and %0d, write pipeline %0.2f and %0.2f frames", good[0], good[1],
+             pipeline[0], pipeline[1]);
+
+    // upper end in range and one past it
+    window_trial(good[0], good[1], 64, 0, rule_offset(0), 1, flags, d_tx0, d_tx1);
+    if (flags != 4'b0000) fail($sformatf("lane delays at the upper end flagged %b", flags));
+    window_trial(good[0] + 1, good[1] + 1, 64, 0, rule_offset(0), 0, flags, d_tx0, d_tx1);
+    if (flags != 4'b1010) fail($sformatf("lane delays one past the upper end flagged %b, expected underflow on both lanes", flags));
+
+    // early start: the transmitter boundary earlier the counter's, found by the rule's other branch
+    phi_early = $rtoi($ceil(sync_path_frames)) + 6;
+    window_trial(0, 0, 64, phi_early, 1, 1, flags, d_tx0, d_tx1);
+    $display("NOTE early start: ILAS %0.2f and %0.2f frames from its counter frame (at %0.1f and %0.1f ns)", d_tx0, d_tx1, tx_ilas_start[0], tx_ilas_start[1]);
+
+    // lane 0 at the upper end and lane 1 at the lower end of one window
+    release_frames = 255;
+    upper0 = $rtoi($floor(real'(release_frames - 4) - d_tx0 - pipeline[0] + 0.5));
+    lower1 = $rtoi($floor(real'(release_frames - 252) - d_tx1 - pipeline[1] + 0.5));
+    if (lower1 < 1) begin
+      fail($sformatf("lower end of the window out of reach (lane delay %0d)", lower1));
+    end else begin
+      window_trial(upper0, lower1, release_frames, phi_early, 1, 1, flags, d_tx0, d_tx1);
+      if (flags != 4'b0000) fail($sformatf("lane delays %0d and %0d at both ends of the window flagged %b", upper0, lower1, flags));
+      check_links_clean(4'b0001);
+      window_trial(upper0 + 1, lower1 - 1, release_frames, phi_early, 1, 0, flags, d_tx0, d_tx1);
+      if (flags != 4'b0110) fail($sformatf("lane delays %0d and %0d outside the window flagged %b, expected lane 0 underflow and lane 1 overflow",
+                                           upper0 + 1, lower1 - 1, flags));
+    end
+
+    // transmitter boundary at several phases, offset by the rule: same latency
+    for (int i = 0; i < 5; i++) begin
+      ignore_data[0] = 1'b1;
+      hold_link(0);
+      ignore_data[0] = 1'b0;
+      lane_delay[0] = 5;
+      lane_delay[1] = 2;
+      align_lane(0, phis[i]);
+      align_lane(1, phis[i]);
+      set_sync_config(0, 4, rule_offset(phis[i]));
+      set_release_delay(0, 64);
+      wait_core(32);
+      write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+      cgs_hold[0] = 1'b0;
+      cgs_hold[1] = 1'b0;
+      wait_up(4'b0001, 4000);
+      counts.push_back(wrap(first_edge[0] + 4, 512));
+      $display("NOTE phi %0d: SYSREF to first sample %0d core cycles", phis[i], counts[i]);
+    end
+    if (spread(counts) != 0) fail("latency changes with the transmitter's multiframe phase");
+    write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+    wait_core(100);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
+  // Test: model vectors
+  // ==========================================================================
+
+  task automatic test_vectors();
+    int handle;
+    string files [3] = '{"tests/cases/model_lane0.hex", "tests/cases/model_lane1.hex", "tests/cases/model_samples.hex"};
+    foreach (files[i]) begin
+      handle = $fopen(files[i], "r");
+      if (handle == 0) begin
+        fail($sformatf("%s not found: the vectors run plays the reference model's output", files[i]));
+        return;
+      end
+      $fclose(handle);
+    end
+    playback[0] = 1'b1;
+    playback[1] = 1'b1;
+    word_file[0] = files[0];
+    word_file[1] = files[1];
+    vectors_file[0] = files[2];
+    vectors_mode[0] = 1'b1;
+    lane_lid[0] = 5'd0;
+    lane_lid[1] = 5'd1;
+    power_on();
+    bring_up();
+    expect_register(link_register(0, LINK_ERRORS), 32'h0, 32'h0000_FFFF);
+    expect_register(link_register(0, LINK_STATUS), LINK_UP_STATUS);
+    for (int cycle = 0; cycle < 200000 && check_state[0] != CHECK_DONE; cycle++) @(posedge core_ref);
+    if (check_state[0] != CHECK_DONE) fail($sformatf("%0d model samples not seen at the pins", vectors_left[0]));
+    $display("NOTE %0d model frames checked on link 0", good_frames[0]);
+    expect_register(link_register(0, LINK_ERRORS), 32'h0, 32'h0000_FFFF);
+    check_links_clean(4'b1110);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  string test_name;
+  real   watchdog_ns;
+
+  task automatic finish_run();
+    int total;
+    total = bench_errors + axi_errors;
+    for (int link = 0; link < 4; link++) total += check_errors[link];
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors (bench %0d, AXI %0d, pins %0d %0d %0d %0d)", total, bench_errors, axi_errors,
+               check_errors[0], check_errors[1], check_errors[2], check_errors[3]);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    // about three times the simulated time of a passing run
+    case (test_name)
+      "resync_a":    watchdog_ns = 8.0e5;
+      "resync_b":    watchdog_ns = 1.1e6;
+      "resets":      watchdog_ns = 6.0e5;
+      "window":      watchdog_ns = 6.0e5;
+      "errors":      watchdog_ns = 4.0e5;
+      default:       watchdog_ns = 3.0e5;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+    #0.1;
+    $display("NOTE test %s, dev_clk_a period %0.3f ns", test_name, period_a);
+    case (test_name)
+      "workload":       test_workload();
+      "resync_a":       test_resync(0);
+      "resync_b":       test_resync(1);
+      "sysref":         test_sysref();
+      "mode_switch":    test_mode_switch();
+      "errors":         test_errors();
+      "resets":         test_resets();
+      "delay_training": test_delay_training();
+      "regmap":         test_regmap();
+      "window":         test_window();
+      "vectors":        test_vectors();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    for (int link = 0; link < 4; link++) begin
+      if (!vectors_mode[link] && !ignore_data[link] && check_state[link] != CHECK_RUN && counter_valid) begin
+        fail($sformatf("link %0d not delivering data at the end of the run", link));
+      end
+    end
+    finish_run();
+  end
+
+endmodule
