@@ -35,6 +35,7 @@ check-early: link-gpl top-synth
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/top.mk
 
 # ----------------------------------------------------------------------------
 # Project netlist checks

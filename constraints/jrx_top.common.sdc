@@ -60,18 +60,25 @@ if {$mode ne "shift"} {
         [load_pins [list core_clk aclk_muxed {rx_clk[*]}]]
 }
 
-# Forwarded clocks, core_clk / 4 at each output cluster
-for {set link 0} {$link < 4} {incr link} {
-    create_generated_clock -name out_clk_$link -source $core_source -master_clock core_clk \
-        -divide_by 4 [get_ports out_clk_$link]
+# Forwarded clocks, core_clk / 4 at each output cluster. In shift the DDR
+# clusters only shift, and no FPGA captures the bus, so out_clk_N is left
+# undefined there and out_data_N is timed on core_clk like a scan output.
+if {$mode ne "shift"} {
+    for {set link 0} {$link < 4} {incr link} {
+        create_generated_clock -name out_clk_$link -source $core_source -master_clock core_clk \
+            -divide_by 4 [get_ports out_clk_$link]
+    }
 }
 
 # Generated clocks show no period until timing is updated, so every
 # clock's period is listed here for its uncertainty and the bounds below.
 set periods [dict create dev_clk_a 7.272 dev_clk_b 10.0 core_clk $core_period aclk $aclk_period]
 for {set lane 0} {$lane < 8} {incr lane} { dict set periods rx_clk_$lane $lane_period }
-for {set link 0} {$link < 4} {incr link} { dict set periods out_clk_$link [expr {4 * $core_period}] }
-if {$mode eq "shift"} { dict set periods scan_clk 40.0 }
+if {$mode ne "shift"} {
+    for {set link 0} {$link < 4} {incr link} { dict set periods out_clk_$link [expr {4 * $core_period}] }
+} else {
+    dict set periods scan_clk 40.0
+}
 
 # In shift every clock takes the shift clock's 3%, the device clocks too.
 dict for {clock period} $periods {
@@ -139,17 +146,24 @@ set_output_delay {*}[at_mean_arrival aclk] -min 0.0 $axi_outputs
 # edge comes one core period after the data change, so 1.0 ns of skew
 # leaves the window [-(T - 1.0), T - 1.0].
 
-set window [expr {$core_period - 1.0}]
-for {set link 0} {$link < 4} {incr link} {
-    set bus [get_ports "out_data_$link\[*\]"]
-    set_output_delay -clock out_clk_$link -max $window $bus
-    set_output_delay -clock out_clk_$link -max $window -clock_fall -add_delay $bus
-    set_output_delay -clock out_clk_$link -min [expr {-$window}] -add_delay $bus
-    set_output_delay -clock out_clk_$link -min [expr {-$window}] -clock_fall -add_delay $bus
-    # The data registers load only on the core edge between two out_clk
-    # edges, which a testbench assertion checks, so hold is judged against
-    # the out_clk edge one core cycle before the data change.
-    set_multicycle_path -hold 1 -from [get_clocks core_clk] -to $bus
+if {$mode ne "shift"} {
+    set window [expr {$core_period - 1.0}]
+    for {set link 0} {$link < 4} {incr link} {
+        set bus [get_ports "out_data_$link\[*\]"]
+        set_output_delay -clock out_clk_$link -max $window $bus
+        set_output_delay -clock out_clk_$link -max $window -clock_fall -add_delay $bus
+        set_output_delay -clock out_clk_$link -min [expr {-$window}] -add_delay $bus
+        set_output_delay -clock out_clk_$link -min [expr {-$window}] -clock_fall -add_delay $bus
+        # The data registers load only on the core edge between two out_clk
+        # edges, which a testbench assertion checks, so hold is judged against
+        # the out_clk edge one core cycle before the data change.
+        set_multicycle_path -hold 1 -from [get_clocks core_clk] -to $bus
+    }
+} else {
+    # Shift: the bus gets the scan outputs' 40% of the period on core_clk
+    set share [expr {0.4 * $core_period}]
+    set_output_delay {*}[at_mean_arrival core_clk] -max $share [get_ports {out_data_*[*]}]
+    set_output_delay {*}[at_mean_arrival core_clk] -min 0.0    [get_ports {out_data_*[*]}]
 }
 
 # ----------------------------------------------------------------------------
@@ -157,23 +171,32 @@ for {set link 0} {$link < 4} {incr link} {
 # ----------------------------------------------------------------------------
 # Chains 3n to 3n+2 run through link n on its core_clk and lane clocks,
 # chain 12 on core_clk, 13 on aclk, and 14 and 15 through the PHY capture
-# registers of lanes 0 to 3 and 4 to 7. The scan wiring at the top gets 40%
-# of the period on each side.
+# registers of lanes 0 to 3 and 4 to 7. In shift the scan wiring at the
+# top gets 40% of the period on each side. In the functional modes scan_en
+# is held low and no tester captures scan_out, so the ports keep only 10%,
+# which bounds them without asking for the 3 mm run from the east
+# partition to the west edge within a core period.
+set scan_share [expr {$mode eq "shift" ? 0.4 : 0.1}]
 
-set chain_clocks {}
+# Each chain's clock where it enters and where it leaves. The PHY capture
+# chains enter on the first lane clock of their group and leave on the last.
+set chain_inputs  {}
+set chain_outputs {}
 for {set link 0} {$link < 4} {incr link} {
-    lappend chain_clocks core_clk rx_clk_[expr {2 * $link}] rx_clk_[expr {2 * $link + 1}]
+    set clocks [list core_clk rx_clk_[expr {2 * $link}] rx_clk_[expr {2 * $link + 1}]]
+    lappend chain_inputs  {*}$clocks
+    lappend chain_outputs {*}$clocks
 }
-lappend chain_clocks core_clk aclk rx_clk_0 rx_clk_4
+lappend chain_inputs  core_clk aclk rx_clk_0 rx_clk_4
+lappend chain_outputs core_clk aclk rx_clk_3 rx_clk_7
 
-# Until the chains are stitched, each partition drives its scan outputs low
-# inside, which its timing view cannot show.
-set_case_analysis 0 [get_pins u_link_*/scan_out*]
 for {set chain 0} {$chain < 16} {incr chain} {
-    set clock [lindex $chain_clocks $chain]
-    set share [expr {0.4 * [dict get $periods $clock]}]
+    set clock [lindex $chain_inputs $chain]
+    set share [expr {$scan_share * [dict get $periods $clock]}]
     set_input_delay  {*}[at_mean_arrival $clock] -max $share [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}[at_mean_arrival $clock] -min 0.0    [get_ports "scan_in\[$chain\]"]
+    set clock [lindex $chain_outputs $chain]
+    set share [expr {$scan_share * [dict get $periods $clock]}]
     set_output_delay {*}[at_mean_arrival $clock] -max $share [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}[at_mean_arrival $clock] -min 0.0    [get_ports "scan_out\[$chain\]"]
 }
@@ -185,8 +208,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # and is released through them, so it keeps a bound of one core period and
 # has no hold check. The partitions take the raw reset and bound it inside,
 # so their timing views carry no check for it.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
-set_false_path -hold -from [get_ports {rst_n aresetn}]
+if {$mode ne "shift"} {
+    set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+    set_false_path -hold -from [get_ports {rst_n aresetn}]
+} else {
+    # Shift: test_mode bypasses the synchronizers, and the tester drives
+    # rst_n as a scan_clk input with 30% of the shift period
+    set_input_delay {*}[at_mean_arrival core_clk] -max 12.0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0.0  [get_ports rst_n]
+    set_max_delay 7.272 -ignore_clock_latency -from [get_ports aresetn]
+    set_false_path -hold -from [get_ports aresetn]
+}
 
 # ----------------------------------------------------------------------------
 # Crossings between asynchronous clocks

@@ -10,11 +10,18 @@ set core_period  7.272
 set aclk_period  14.545
 source constraints/jrx_top.common.sdc
 
-# scan_en and test_mode stay free here, unlike in the sign-off modes, so
-# that repair sees the shift paths and their hold. Both are static while
-# a mode runs, so they are referred to core_clk and bounded to one core
-# period at every register, whatever its clock, with no hold check.
-set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_en test_mode}]
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# scan_en stays free here, unlike in the sign-off modes, so that repair
+# sees the shift paths and their hold. It is static while a mode runs, so
+# it is bounded to one core period at every register, whatever its clock,
+# with no hold check. Its delay counts from the core_clk edge and not from
+# the tree's mean arrival, which would charge the 5 ns insertion to a
+# static input.
+set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
+set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
+set_max_delay 7.272 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# test_mode is held low. Free, it would be timed through the clock
+# multiplexers into every clock net. The shift paths run through the same
+# trees past the multiplexers, so their hold is repaired all the same.
+set_case_analysis 0 [get_ports test_mode]

@@ -1,9 +1,11 @@
 # ============================================================================
-# flow.mk  Synthesis, floorplan and placement rules per block
+# flow.mk  Implementation rules per block, synthesis to GDS and views
 # ============================================================================
 
 RTL_FILES ?= $(wildcard rtl/*.sv)
-NUM_CORES ?= 4
+# The thread count is part of every stage's checksum, because the placer
+# and the router give other results on other counts
+NUM_CORES ?= 8
 BUILD_DIR ?= build
 
 LINK_DIR   := $(BUILD_DIR)/jrx_link
@@ -18,8 +20,9 @@ TOP_SDC    := constraints/jrx_top.common.sdc constraints/jrx_top.flow.sdc
 TOP_MODE_SDC  := $(foreach mode,$(FLOW_MODES),constraints/jrx_top.$(mode).sdc)
 
 .PHONY: link-synth link-floorplan link-pdn link-gpl link-place link-timing \
-        link-views top-synth top-floorplan top-pdn top-gpl top-place \
-        top-timing floorplan-check cell-count flow-clean-link flow-clean-top
+        link-cts link-route link-final link-final-timing link-views \
+        top-synth top-floorplan top-pdn top-gpl top-place top-timing \
+        floorplan-check cell-count flow-clean-link flow-clean-top
 
 # Settings files read after a block's own, for trial runs
 CONFIG_OVERRIDE ?=
@@ -98,10 +101,62 @@ $(LINK_STAMPS)/3_3_place_gp.sum: $(LINK_RESULTS)/2_4_floorplan_pdn.odb flow/lib/
 $(LINK_RESULTS)/3_3_place_gp.odb: $(LINK_STAMPS)/3_3_place_gp.sum
 	$(call openroad_stage,jrx_link,gpl,flow/lib/global_place.tcl)
 
-$(LINK_STAMPS)/3_5_place_dp.sum: $(LINK_RESULTS)/3_3_place_gp.odb flow/lib/place.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
+$(LINK_STAMPS)/3_5_place_dp.sum: $(LINK_RESULTS)/3_3_place_gp.odb flow/lib/place.tcl $(wildcard flow/lib/scan_stitch.tcl) $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
 	$(stage_checksum)
 $(LINK_RESULTS)/3_5_place_dp.odb: $(LINK_STAMPS)/3_5_place_dp.sum
 	$(call openroad_stage,jrx_link,place,flow/lib/place.tcl)
+
+# Clock trees in one session at the slow corner, then setup and hold
+# repair at the slow and the fast corner together
+link-cts:   $(LINK_RESULTS)/4_1_cts.odb
+link-route: $(LINK_RESULTS)/5_2_route.odb
+link-final: $(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/6_final.gds
+
+$(LINK_STAMPS)/4_1_cts_tree.sum: $(LINK_RESULTS)/3_5_place_dp.odb flow/lib/cts.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
+	$(stage_checksum)
+$(LINK_RESULTS)/4_1_cts_tree.odb: $(LINK_STAMPS)/4_1_cts_tree.sum
+	$(call openroad_stage,jrx_link,cts_tree,flow/lib/cts.tcl)
+
+$(LINK_STAMPS)/4_1_cts.sum: $(LINK_RESULTS)/4_1_cts_tree.odb flow/lib/cts_repair.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
+	$(stage_checksum)
+$(LINK_RESULTS)/4_1_cts.odb: $(LINK_STAMPS)/4_1_cts.sum
+	$(call openroad_stage,jrx_link,cts_repair,flow/lib/cts_repair.tcl)
+
+$(LINK_STAMPS)/5_1_grt.sum: $(LINK_RESULTS)/4_1_cts.odb flow/lib/global_route.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
+	$(stage_checksum)
+$(LINK_RESULTS)/5_1_grt.odb: $(LINK_STAMPS)/5_1_grt.sum
+	$(call openroad_stage,jrx_link,grt,flow/lib/global_route.tcl)
+
+$(LINK_STAMPS)/5_2_route.sum: $(LINK_RESULTS)/5_1_grt.odb flow/lib/detail_route.tcl $(FLOW_LIB) $(LINK_CONFIG) FORCE
+	$(stage_checksum)
+$(LINK_RESULTS)/5_2_route.odb: $(LINK_STAMPS)/5_2_route.sum
+	$(call openroad_stage,jrx_link,route,flow/lib/detail_route.tcl)
+
+$(LINK_STAMPS)/6_final.sum: $(LINK_RESULTS)/5_2_route.odb flow/lib/final.tcl $(FLOW_LIB) $(LINK_CONFIG) FORCE
+	$(stage_checksum)
+$(LINK_RESULTS)/6_final.odb: $(LINK_STAMPS)/6_final.sum
+	$(call openroad_stage,jrx_link,final,flow/lib/final.tcl)
+
+# The stream reads the final DEF with the platform's layer map, merges the
+# kit's cell and SRAM layouts and holds the result to the database
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+$(LINK_RESULTS)/6_final.gds: $(LINK_RESULTS)/6_final.odb flow/lib/stream.py
+	@echo "jrx_link: stream"
+	@klayout -zz -rd top=jrx_link \
+	    -rd def_file=$(LINK_RESULTS)/6_final.def -rd manifest_file=$(LINK_RESULTS)/6_final.manifest \
+	    -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd out_file=$@ -r flow/lib/stream.py > $(LINK_DIR)/logs/stream.log 2>&1 \
+	    || { tail -20 $(LINK_DIR)/logs/stream.log; echo "jrx_link: stream failed"; exit 1; }
+	@tail -1 $(LINK_DIR)/logs/stream.log
+
+# Final timing, one session for each mode and corner, on extracted wires
+FINAL_CORNERS := slow fast
+link-final-timing: $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FINAL_CORNERS),$(FLOW_RECORD_DIR)/jrx_link_6_final_$(mode)_$(corner).txt))
+	@cat $^
+
+$(FLOW_RECORD_DIR)/jrx_link_6_final_%.txt: $(LINK_RESULTS)/6_final.odb flow/lib/timing.tcl $(LINK_MODE_SDC) constraints/jrx_link.common.sdc
+	@mkdir -p $(FLOW_RECORD_DIR)
+	$(call openroad_stage,jrx_link,timing_final_$*,flow/lib/timing.tcl,MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)) TIMING_STAGE=6_final RECORD_DIR=$(FLOW_RECORD_DIR))
 
 # Placed timing, one session for each mode at the slow corner
 link-timing: $(foreach mode,$(FLOW_MODES),$(FLOW_RECORD_DIR)/jrx_link_3_5_place_dp_$(mode)_slow.txt)
@@ -117,18 +172,21 @@ floorplan-check: $(LINK_RESULTS)/3_3_place_gp.odb
 	@BLOCK=jrx_link STAGE_DIR=$(LINK_DIR) NUM_CORES=$(NUM_CORES) CHECK_DB=$(LINK_RESULTS)/3_3_place_gp.odb \
 	    SETTINGS="$(FLOORPLAN_SETTINGS)" openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
-# Views of the placed partition for the top: one LEF, and one Liberty view
-# per corner, each written in a session of its own
+# Views of the routed partition for the top: one LEF, and one Liberty view
+# per corner, each written in a session of its own. LINK_VIEW_STAGE can
+# name an earlier stage (3_5_place_dp, 4_1_cts), so that the top starts
+# before the partition is routed. Such views lack the routed wires.
+LINK_VIEW_STAGE ?= 6_final
 link-views: $(LINK_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(LINK_VIEWS)/jrx_link_$(corner).lib)
 
-$(LINK_STAMPS)/views.sum: $(LINK_RESULTS)/3_5_place_dp.odb flow/lib/abstract.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
+$(LINK_STAMPS)/views.sum: $(LINK_RESULTS)/$(LINK_VIEW_STAGE).odb flow/lib/abstract.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
 	$(stage_checksum)
 $(LINK_VIEWS)/jrx_link.lef $(LINK_VIEWS)/jrx_link_slow.lib &: $(LINK_STAMPS)/views.sum
-	$(call openroad_stage,jrx_link,views_slow,flow/lib/abstract.tcl,CORNER=slow ABSTRACT_STAGE=3_5_place_dp)
+	$(call openroad_stage,jrx_link,views_slow,flow/lib/abstract.tcl,CORNER=slow ABSTRACT_STAGE=$(LINK_VIEW_STAGE))
 $(LINK_VIEWS)/jrx_link_typ.lib: $(LINK_STAMPS)/views.sum
-	$(call openroad_stage,jrx_link,views_typ,flow/lib/abstract.tcl,CORNER=typ ABSTRACT_STAGE=3_5_place_dp)
+	$(call openroad_stage,jrx_link,views_typ,flow/lib/abstract.tcl,CORNER=typ ABSTRACT_STAGE=$(LINK_VIEW_STAGE))
 $(LINK_VIEWS)/jrx_link_fast.lib: $(LINK_STAMPS)/views.sum
-	$(call openroad_stage,jrx_link,views_fast,flow/lib/abstract.tcl,CORNER=fast ABSTRACT_STAGE=3_5_place_dp)
+	$(call openroad_stage,jrx_link,views_fast,flow/lib/abstract.tcl,CORNER=fast ABSTRACT_STAGE=$(LINK_VIEW_STAGE))
 
 flow-clean-link:
 	rm -rf $(LINK_DIR)

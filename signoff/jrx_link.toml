@@ -95,6 +95,22 @@ name = "rx_data_*"
 modes = ["mode_b"]
 input_ns = [0.0, 6.0]
 
+# Scan ports in the functional modes. scan_en is held at 0 there, so scan_in
+# reaches no register, and scan_out carries the last register of its chain.
+# The top's scan wiring keeps 40% of the period, the core_clk chain's share
+# being the tighter one.
+[[timing.port]]
+name = "scan_*"
+modes = ["mode_a"]
+input_ns = [0.0, 2.909]
+output_ns = [0.0, 2.909]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["mode_b"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Shift: the same shares of the 40 ns shift period
 [[timing.port]]
 name = "reg_*"
@@ -134,3 +150,44 @@ output_ns = [0.0, 16.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings (Divot-JRX Specification, sections 3.1, 3.2 and 3.5)
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from = ["count_clear_toggle", "error_clear_toggle", "snapshot_toggle", "sync_request",
+        "lane_config_match", "lane_cs_data", "lane_error_flags", "lane_frame_aligned",
+        "lane_ilas_done", "lane_levels",
+        "u_buffer_0.start_toggle", "u_buffer_0.write_pointer",
+        "u_buffer_1.start_toggle", "u_buffer_1.write_pointer"]
+reason = "toggles and levels between core_clk and the lane clocks pass two-flop synchronizers, and the buffer write pointers cross in Gray code (specification, sections 3.1 and 3.2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_lane_reset_*.stage*"]
+reason = "the raw reset clears each domain's reset synchronizer asynchronously and is released through it (specification, section 3.5)"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_reset"]
+reason = "a lane soft reset bit joins rst_n in front of the synchronizer of its lane, which releases it on the lane clock (specification, section 3.5)"
+
+[[crossing]]
+scheme = "static"
+from = ["start_slot"]
+to = ["u_buffer_0.write_address", "u_buffer_1.write_address"]
+reason = "the start slot is held from the end of the synchronization request, and the lane takes it with the first ILAS frame at least 4 frames later (specification, section 3.2)"
+
+[[crossing]]
+scheme = "static"
+from = ["expect_bid", "expect_did", "expect_lid"]
+to = ["lane_config_match", "u_lane_0.u_monitor.config_seen", "u_lane_1.u_monitor.config_seen"]
+reason = "EXPECT_ID is written while the link requests synchronization, long before the lanes compare the ILAS against it (specification, section 3.5)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ilas_config", "snapshot_counts"]
+to = ["reg_rdata"]
+reason = "the ILAS octets are read once the synchronized ILAS done bit is 1, and the counter snapshots only while no snapshot runs, so neither changes while it is read (specification, section 3.5)"

@@ -45,22 +45,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before the power grid and stitched after global placement"
 
+# The out_clk_N register of each DDR cluster is clocked 0.6 ns after the
+# cluster's data registers at the slow corner, so that the forwarded clock
+# lies inside the DDR window in both modes: the window lets the clock edge
+# follow the data by 0.95 ns at most (hold) and asks for at least -0.128 ns
+# in mode A and +0.2 ns in mode B (setup, 3% uncertainty of out_clk).
+[[timing.offset]]
+name = ["u_ddr_out_0/_289_", "u_ddr_out_1/_289_", "u_ddr_out_2/_289_", "u_ddr_out_3/_289_"]
+reason = "forwarded clock registers, held 0.6 ns after their data registers for the DDR output window"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_14_1", "scan_lockup_14_2", "scan_lockup_14_3",
+         "scan_lockup_15_1", "scan_lockup_15_2", "scan_lockup_15_3"]
+reason = "lockup latches of the PHY capture chains, one at each change of lane clock; open while the launching clock is low, transparent to nothing outside shift"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10) only (interface specification, section 7.1), so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every write writes the whole word, and s_axi_wstrb and address bits [1:0] are ignored (interface specification, section 7.1)"
+
 # ----------------------------------------------------------------------------
 # Port budgets that the locked limits leave to the project
 # ----------------------------------------------------------------------------
-# Scan ports: the tester's wiring gets 40% of the period of each chain's
-# clock (core_clk, or a lane clock at twice the core period).
+# Scan ports: in shift the tester's wiring gets 40% of the period of each
+# chain's clock. In the functional modes no tester drives or captures them,
+# so they keep 10% of the core_clk period.
 [[timing.port]]
 name = "scan_*"
 modes = ["mode_a"]
-input_ns = [0.0, 2.909]
-output_ns = [0.0, 2.909]
+input_ns = [0.0, 0.727]
+output_ns = [0.0, 0.727]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["mode_b"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_*"
@@ -90,8 +118,77 @@ modes = ["shift"]
 input_ns = [0.0, 7.3]
 output_ns = [0.0, 6.5]
 
-# DDR data in shift: one 40 ns core period less the 1.0 ns skew
+# rst_n in shift: test_mode bypasses the synchronizers and the tester
+# drives rst_n on scan_clk with 30% of the shift period
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+# Forwarded clock pins in shift, where out_clk_N is no clock: the SYNC~
+# budget on core_clk, as the SDC gives them in every mode
+[[timing.port]]
+name = "out_clk_*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+# DDR data in shift: out_clk_N is not defined there, and the bus is timed
+# on core_clk with the scan outputs' 40%
 [[timing.port]]
 name = "out_data_*"
 modes = ["shift"]
-output_ns = [-39.0, 39.0]
+output_ns = [0.0, 16.0]
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+# The chip's core ring joins the TopMetal2 straps only at their east and
+# west ends, so the grid is fed there and nowhere else. The straps are 6 um
+# wide on a 60 um pitch per net, VDD from y = 61.34 um and VSS from 31.34 um.
+[power]
+sources.VDD = [
+    ["TopMetal2", 1.0, 61.34], ["TopMetal2", 3195.0, 61.34],
+    ["TopMetal2", 1.0, 121.34], ["TopMetal2", 3195.0, 121.34],
+    ["TopMetal2", 1.0, 181.34], ["TopMetal2", 3195.0, 181.34],
+    ["TopMetal2", 1.0, 241.34], ["TopMetal2", 3195.0, 241.34],
+    ["TopMetal2", 1.0, 301.34], ["TopMetal2", 3195.0, 301.34],
+    ["TopMetal2", 1.0, 361.34], ["TopMetal2", 3195.0, 361.34],
+    ["TopMetal2", 1.0, 421.34], ["TopMetal2", 3195.0, 421.34],
+    ["TopMetal2", 1.0, 481.34], ["TopMetal2", 3195.0, 481.34],
+    ["TopMetal2", 1.0, 541.34], ["TopMetal2", 3195.0, 541.34],
+    ["TopMetal2", 1.0, 601.34], ["TopMetal2", 3195.0, 601.34],
+    ["TopMetal2", 1.0, 661.34], ["TopMetal2", 3195.0, 661.34],
+    ["TopMetal2", 1.0, 721.34], ["TopMetal2", 3195.0, 721.34],
+    ["TopMetal2", 1.0, 781.34], ["TopMetal2", 3195.0, 781.34],
+    ["TopMetal2", 1.0, 841.34], ["TopMetal2", 3195.0, 841.34],
+    ["TopMetal2", 1.0, 901.34], ["TopMetal2", 3195.0, 901.34],
+    ["TopMetal2", 1.0, 961.34], ["TopMetal2", 3195.0, 961.34],
+    ["TopMetal2", 1.0, 1021.34], ["TopMetal2", 3195.0, 1021.34],
+    ["TopMetal2", 1.0, 1081.34], ["TopMetal2", 3195.0, 1081.34],
+    ["TopMetal2", 1.0, 1141.34], ["TopMetal2", 3195.0, 1141.34],
+    ["TopMetal2", 1.0, 1201.34], ["TopMetal2", 3195.0, 1201.34],
+    ["TopMetal2", 1.0, 1261.34], ["TopMetal2", 3195.0, 1261.34]
+]
+sources.VSS = [
+    ["TopMetal2", 1.0, 31.34], ["TopMetal2", 3195.0, 31.34],
+    ["TopMetal2", 1.0, 91.34], ["TopMetal2", 3195.0, 91.34],
+    ["TopMetal2", 1.0, 151.34], ["TopMetal2", 3195.0, 151.34],
+    ["TopMetal2", 1.0, 211.34], ["TopMetal2", 3195.0, 211.34],
+    ["TopMetal2", 1.0, 271.34], ["TopMetal2", 3195.0, 271.34],
+    ["TopMetal2", 1.0, 331.34], ["TopMetal2", 3195.0, 331.34],
+    ["TopMetal2", 1.0, 391.34], ["TopMetal2", 3195.0, 391.34],
+    ["TopMetal2", 1.0, 451.34], ["TopMetal2", 3195.0, 451.34],
+    ["TopMetal2", 1.0, 511.34], ["TopMetal2", 3195.0, 511.34],
+    ["TopMetal2", 1.0, 571.34], ["TopMetal2", 3195.0, 571.34],
+    ["TopMetal2", 1.0, 631.34], ["TopMetal2", 3195.0, 631.34],
+    ["TopMetal2", 1.0, 691.34], ["TopMetal2", 3195.0, 691.34],
+    ["TopMetal2", 1.0, 751.34], ["TopMetal2", 3195.0, 751.34],
+    ["TopMetal2", 1.0, 811.34], ["TopMetal2", 3195.0, 811.34],
+    ["TopMetal2", 1.0, 871.34], ["TopMetal2", 3195.0, 871.34],
+    ["TopMetal2", 1.0, 931.34], ["TopMetal2", 3195.0, 931.34],
+    ["TopMetal2", 1.0, 991.34], ["TopMetal2", 3195.0, 991.34],
+    ["TopMetal2", 1.0, 1051.34], ["TopMetal2", 3195.0, 1051.34],
+    ["TopMetal2", 1.0, 1111.34], ["TopMetal2", 3195.0, 1111.34],
+    ["TopMetal2", 1.0, 1171.34], ["TopMetal2", 3195.0, 1171.34],
+    ["TopMetal2", 1.0, 1231.34], ["TopMetal2", 3195.0, 1231.34]
+]

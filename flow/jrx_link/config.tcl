@@ -78,11 +78,13 @@ set grid_macro_offset 10.0
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
-# Placement
+# Placement. Timing-driven placement keeps the register read path in one
+# place. Without it, that path's gates landed in three bands on both sides
+# of the SRAM column and missed setup by 0.34 ns once routed.
 set place_density    0.60
 set place_pad_left   1
 set place_pad_right  1
-set place_timing_driven 0
+set place_timing_driven 1
 set place_routability_driven 1
 
 # Placement repair. The kit's 2.5 ns slew limit lets one small gate drive
@@ -91,3 +93,38 @@ set place_routability_driven 1
 set repair_max_wire_length 400
 set repair_slew_margin     40
 set repair_cap_margin      20
+
+# Cells that no repair or tree step may choose
+set flow_dont_use    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree. The kit's fanout limit of 8 binds the clock nets too, so
+# every leaf cluster holds at most 8 sinks.
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_8
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+
+# Worst clock slew on the global routes at the slow corner. Sign-off allows
+# 150 ps at the typical corner, which is about 210 ps at the slow one.
+set clock_slew_limit     0.18
+
+# Repair after the tree, at the slow and the fast corner together. The
+# setup margin covers the routed detours that the placement estimate can't
+# see.
+set repair_corners       {slow fast}
+set repair_setup_margin  0.2
+set repair_hold_margin   0.05
+
+# Global route. Metal2 carries most pin access, so it keeps most of its
+# capacity free for the detailed router. Repair on the global routes keeps
+# a setup margin, because the extracted wires read up to 0.2 ns slower.
+set route_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin   0.2
+
+# Antennas and fill. Decap cells break rule M1.b, so the rows are filled
+# with plain fill cells.
+set antenna_cell         sg13g2_antennanp
+set antenna_ratio_margin 30
+set antenna_iterations   5
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

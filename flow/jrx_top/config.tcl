@@ -46,9 +46,14 @@ set corner_pins      {dev_clk_a dev_clk_b sysref}
 set corner_window    120.0
 
 # Scan
+# Chains 0 to 11 pass through the partitions and are only reported. The
+# PHY capture chains cross four lane clocks each, with a lockup latch at
+# every change.
 set scan_chains      {0 core_clk 1 rx_clk_0 2 rx_clk_1 3 core_clk 4 rx_clk_2 5 rx_clk_3
                       6 core_clk 7 rx_clk_4 8 rx_clk_5 9 core_clk 10 rx_clk_6 11 rx_clk_7
-                      12 core_clk 13 aclk 14 rx_clk_0 15 rx_clk_4}
+                      12 core_clk 13 aclk
+                      14 {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3}
+                      15 {rx_clk_4 rx_clk_5 rx_clk_6 rx_clk_7}}
 set scan_gate_enable test_mode
 set scan_exclude_clocks {dev_clk_a dev_clk_b}
 
@@ -81,3 +86,42 @@ set place_routability_driven 1
 set repair_max_wire_length 400
 set repair_slew_margin     40
 set repair_cap_margin      20
+
+# Cells that no repair or tree step may choose
+set flow_dont_use    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock trees. The kit's fanout limit of 8 binds the clock nets too, so
+# every leaf cluster holds at most 8 sinks. Buffers stand 200 um apart on
+# the long branches, which took the H-tree from 4.07 to 3.85 ns and the
+# partitions' branch from 4.95 to 3.51 ns against 100 um.
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_8
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  200
+set cts_delay_buffer     sg13g2_buf_2
+set cts_long_delay       sg13g2_dlygate4sd3_1
+set cts_forward_offset   0.6
+
+# The device clocks get a tree of their own too, for the synchronizers of
+# the glitch-free multiplexer that they clock directly.
+set cts_clock_nets       {core_clk aclk_muxed rx_clk[0] rx_clk[1] rx_clk[2] rx_clk[3]
+                          rx_clk[4] rx_clk[5] rx_clk[6] rx_clk[7] dev_clk_a dev_clk_b}
+
+# Repair after the tree, one corner per session
+set repair_setup_margin  0.2
+set repair_hold_margin   0.05
+
+# Global route. Metal2 carries most pin access, and TopMetal1 is shared
+# with the partitions' straps.
+set route_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.3}
+# No setup margin at global route: the DDR outputs, whose clock is the data,
+# sit within 0.13 ns of their window by construction, and repair can't
+# improve them.
+set route_setup_margin   0.0
+
+# Antennas and fill
+set antenna_cell         sg13g2_antennanp
+set antenna_ratio_margin 30
+set antenna_iterations   5
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

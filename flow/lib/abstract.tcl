@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl  Block LEF and one Liberty view of a placed block
+# abstract.tcl  Block LEF and one Liberty view of a routed block
 # ============================================================================
 
 source [file join [file dirname [info script]] flow.tcl]
@@ -12,16 +12,14 @@ set stage  $::env(ABSTRACT_STAGE)
 set view_dir [file join $stage_dir views]
 file mkdir $view_dir
 
-load_stage $stage $corner
 set ::abstract_view 1
-read_checked_sdc $flow_sdc
+load_timed_stage $stage $corner $flow_sdc
+
 # The raw reset is asynchronous and bounded inside the block, so the view
 # carries no check for it. The top would otherwise need a clock for it.
 if {[llength [get_ports -quiet rst_n]]} {
     set_false_path -from [get_ports rst_n]
 }
-set_estimate_rc
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     [file join $view_dir ${design_name}_$corner.lib]

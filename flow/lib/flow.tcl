@@ -37,14 +37,16 @@ proc read_physical_libraries {} {
     foreach lef [extra_lefs] { read_lef $lef }
 }
 
-proc read_timing_libraries {{corner slow}} {
+# With tagged set, the views go to the named corner of a multi-corner session
+proc read_timing_libraries {{corner slow} {tagged 0}} {
     global platform_dir sram_dir corner_file sram_masters
     set cells [dict get $corner_file $corner]
-    read_liberty $platform_dir/lib/[lindex $cells 0].lib
+    set option [expr {$tagged ? [list -corner $corner] : {}}]
+    read_liberty {*}$option $platform_dir/lib/[lindex $cells 0].lib
     foreach master $sram_masters {
-        read_liberty $sram_dir/lib/${master}_[lindex $cells 1].lib
+        read_liberty {*}$option $sram_dir/lib/${master}_[lindex $cells 1].lib
     }
-    foreach lib [extra_libs $corner] { read_liberty $lib }
+    foreach lib [extra_libs $corner] { read_liberty {*}$option $lib }
 }
 
 # Abstracts of hardened blocks, for a level that instantiates them
@@ -75,6 +77,14 @@ proc stage_db {name} {
 proc load_stage {name {corner slow}} {
     read_db [stage_db $name]
     read_timing_libraries $corner
+}
+
+# Repair sees the slow and the fast corner in one session. The link has no
+# generated clock, whose latency such a session would mix between corners.
+proc load_corners {name corners} {
+    read_db [stage_db $name]
+    define_corners {*}$corners
+    foreach corner $corners { read_timing_libraries $corner 1 }
 }
 
 proc save_stage {name} {
@@ -132,9 +142,65 @@ proc read_checked_sdc {file} {
     }
 }
 
-proc set_estimate_rc {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit's extraction rules are nominal. Sign-off scales the extracted
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the
+# flow applies the same factors to its estimates and extractions.
+set rc_scale  {slow 1.12 typ 1.0 fast 0.88}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The platform's layer and wire figures, read at run time, with the
+# capacitance scaled for each named corner. No corner gives them unscaled.
+# In a session with one corner the figures are set without a corner name.
+proc set_estimate_rc {{corners {}}} {
+    global platform_dir rc_scale
+    if {![llength $corners]} {
+        source $platform_dir/setRC.tcl
+        return
+    }
+    set handle [open $platform_dir/setRC.tcl]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach corner $corners {
+        set scale [dict get $rc_scale $corner]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+            set index [lsearch -exact $arguments -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset arguments $index [expr {[lindex $arguments $index] * $scale}]
+            }
+            if {[llength $corners] > 1} { lappend arguments -corner $corner }
+            $command {*}$arguments
+        }
+    }
+}
+
+# Parasitics of a routed stage, extracted once and scaled for each corner
+proc read_extracted_parasitics {corners} {
+    global rcx_rules rc_scale stage_dir
+    set folder [file join $stage_dir parasitics]
+    file mkdir $folder
+    set nominal [file join $folder nominal.spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $nominal
+    set handle [open $nominal]
+    set text [read $handle]
+    close $handle
+    foreach corner $corners {
+        set file [file join $folder $corner.spef]
+        set handle [open $file w]
+        puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $rc_scale $corner] PF"] $text]
+        close $handle
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $file
+        } else {
+            read_spef $file
+        }
+    }
 }
 
 # Unconstrained endpoints, unclocked registers and loops stop the run
@@ -350,4 +416,131 @@ proc count_logic_cells {file} {
     dict for {key value} $counts { puts $handle [format "%-8s %d" $key $value] }
     close $handle
     puts "cell count: $counts"
+}
+
+# Worst slack and total negative slack per corner, setup and hold
+proc report_slack_by_corner {label} {
+    puts "slack $label"
+    foreach name [sta::scenes] {
+        set scene [sta::find_scene $name]
+        foreach side {max min} {
+            set check [expr {$side eq "max" ? "setup" : "hold"}]
+            puts [format "  %-7s %-6s worst %8.3f ns  total %9.3f ns" $name $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+}
+
+# Clock pins of the registers that ports reach or that drive ports. The
+# test and reset inputs reach every register and are left out.
+proc port_register_pins {} {
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ni {rst_n test_mode scan_en}} { lappend data_inputs $port }
+    }
+    set instances {}
+    foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+        dict set instances [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            dict set instances [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    return $instances
+}
+
+# Clock arrival at the sinks of each clock and corner: the spread over the
+# registers, each SRAM clock pin against the registers' mean, and the
+# registers on port paths, which must stay near that mean.
+proc report_clock_arrivals {file} {
+    set macros [::clock_arrival::macros]
+    set at_ports [port_register_pins]
+    set handle [open $file w]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        set registers {}
+        set memories {}
+        dict for {pin corners} $pins {
+            set name [get_full_name $pin]
+            set instance [file dirname $name]
+            set kind [expr {[[[$pin instance] cell] name] in $macros ? "memories" : "registers"}]
+            dict for {corner seconds} $corners {
+                dict lappend $kind $corner [list [expr {$seconds * 1e9}] $name [dict exists $at_ports $instance]]
+            }
+        }
+        dict for {corner entries} $registers {
+            set times [lmap entry $entries {lindex $entry 0}]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set worst 0.0
+            set worst_pin "none"
+            set port_count 0
+            foreach entry $entries {
+                lassign $entry time name on_port
+                if {!$on_port} continue
+                incr port_count
+                if {abs($time - $mean) > $worst} {
+                    set worst [expr {abs($time - $mean)}]
+                    set worst_pin $name
+                }
+            }
+            set line [format "%-9s %-5s sinks %5d  mean %6.3f  min %6.3f  max %6.3f  skew %6.3f  port registers %4d within %6.3f (%s)" \
+                $clock $corner [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+                [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $port_count $worst $worst_pin]
+            puts $handle $line
+            puts $line
+            if {[dict exists $memories $corner]} {
+                foreach entry [dict get $memories $corner] {
+                    set line [format "          %-5s memory %6.3f (%+.3f)  %s" $corner [lindex $entry 0] \
+                        [expr {[lindex $entry 0] - $mean}] [lindex $entry 1]]
+                    puts $handle $line
+                    puts $line
+                }
+            }
+        }
+    }
+    close $handle
+}
+
+# ----------------------------------------------------------------------------
+# Port diodes
+# ----------------------------------------------------------------------------
+
+# One diode on the net of every signal input, placed at its pin and
+# legalized by the next detailed placement
+proc place_port_diodes {cell} {
+    set master [[ord::get_db] findMaster $cell]
+    set core [[block] getCoreArea]
+    set count 0
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set name "port_diode_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
+        set inst [odb::dbInst_create [block] $master $name]
+        [$inst findITerm A] connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+
+# A stage loaded for timing at one corner, as sign-off times it: clocks
+# propagated from the tree on, and extracted parasitics once routed
+proc load_timed_stage {stage corner sdc_file} {
+    load_stage $stage $corner
+    set built [expr {[string index $stage 0] >= 4}]
+    if {$built} { set ::clock_tree_built 1 }
+    read_checked_sdc $sdc_file
+    if {$built} { set_propagated_clock [all_clocks] }
+    if {[string index $stage 0] >= 5 && $stage ne "5_1_grt"} {
+        read_extracted_parasitics [list $corner]
+    } else {
+        set_estimate_rc [list $corner]
+        estimate_parasitics -placement
+    }
 }

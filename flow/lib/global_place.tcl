@@ -14,6 +14,8 @@ if {$place_timing_driven} { lappend options -timing_driven }
 if {$place_routability_driven} { lappend options -routability_driven }
 global_placement {*}$options
 
+# Timing-driven placement keeps the buffers of its own repair
+global_connect
 check_macros $macro_halo
 check_supplies
 check_constrained

@@ -10,6 +10,18 @@ set_estimate_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# Scan chains, stitched by location on the globally placed cells
+set stitch_script [file join flow lib scan_stitch.tcl]
+if {[file exists $stitch_script]} {
+    source $stitch_script
+    scan_stitch
+    estimate_parasitics -placement
+}
+
+# A buffer at every signal port, so that the view's pin timing does not
+# depend on the logic behind the pin
+buffer_ports
+
 # Slew, capacitance, fanout and long wires
 repair_design -max_wire_length $repair_max_wire_length \
     -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

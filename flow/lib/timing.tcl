@@ -8,10 +8,7 @@ set mode   $::env(MODE)
 set corner $::env(CORNER)
 set stage  $::env(TIMING_STAGE)
 
-load_stage $stage $corner
-read_checked_sdc [dict get $mode_sdc $mode]
-set_estimate_rc
-estimate_parasitics -placement
+load_timed_stage $stage $corner [dict get $mode_sdc $mode]
 
 set report [file join $report_dir timing_${stage}_${mode}_$corner.txt]
 set record [file join $::env(RECORD_DIR) ${block}_${stage}_${mode}_$corner.txt]

@@ -1,0 +1,29 @@
+# ============================================================================
+# detail_route.tcl  Detailed route and antenna repair on the wires
+# ============================================================================
+
+source [file join [file dirname [info script]] flow.tcl]
+
+load_stage 5_1_grt slow
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set route_options [list -output_drc [file join $report_dir route_drc_5_2.rpt] \
+    -output_maze [file join $report_dir route_maze_5_2.log] -verbose 1]
+detailed_route {*}$route_options
+
+# Each antenna round reroutes the nets that got a diode
+set round 0
+while {[check_antennas -report_file [file join $report_dir antenna_5_2_round$round.txt]] > 0
+       && $round < $antenna_iterations} {
+    incr round
+    repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+    detailed_route {*}$route_options
+}
+set violations [check_antennas -report_file [file join $report_dir antenna_5_2.txt]]
+puts "antenna violations after $round repair rounds: $violations"
+
+global_connect
+check_supplies
+report_utilization [cell_area_summary]
+
+save_stage 5_2_route
