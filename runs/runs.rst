@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation and sign-off runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run that decided something is listed below with its main figures.
+Timing is at the slow corner in mode A unless noted (setup worst and total
+negative slack, hold worst at the fast corner), area is standard-cell area
+without the SRAMs. Figures after routing are sign-off's, extracted. The
+records named in the last column give the tool's lines, the diagnosis and
+the fix.
+
+============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
+Run           Level     Stage           WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
+============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
+synth-1       jrx_link  synthesis       --        --        --        --        --     200,261     first_synthesis.rst
+place-1       jrx_link  placement       +0.019    0         -0.536    --        --     232,880     place_1.rst
+place-1       jrx_top   placement       -0.355    -41.4     +0.201    --        --     --          place_1.rst
+link-route-5  jrx_link  detailed route  -1.825    -8.69     --        0         0      --          link_route.rst
+link-route-9  jrx_link  detailed route  -0.337    -0.424    +0.015    0         0      --          link_route.rst
+link-so-2     jrx_link  sign-off        +0.529    0         +0.058    0         0      285,062     link_route.rst
+link-so-3     jrx_link  sign-off        +0.493    0         +0.005    0         0      --          link_route.rst
+link-so-4     jrx_link  sign-off        +0.317    0         +0.030    0         0      287,214     link_route.rst
+top-so-1      jrx_top   sign-off        +0.054    --        -0.290    0         0      124,898     top_route.rst
+============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
+
+The hold figure of top-so-1 is the worst at any corner (sysref at the slow
+corner); at the fast corner it is -0.023 ns. Mode B setup at the top is
+-0.273 ns on the DDR outputs (top_route.rst).
