@@ -855,15 +855,15 @@ are listed below.
 ===================  ===============  ===============================================================
 Region               Size (um)        Contents
 ===================  ===============  ===============================================================
-Partition (4)        870 x 1,035      one jrx_link each, core 835 x 1,000 inside a 17.5 um margin
+Partition (4)        760 x 1,035      one jrx_link each, core 740 x 1,013 inside a 10 um margin
 Channel (3)          at most 25 wide  nothing but wiring
 South strip          30 high          PHY capture registers, input buffers, rx_clk test multiplexers
 West column          60 wide          device clock pins, clock multiplexers, SYSREF capture and the
                                       counter at the southwest corner, test pin buffers
-North strip          about 375 high   core clock branches, AXI4-Lite slave and aclk registers at the
+North strip          about 193 high   core clock branches, AXI4-Lite slave and aclk registers at the
                                       west end, four DDR clusters, SYNC~ registers, register bus and
                                       counter distribution
-Die                  3,640 x 1,455    aspect ratio 2.50
+Die                  3,196 x 1,278    aspect ratio 2.50
 ===================  ===============  ===============================================================
 
 ::
@@ -885,26 +885,25 @@ Die                  3,640 x 1,455    aspect ratio 2.50
 
 The partition core is sized at 53% utilization (cells and macros over the
 core) from the placed area with scan flip-flops, not from the plain synthesis.
-The figures below are estimates from the plan, built on 12,000 cells per
-partition. The first synthesis gives 10,065 cells (section 1.2), so the
-placed area is likely to be lower, but the outline is kept until the first
-placed partition gives the area.
+The plan's estimate, built on 12,000 cells per partition (250,000 um2 of cells
+before scan, 279,000 after, 164,530 of SRAM), gave a core of 0.84 mm2 and an
+outline of 870 x 1,035 um. The first placed partition (run place-1) gives the
+figures below instead.
 
 ================================================  ============
 Item                                              Area (um2)
 ================================================  ============
-Cells before scan                                 250,000
-Scan flip-flops (about 1,900, 14.5 to 16.3 each)  29,000
-Cells after scan                                  279,000
+Placed cells with scan flip-flops                 232,880
 SRAMs (2 x 57,520 + 49,489)                       164,530
-Cells and SRAMs                                   443,530
-Core at 53%                                       836,850
+Cells and SRAMs                                   397,410
+Core at 53%                                       749,830
 ================================================  ============
 
-A core of 835 x 1,000 um (0.835 mm2) holds this, and a margin of 17.5 um on
-each side gives an outline of 870 x 1,035 um. The clock tree and the timing
-repairs add another 15 to 20% of cell area by the end, which raises the
-utilization to about 60%. The rows around the SRAM halos must still hold that.
+The core height of 1,013 um (268 rows) holds the lane band, the elastic
+buffer pair and the sample delay SRAM with the north band, so the core is
+740 um wide, and a 10 um margin gives an outline of 760 x 1,035 um. The
+clock tree and the timing repairs raised the utilization to 60.3% at the
+end (run link-so-4).
 
 Inside the partition the two elastic buffer SRAMs face each other across one
 band, the lower one mirrored so that its pins face up, and that band holds the
@@ -912,20 +911,23 @@ buffer ports of both lanes and the deframer. The lane receivers sit below it,
 next to the PHY pins on the south edge. The sample delay SRAM is mirrored at
 the top with its pins facing a north band, which holds the output registers
 and the north pins. A logic column beside the SRAMs joins the bands. The
-floorplan script places the macros by query, with halos, and fences nothing
-else.
+floorplan script places the macros by query, with halos, fixes the SRAM read
+data registers in the first row under their pins, and blocks placement in
+the 40 um channel between the upper elastic buffer and the sample delay SRAM,
+which faces no SRAM pin and reaches the rest only round the end of the
+column.
 
 10.3 Die Size
 -------------
 
-The width is the west column (60 um), four partitions (4 x 870 um), three
-channels (3 x 25 um) and 25 um at the east edge, 3,640 um in all. The height
-is the south strip (30 um), the partition (1,035 um) and the north strip,
-which takes about 390 um to the die edge (about 375 um inside the core margin)
-and gives 1,455 um and an aspect ratio of 2.50. The north strip is far larger
-than its logic needs, which leaves room for the clock branches and for later
-repairs. The 9,000 cells of the top in the estimate would fill about 15% of
-it, and the first synthesis gives about 2,300.
+The width is a 10 um margin, the west column (60 um), four partitions
+(4 x 760 um), three channels (3 x 25 um) and a 10 um margin, 3,185 um, and
+3,196 um once the core and the partitions sit on the 0.48 um site grid
+(channels of 24.96 um). The height follows from the 2.5:1 ratio, 1,278 um,
+which leaves a north strip of 1,278 - 10 - 30 - 1,035 - 10 = 193 um. The
+estimate of 9,000 cells for the top would need far more, but the first
+synthesis gives about 2,300, and the routed top's utilization, partitions
+included, is 82.1%.
 
 The west column keeps about 100 registers and the clock trunk, after the
 AXI4-Lite slave and its registers moved to the north strip (estimate).
@@ -1052,11 +1054,13 @@ Platform default    2.2 um     75.6 um     4.3 mA      13.0 mV    16.3 mV (1.36%
 Chosen              8.0 um     200 um      11.5 mA     9.5 mV     11.9 mV (0.99%)
 ==================  =========  ==========  ==========  =========  ==========================
 
-The default straps would spend almost all of the 1.5% of the top. The chosen
-straps, 8 um wide every 200 um with VDD and VSS 100 um apart, keep the drop
-near 1% and leave a third of the share for the TopMetal1 straps and vias of
-the top. The drop depends only on the ratio P / w, and 8 um stays well below
-the 30 um above which the kit asks for slits.
+The default straps would spend almost all of the 1.5% of the top. The drop
+depends only on the ratio P / w, and straps 8 um wide every 200 um (P / w = 25)
+keep it near 1%. The built grid uses straps 6 um wide every 60 um (P / w = 10),
+which gives a drop well under that on the built die of 3,196 x 1,278 um, and
+6 um stays well below the 30 um above which the kit asks for slits. Sign-off
+measured 0.32% at 83.7 mW in the top (run top-so-1) and 0.19% in the
+partition (run link-so-4).
 
 The TopMetal1 straps inside a partition (sheet resistance 0.021 ohm per
 square, platform default of 2.2 um every 75.6 um) are fed by a TopMetal2 strap
