@@ -36,8 +36,9 @@ Not signed off. Both levels have been taken to GDS and through a full
   rx_data (review case S2), the 20-resynchronization measurement as a
   netlist script, insertion and skew scripts, coverage, RTL freeze.
 
-The figures below come from commit COMMIT_ID and the runs named in each row
-(records in runs/).
+The figures below come from the RTL of commit f3d9a3f, built with the flow
+of commit d5ae5b8, and from the runs named in each row (records in runs/).
+The testbench figures are those of CI on the same RTL.
 
 ## Targets and results
 
