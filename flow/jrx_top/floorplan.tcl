@@ -4,37 +4,8 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 
-read_physical_libraries
-read_timing_libraries slow
-read_verilog $result_dir/1_synth.v
-link_design $design_name
-read_checked_sdc $flow_sdc
-check_constrained
-
-# Synthesis buffers
-remove_buffers
-count_logic_cells $stage_dir/cell_count.txt
-
-# ----------------------------------------------------------------------------
-# Outline and rows
-# ----------------------------------------------------------------------------
-
-initialize_floorplan -site CoreSite \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin \
-                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-
-set core [[block] getCoreArea]
-set core_x0 [to_um [$core xMin]]
-set core_y0 [to_um [$core yMin]]
-set core_x1 [to_um [$core xMax]]
-set core_y1 [to_um [$core yMax]]
-
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+# Netlist, constraints and the outline with its rows and tracks
+start_floorplan
 
 # ----------------------------------------------------------------------------
 # Scan flops

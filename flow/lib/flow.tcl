@@ -544,3 +544,43 @@ proc load_timed_stage {stage corner sdc_file} {
         estimate_parasitics -placement
     }
 }
+
+# ----------------------------------------------------------------------------
+# Start of a block's floorplan: netlist, constraints, outline, rows, tracks
+# ----------------------------------------------------------------------------
+# Sets core (the core box) and core_x0, core_y0, core_x1, core_y1 (um).
+proc start_floorplan {} {
+    global result_dir design_name flow_sdc stage_dir
+    global die_width die_height core_margin
+    global core core_x0 core_y0 core_x1 core_y1
+
+    read_physical_libraries
+    read_timing_libraries slow
+    read_verilog $result_dir/1_synth.v
+    link_design $design_name
+    read_checked_sdc $flow_sdc
+    check_constrained
+
+    # Synthesis buffers
+    remove_buffers
+    count_logic_cells $stage_dir/cell_count.txt
+
+    initialize_floorplan -site CoreSite \
+        -die_area  [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin \
+                        [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+    # The rows snap the core to the site grid
+    set core [[block] getCoreArea]
+    set core_x0 [to_um [$core xMin]]
+    set core_y0 [to_um [$core yMin]]
+    set core_x1 [to_um [$core xMax]]
+    set core_y1 [to_um [$core yMax]]
+
+    # The cells' own grid, 0.48 um across and 0.42 um up, on every signal layer
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+}
