@@ -143,7 +143,8 @@ and rows S1 to S5 from the second.
        arrival must lie at least 4 frames from either boundary of the
        transmitter (interface specification, section 4.1, and specification,
        section 5.2).
-     - window
+     - window (the run varies the transmitter's multiframe phase; it fails
+       on a separate overflow-edge check, listed as open)
    * - S2
      - Input budgets counted from the mean clock arrival pass sign-off while
        the pins fail. rx_data changes 0.6 to 5.8 ns after rx_clk at the pin,
@@ -152,10 +153,11 @@ and rows S1 to S5 from the second.
        slow and about half that fast is taken one core cycle apart across
        corners, which breaks the fixed latency.
      - serious
-     - rx_data paths are delayed beyond the rx_clk insertion by hold repair
-       referenced to the rx_clk pin. sysref is still sampled by
-       u_sysref/sysref_sample, placed at the southwest corner on the balanced
-       tree. The planned fix is a core_clk register at the root of the tree
+     - Not yet built. sysref is still sampled by u_sysref/sysref_sample at
+       the southwest corner on the balanced tree, and the top misses sysref
+       hold by 0.290 ns at the slow corner. The planned fixes are rx_data
+       paths delayed beyond the rx_clk insertion by hold repair referenced
+       to the rx_clk pin, and a core_clk register at the root of the tree
        with a timed path to the counter (specification, section 9.2).
      - open, because capture across corners is not yet checked from the
        pins. The flat timing script with pin-referenced inputs at both
@@ -171,7 +173,8 @@ and rows S1 to S5 from the second.
        accesses get SLVERR while core_clk is stopped, and rst_n returns the
        clock select to dev_clk_a (interface specification, sections 6 and
        7.1).
-     - resets, mode_switch
+     - resets, mode_switch (resets fails on a separate switch-back check,
+       listed as open)
    * - S4
      - A read starts in the core half, core_clk stops and the aclk side times
        out with SLVERR. Software switches back and reads another register,
@@ -181,7 +184,8 @@ and rows S1 to S5 from the second.
      - After a timeout every core and link access gets SLVERR until the old
        handshake has completed and its result has been discarded. A timed-out
        write may still take effect (interface specification, section 7.1).
-     - mode_switch
+     - resets (dev_clk_b stopped during an access; the run fails on a
+       separate switch-back check, listed as open)
    * - S5
      - With the clock select reset by aresetn, a pulse of aresetn in mode B
        moved core_clk to dev_clk_a under running links. Reads overtook writes
