@@ -30,3 +30,7 @@ top-so-1      jrx_top   sign-off        +0.054    --        -0.290    0         
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
 corner); at the fast corner it is -0.023 ns. Mode B setup at the top is
 -0.273 ns on the DDR outputs (top_route.rst).
+
+The layout picture runs/jrx_top_routed.png is written by `make top-picture`
+(flow/jrx_top/picture.py, KLayout) from the GDS of run top-so-1 and reduced
+with ImageMagick (`convert -resize 900x -strip -colors 64`).
