@@ -92,7 +92,8 @@ Other targets:
 |---|---|
 | `make link-final` | jrx_link to routed database and GDS |
 | `make link-views` | LEF and Liberty views of jrx_link, one corner per session |
-| `make top-place` | jrx_top through placement on the partition views |
+| `make top-final` | jrx_top to routed database and GDS on the partition views |
+| `make top-picture` | the layout picture of the routed top |
 | `make check-clock-switch` | netlist simulation, 50 clock switches each way with dev_clk_b running and stopped |
 | `make check-reset-x` | four-state reset simulation of the netlists |
 | `make check-scan-shift` | scan shift simulation through every chain |
