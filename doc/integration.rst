@@ -98,8 +98,11 @@ sysref      --                 edges from the device clock of the mode, period a
 scan_clk    25 MHz             shift only
 ==========  =================  ===========================================================
 
-A switch away from a dev_clk_b that has stopped completes only when it runs
-again or at rst_n, and core_clk is stopped until then. A stop of dev_clk_b
+A switch away from a dev_clk_b that has stopped while driving core_clk
+completes about 32 aclk cycles after the write, when the multiplexer's
+watchdog clears the dev_clk_b branch, and core_clk stands still until then.
+A dev_clk_b that runs slower than one edge in 32 aclk cycles is taken as
+stopped. A stop of dev_clk_b
 during the switch to it can also leave a request in its synchronizer that
 glitches core_clk when the clock returns (design review, section 2). A
 completed switch shows as CLOCK_STATUS[3] = 0.

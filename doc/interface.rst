@@ -123,9 +123,12 @@ is stopped. If the clock being taken is stopped, core_clk stays low until it
 runs. The select lives in the aclk domain, so it always accepts a write. A
 change made within 8 aclk cycles of the previous one is applied when those
 cycles have passed. A switch back from a clock that was taken while stopped
-completes at once, because that branch never started. A switch away from a
-clock that stopped while it was driving core_clk completes only when that
-clock runs again, or at rst_n.
+completes at once, because that branch never started. A switch back to
+dev_clk_a from a dev_clk_b that stopped while it was driving core_clk
+completes after 32 aclk cycles without a dev_clk_b edge, when the dev_clk_b
+branch is cleared. core_clk then stays at the level where dev_clk_b stopped
+until the clear, so the phase before dev_clk_a takes over is at least that
+long.
 
 sysref is sampled by core_clk. An edge is a sample of 1 after a sample of 0.
 The high time must be at least two core cycles. SYSREF may be one-shot or

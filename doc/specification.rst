@@ -363,13 +363,18 @@ core_clk runs during reset. The branch flip-flops take rst_n, gated by
 test_mode, without a synchronizer, because at its release every flip-flop
 after the first synchronizer stage already holds its next value.
 
-The multiplexer has no watchdog. If a device clock stops while it drives
-core_clk, its enable stays high, and a switch away from it completes only
-when the clock runs again or at rst_n, which returns the select to
-dev_clk_a. Until then core_clk is stopped, CLOCK_STATUS shows a switch in
-progress and core and link accesses end in SLVERR. dev_clk_b must therefore
-keep running from its selection until a switch away from it has completed
-(integration notes, section 3).
+A device clock can stop while it drives core_clk. For dev_clk_b the
+multiplexer has a watchdog in the aclk domain: while the applied select
+points at dev_clk_a and the synchronized enable of branch B is still high,
+it counts aclk cycles, and after 32 (465 ns, or 46 dev_clk_b periods) it
+clears the enable of branch B asynchronously and holds it clear until
+dev_clk_b is selected again. A running dev_clk_b hands over within about 6
+aclk cycles, so the clear acts only on a stopped clock, and a stopped clock
+leaves no phase to cut short. The start flag of branch B keeps the plain
+branch reset, so the clear is not taken for a switch. When dev_clk_b is
+selected again, its request needs two dev_clk_b edges, so the released enable
+flip-flop sees a low input until long after its reset ends. dev_clk_a needs
+no watchdog, because aclk stops with it and no write could ask for a switch.
 
 Each branch toggles a flag when its enable rises. The flags are synchronized
 into core_clk, and a change of either flag marks a completed switch and
@@ -1116,7 +1121,8 @@ The assertion on the load phase of the DDR data registers (section 9.3) is
 active in every run.
 
 Project scripts cover the rest: a netlist simulation of the glitch-free
-multiplexer with 50 switches each way and dev_clk_b both running and stopped,
+multiplexer with 50 switches each way and dev_clk_b both running and stopped
+(and 50 more each way in which dev_clk_b stops while it drives core_clk),
 a scan shift simulation through every chain, a short four-state reset
 simulation in which no control output is unknown after reset, flat timing
 across the hierarchy (with the pin-referenced inputs of section 9.2) at both

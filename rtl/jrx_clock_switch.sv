@@ -61,6 +61,7 @@ module jrx_clock_switch (
     logic enable_b;
     logic started_a;
     logic started_b;
+    logic stall_b;
 
     // Cross-coupled requests
     assign request_a = ~select_applied & ~enable_b;
@@ -110,12 +111,25 @@ module jrx_clock_switch (
         .q     (request_b_sync)
     );
 
+    // enable_b is also cleared by stall_b (below) when dev_clk_b stopped while
+    // driving core_clk. started_b keeps the branch reset alone, so that the
+    // clear does not report a switch.
+    logic enable_b_rst_n;
+
+    assign enable_b_rst_n = branch_rst_n & ~stall_b;
+
+    always_ff @(negedge dev_clk_b or negedge enable_b_rst_n) begin
+        if (!enable_b_rst_n) begin
+            enable_b <= 1'b0;
+        end else begin
+            enable_b <= request_b_sync;
+        end
+    end
+
     always_ff @(negedge dev_clk_b or negedge branch_rst_n) begin
         if (!branch_rst_n) begin
-            enable_b  <= 1'b0;
             started_b <= 1'b0;
         end else begin
-            enable_b  <= request_b_sync;
             started_b <= started_b ^ (request_b_sync & ~enable_b);
         end
     end
@@ -153,6 +167,31 @@ module jrx_clock_switch (
         .d     (enable_b),
         .q     (enable_b_seen)
     );
+
+    // Stopped branch B
+    // A switch back to dev_clk_a waits for enable_b to fall, which takes a
+    // dev_clk_b edge. If none comes within 32 aclk cycles (46 dev_clk_b
+    // periods), dev_clk_b is taken as stopped and enable_b is cleared. Its
+    // clock stands still then, so the clear cuts no phase short. The clear
+    // holds until dev_clk_b is selected again, when request_b is still low
+    // for two dev_clk_b edges.
+    logic [4:0] stall_count;
+
+    always_ff @(posedge aclk or negedge aclk_rst_n) begin
+        if (!aclk_rst_n) begin
+            stall_count <= 5'd0;
+            stall_b     <= 1'b0;
+        end else if (select_applied) begin
+            stall_count <= 5'd0;
+            stall_b     <= 1'b0;
+        end else if (!enable_b_seen) begin
+            stall_count <= 5'd0;
+        end else if (stall_count != 5'd31) begin
+            stall_count <= stall_count + 5'd1;
+        end else begin
+            stall_b <= 1'b1;
+        end
+    end
 
     always_ff @(posedge aclk or negedge aclk_rst_n) begin
         if (!aclk_rst_n) begin

@@ -287,6 +287,7 @@ module clock_switch_tb;
     integer stop_level;
     integer switches_running = 0;
     integer switches_stopped = 0;
+    integer switches_stalled = 0;
 
     initial begin
         seed = `SEED;
@@ -327,22 +328,40 @@ module clock_switch_tb;
             switches_stopped = switches_stopped + 2;
         end
 
+        // dev_clk_b stopped while it drives core_clk, then a switch back
+        for (index = 0; index < SWITCHES; index = index + 1) begin
+            #({$random(seed)} % 40);
+            axi_write(12'h004, 32'd1);
+            #(SETTLE_NS);
+            expect_period(B_PERIOD, "dev_clk_b");
+            stop_level = {$random(seed)} % 2;
+            wait (dev_clk_b === stop_level[0]);
+            #({$random(seed)} % 5);
+            b_running = 1'b0;
+            #({$random(seed)} % 40);
+            axi_write(12'h004, 32'd0);
+            #(3 * SETTLE_NS);
+            expect_period(A_PERIOD, "dev_clk_a");
+            b_running = 1'b1;
+            switches_stalled = switches_stalled + 2;
+        end
+
         #100;
         measuring = 1'b0;
         if (short_phases == 0 && unknown_count == 0 && errors == 0 && high_phases > 0 && low_phases > 0) begin
-            $display("clock switch: PASS, shortest high %0.3f ns, shortest low %0.3f ns, %0d high and %0d low phases, %0d switches with dev_clk_b running, %0d with it stopped, %0d short, %0d unknown",
+            $display("clock switch: PASS, shortest high %0.3f ns, shortest low %0.3f ns, %0d high and %0d low phases, %0d switches with dev_clk_b running, %0d with it stopped, %0d with it stopped while selected, %0d short, %0d unknown",
                      shortest_high, shortest_low, high_phases, low_phases, switches_running,
-                     switches_stopped, short_phases, unknown_count);
+                     switches_stopped, switches_stalled, short_phases, unknown_count);
         end else begin
-            $display("clock switch: FAIL, shortest high %0.3f ns, shortest low %0.3f ns, %0d high and %0d low phases, %0d switches with dev_clk_b running, %0d with it stopped, %0d short, %0d unknown, %0d other errors",
+            $display("clock switch: FAIL, shortest high %0.3f ns, shortest low %0.3f ns, %0d high and %0d low phases, %0d switches with dev_clk_b running, %0d with it stopped, %0d with it stopped while selected, %0d short, %0d unknown, %0d other errors",
                      shortest_high, shortest_low, high_phases, low_phases, switches_running,
-                     switches_stopped, short_phases, unknown_count, errors);
+                     switches_stopped, switches_stalled, short_phases, unknown_count, errors);
         end
         $finish;
     end
 
     initial begin
-        #2000000;
+        #4000000;
         $display("clock switch: FAIL, time-out");
         $finish;
     end
