@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 SIGNOFF_J  ?= 4
 
-.PHONY: ci check-function check-early model signoff clean
+.PHONY: ci check-function check-early model signoff signoff-levels signoff-scripts clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -17,8 +17,8 @@ SIGNOFF_J  ?= 4
 ci: check-function link-gpl floorplan-check check-early
 
 check-function:
-	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff/ci_top
-	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff/ci_link
+	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
+	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_link
 
 # The top's early run reads the partition's views from its placed database,
 # so that CI does not wait for the routed partition.
@@ -28,6 +28,32 @@ check-early: link-gpl
 	$(MAKE) top-synth LINK_VIEW_STAGE=$(CI_VIEW_STAGE)
 	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) --early build/jrx_link/results/3_3_place_gp.odb --out build/signoff/early_link
 	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) --early build/jrx_top/results/1_synth.v --out build/signoff/early_top
+
+# ----------------------------------------------------------------------------
+# Full sign-off (outside CI)
+# ----------------------------------------------------------------------------
+# Every level to GDS, the sign-off command on each level, then the project's
+# own scripts. Each step runs even when an earlier one fails, and the target
+# fails if any did. The partition is signed off before the top, which reads
+# its verdict.
+
+SIGNOFF_SCRIPTS := check-clock-switch check-reset-x check-scan-shift check-flat-timing \
+                   check-clock-targets check-layout-targets check-resync
+
+# The netlist checks take the routed netlists here, not the synthesized ones
+FINAL_NETLISTS := TOP_NETLIST=build/jrx_top/results/6_final.v LINK_NETLIST=build/jrx_link/results/6_final.v \
+                  SCAN_STAGE=6_final
+
+signoff:
+	@failed=""; \
+	$(MAKE) link-final link-views top-final || failed="$$failed flow"; \
+	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) --out build/signoff/jrx_link || failed="$$failed jrx_link"; \
+	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) --out build/signoff/jrx_top || failed="$$failed jrx_top"; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) $$target $(FINAL_NETLISTS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and script passed"
 
 # ----------------------------------------------------------------------------
 # Models (outside CI)
@@ -48,6 +74,9 @@ check-early: link-gpl
 
 -include scripts/checks.mk
 -include scripts/scan.mk
+-include scripts/flat.mk
+-include scripts/resync.mk
+-include scripts/layout.mk
 
 clean:
 	rm -rf build/*

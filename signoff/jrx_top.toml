@@ -54,6 +54,77 @@ reason = "scan flip-flops are swapped in before the power grid and stitched afte
 name = ["u_ddr_out_0/_289_", "u_ddr_out_1/_289_", "u_ddr_out_2/_289_", "u_ddr_out_3/_289_"]
 reason = "forwarded clock registers, held 0.6 ns after their data registers for the DDR output window"
 
+# Clock-domain crossings of the top
+# Handshakes between aclk and core_clk, and the switch's enable and start
+# flags, pass two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_clock_switch.started_a", "u_clock_reset.u_clock_switch.started_b",
+        "u_regif.acknowledge", "u_regif.core_busy", "u_regif.request", "u_regif.u_clock_monitor.divider[1]"]
+reason = "toggle and level handshakes between aclk and core_clk, the switch's start flags, and the clock monitor's divided dev_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clock_active"]
+to = ["u_clock_reset.u_clock_switch.u_enable_sync_b.stage1", "u_regif.u_axi_slave.u_active_sync.stage1"]
+reason = "enable of the dev_clk_b branch, read as status in aclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_clock_switch.enable_a"]
+to = ["u_clock_reset.u_clock_switch.u_enable_sync_a._5_"]
+reason = "enable of the dev_clk_a branch, read as status in aclk"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+reason = "aresetn is asserted asynchronously and released through two-flop reset synchronizers in aclk and dev_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_clock_switch.select_applied", "u_regif.core_in_reset"]
+reason = "the applied select clears the dev_clk_b request synchronizer while branch B is off and enters both request synchronizers, held 8 aclk cycles after each change; the core reset state is synchronized into aclk"
+
+# Glitch-free multiplexer requests. Each request combines the applied
+# select (aclk) with the other branch's enable, and both hold still while
+# the request is taken: the select for 8 aclk cycles after each change,
+# the enable until this branch answers. The clock switch netlist
+# simulation covers the handover in both directions.
+[[crossing]]
+scheme = "other"
+from = ["clock_active", "u_clock_reset.u_clock_switch.enable_a"]
+to = ["u_clock_reset.u_clock_switch.u_request_sync_a._5_", "u_clock_reset.u_clock_switch.u_request_sync_b.stage1"]
+reason = "cross-coupled requests of the glitch-free multiplexer into each branch's two-flop synchronizer; the inputs hold still while a request is taken"
+
+# The watchdog clears the dev_clk_b enable only after 32 aclk cycles with
+# no dev_clk_b edge, so the flip-flop is not clocked while its clear
+# changes, and the clear is released while the flip-flop's input is low.
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_clock_switch.stall_b"]
+to = ["clock_active"]
+reason = "asynchronous clear of a stopped clock's enable (specification, section 3.7)"
+
+# rst_n reaches the branch flip-flops of the multiplexer without a
+# synchronizer, because at its release every flip-flop after the first
+# synchronizer stage already holds its next value.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "raw reset of the multiplexer's branches, whose next values equal their reset values at release (specification, section 3.7)"
+
+# Register access data, held while its handshake is in flight
+[[crossing]]
+scheme = "qualified"
+from = ["u_regif.request_wdata", "u_regif.request_address", "u_regif.request_write"]
+reason = "write data, address and direction held from the request toggle until its acknowledge, taken in core_clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regif.response_data", "u_regif.response_error"]
+reason = "read data and error held from the acknowledge toggle until the next request, taken in aclk after the synchronized acknowledge"
+
 # Structure
 [[allow]]
 what = "latch"
