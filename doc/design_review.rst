@@ -143,8 +143,7 @@ and rows S1 to S5 from the second.
        arrival must lie at least 4 frames from either boundary of the
        transmitter (interface specification, section 4.1, and specification,
        section 5.2).
-     - window (the run varies the transmitter's multiframe phase; it fails
-       on a separate overflow-edge check, listed as open)
+     - window (the run varies the transmitter's multiframe phase)
    * - S2
      - Input budgets counted from the mean clock arrival pass sign-off while
        the pins fail. rx_data changes 0.6 to 5.8 ns after rx_clk at the pin,
@@ -173,8 +172,7 @@ and rows S1 to S5 from the second.
        accesses get SLVERR while core_clk is stopped, and rst_n returns the
        clock select to dev_clk_a (interface specification, sections 6 and
        7.1).
-     - resets, mode_switch (resets fails on a separate switch-back check,
-       listed as open)
+     - resets, mode_switch
    * - S4
      - A read starts in the core half, core_clk stops and the aclk side times
        out with SLVERR. Software switches back and reads another register,
@@ -184,8 +182,7 @@ and rows S1 to S5 from the second.
      - After a timeout every core and link access gets SLVERR until the old
        handshake has completed and its result has been discarded. A timed-out
        write may still take effect (interface specification, section 7.1).
-     - resets (dev_clk_b stopped during an access; the run fails on a
-       separate switch-back check, listed as open)
+     - resets (dev_clk_b stopped during an access, then a switch back)
    * - S5
      - With the clock select reset by aresetn, a pulse of aresetn in mode B
        moved core_clk to dev_clk_a under running links. Reads overtook writes
@@ -230,11 +227,16 @@ The known weaknesses of the RTL as built are listed below with their status.
      - counting only in CS_DATA would avoid it, not decided
      - none
    * - W2
-     - The clock multiplexer has no watchdog. A switch away from a device
-       clock that stopped while it drove core_clk completes only when the
-       clock runs again or at rst_n, and core_clk is stopped until then.
-     - accepted, stated in the integration notes, section 3
-     - mode_switch
+     - The clock multiplexer had no watchdog. A switch away from a dev_clk_b
+       that stopped while it drove core_clk completed only when the clock ran
+       again or at rst_n, and core_clk was stopped until then.
+     - fixed: a watchdog in the aclk domain clears the dev_clk_b branch
+       after 32 aclk cycles without a handover (specification, section 3.7).
+       A dev_clk_b slower than one edge in 32 aclk cycles is taken as
+       stopped.
+     - resets; check-clock-switch (50 switches each way with dev_clk_b
+       stopped while selected); the check fails on the multiplexer without
+       the watchdog
    * - W3
      - If dev_clk_b stops in the one or two cycles after its request
        synchronizer has taken a request, the request stays in the
@@ -244,16 +246,20 @@ The known weaknesses of the RTL as built are listed below with their status.
      - fixed: the request synchronizer of dev_clk_b is cleared while
        dev_clk_b is deselected and not enabled
      - a sweep of 7,245 stop instants on RTL and on a gate netlist (no
-       phase under 3.636 ns); not yet in the project's netlist check
+       phase under 3.636 ns), run once and not kept as a script;
+       check-clock-switch stops dev_clk_b at 100 random instants
    * - W4
      - The fill limits of 3 and 252 frames let a lane less than about 1.5
        frames beyond the upper end of the release window read correct data
-       without an underflow flag, while the interface specification, section
-       4.5, asks for a flag outside the window. A lower limit of 4 would flag
-       a lane inside the window at some clock phases.
-     - open, the rule or the check must change
-     - not covered, the window run takes the upper end from the last delay
-       without a flag
+       without an underflow flag, and a lane one frame below the lower end
+       went unflagged. The interface specification, section 4.5, allows
+       either outcome within two frames of the window, and a lower limit of
+       4 would flag a lane inside the window at some clock phases.
+     - the upper limit moved to 251, one frame low for the pointer lag like
+       the lower one; a lane one frame outside either end is now flagged in
+       the window run. Within two frames the outcome still depends on the
+       clock phase, as the interface states.
+     - window (one frame past each end, at two transmitter phases)
    * - W5
      - A lane reset during a counter or ILAS register read of that lane can
        return bits that are changing.

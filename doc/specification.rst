@@ -889,26 +889,28 @@ Die                  3,196 x 1,278    aspect ratio 2.50
 -------------------
 
 The partition core is sized at 53% utilization (cells and macros over the
-core) from the placed area with scan flip-flops, not from the plain synthesis.
-The plan's estimate, built on 12,000 cells per partition (250,000 um2 of cells
-before scan, 279,000 after, 164,530 of SRAM), gave a core of 0.84 mm2 and an
-outline of 870 x 1,035 um. The first placed partition (run place-1) gives the
-figures below instead.
+core) from the synthesized netlist with its scan flip-flops swapped in, before
+placement, taps and repair. The plan's estimate, built on 12,000 cells per
+partition (250,000 um2 of cells before scan, 279,000 after, 164,530 of SRAM),
+gave a core of 0.84 mm2 and an outline of 870 x 1,035 um. The frozen RTL gives
+the figures below instead (check-layout-targets on the floorplan of the
+partition).
 
 ================================================  ============
 Item                                              Area (um2)
 ================================================  ============
-Placed cells with scan flip-flops                 232,880
+Synthesized cells with scan flip-flops            232,980
 SRAMs (2 x 57,520 + 49,489)                       164,530
-Cells and SRAMs                                   397,410
-Core at 53%                                       749,830
+Cells and SRAMs                                   397,510
+Core at 53%                                       750,020
+Core of the frozen outline (739.68 x 1,013.04)    749,325
 ================================================  ============
 
 The core height of 1,013 um (268 rows) holds the lane band, the elastic
 buffer pair and the sample delay SRAM with the north band, so the core is
-740 um wide, and a 10 um margin gives an outline of 760 x 1,035 um. The
-clock tree and the timing repairs raised the utilization to 60.3% at the
-end (run link-so-4).
+740 um wide, and a 10 um margin gives an outline of 760 x 1,035 um, in which
+the frozen RTL fills 53.05% of the core. Placement, the clock tree and the
+timing repairs raise the utilization to 60.2% at the end.
 
 Inside the partition the two elastic buffer SRAMs face each other across one
 band, the lower one mirrored so that its pins face up, and that band holds the
@@ -1134,10 +1136,13 @@ layout, the power grid and the static drop.
 14 Status
 =========
 
-RTL freeze: not declared.
+RTL freeze is declared. The frozen outlines are the partition's 760 x
+1,035 um (section 10.2, 53.05% of its core filled by the synthesized RTL)
+and the die's 3,196 x 1,278 um (section 10.3, ratio 2.50:1), and the die
+area of each level stands as a goal in its sign-off configuration. A later
+RTL change needs a reason from a report, a review or a failing test.
 
-The partition outline joins the sign-off limits at RTL freeze. The figures
-marked as estimates are those of the plan and the kit data. The first
-synthesis has given the cell counts of section 1.2, before buffering and
-scan. The first placed partition and the testbench replace the other
-estimates with measured values.
+The figures marked as estimates are those of the plan and the kit data.
+The first synthesis has given the cell counts of section 1.2, before
+buffering and scan. The placed partition and the testbench replace the
+other estimates with measured values.

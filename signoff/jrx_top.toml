@@ -45,14 +45,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before the power grid and stitched after global placement"
 
-# The out_clk_N register of each DDR cluster is clocked 0.6 ns after the
+# The out_clk_N register of each DDR cluster is clocked 0.3 ns after the
 # cluster's data registers at the slow corner, so that the forwarded clock
 # lies inside the DDR window in both modes: the window lets the clock edge
 # follow the data by 0.95 ns at most (hold) and asks for at least -0.128 ns
 # in mode A and +0.2 ns in mode B (setup, 3% uncertainty of out_clk).
 [[timing.offset]]
 name = ["u_ddr_out_0/_289_", "u_ddr_out_1/_289_", "u_ddr_out_2/_289_", "u_ddr_out_3/_289_"]
-reason = "forwarded clock registers, held 0.6 ns after their data registers for the DDR output window"
+reason = "forwarded clock registers, held 0.3 ns after their data registers for the DDR output window"
 
 # Clock-domain crossings of the top
 # Handshakes between aclk and core_clk, and the switch's enable and start
@@ -263,3 +263,8 @@ sources.VSS = [
     ["TopMetal2", 1.0, 1171.34], ["TopMetal2", 3195.0, 1171.34],
     ["TopMetal2", 1.0, 1231.34], ["TopMetal2", 3195.0, 1231.34]
 ]
+
+# Frozen die outline, 3,196 x 1,278 um (specification, section 10.3)
+[[goal]]
+figure = "die_area_um2"
+max = 4084488

@@ -242,8 +242,11 @@ proc view_insertion {pin_name} {
 # (hold) and at least the setup uncertainty less 1.0 ns after it (setup:
 # 0.872 ns in mode A, 1.2 ns in mode B, that is -0.128 and +0.2 ns).
 # Buffers go ahead of the out_clk register's clock pin until it follows the
-# data registers' mean by 0.6 ns at the slow corner, which keeps about
-# 0.3 ns at the fast corner, where the trees are about twice as fast.
+# data registers' mean by cts_forward_offset at the slow corner. The run
+# top-so-1 held it 0.6 ns behind and missed the hold edge by 0.282 ns at
+# the slow corner, and its hold repair then lengthened some data paths of
+# links 1 and 2 by up to 0.7 ns. Half of that offset keeps the clock inside
+# the window's hold edge without hold buffers on the bus.
 for {set link 0} {$link < 4} {incr link} {
     set clock_register [register_names [get_fanin -to [get_ports out_clk_$link] -startpoints_only -flat]]
     set data_registers [register_names [get_fanin -to [get_ports "out_data_$link\[*\]"] -startpoints_only -flat]]
@@ -296,6 +299,27 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
 }
 set partition_pins [lmap partition [macro_instances] {string cat [$partition getName] /core_clk}]
 set insertion [view_insertion core_clk]
+
+# Partition pins. The four-leaf H-tree reaches the two middle partitions
+# about 0.27 ns before the outer ones, so buffers go ahead of each earlier
+# core_clk pin until it lies within 50 ps of the latest. They are placed
+# just north of the pin, in the strip above the partitions.
+set pin_times [lmap pin $partition_pins {clock_latency $pin core_clk}]
+set latest [tcl::mathfunc::max {*}$pin_times]
+foreach pin $partition_pins before $pin_times {
+    set partition [[block] findInst [file dirname $pin]]
+    set pin_box [[$partition findITerm core_clk] getBBox]
+    set added 0
+    while {$latest - [clock_latency $pin core_clk] > 0.05 && $added < 8} {
+        set tag partition_pin_delay_[$partition getName]_$added
+        delay_pin $partition core_clk $cts_delay_buffer $tag
+        [[block] findInst $tag] setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [to_dbu 2.0]}]
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %.3f ns, %.3f ns with %d buffers (latest pin %.3f ns)" \
+        $pin $before [clock_latency $pin core_clk] $added $latest]
+}
 
 # Where the partitions' registers come after the H-tree's, the H-tree
 # itself is delayed: its root loads move to a net of their own behind a

@@ -86,6 +86,18 @@ global_connect
 # Global route
 # ----------------------------------------------------------------------------
 
+# The tree builder gives its root nets a non-default rule, and the
+# incremental router of the repair step then stopped on one of them with a
+# heap underflow (GRT-0183). The rules are taken off before routing.
+set cleared 0
+foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "clock nets without their non-default rule: $cleared"
+
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
