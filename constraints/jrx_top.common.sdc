@@ -106,10 +106,19 @@ source /opt/signoff/sdc.tcl
 # PHY lanes
 # ----------------------------------------------------------------------------
 
+# The flow times the lane words from the rx_clk pin, where the PHY launches
+# them, so that hold repair delays each word past the capture registers'
+# insertion (specification, section 9.2). The sign-off modes count the same
+# budget from the mean arrival, inside which the added delay fits.
 for {set lane 0} {$lane < 8} {incr lane} {
     set words [get_ports "rx_data_$lane\[*\]"]
-    set_input_delay {*}[at_mean_arrival rx_clk_$lane] -max 5.8 $words
-    set_input_delay {*}[at_mean_arrival rx_clk_$lane] -min 0.6 $words
+    if {$mode eq "flow"} {
+        set_input_delay -clock rx_clk_$lane -max 5.8 $words
+        set_input_delay -clock rx_clk_$lane -min 0.6 $words
+    } else {
+        set_input_delay {*}[at_mean_arrival rx_clk_$lane] -max 5.8 $words
+        set_input_delay {*}[at_mean_arrival rx_clk_$lane] -min 0.6 $words
+    }
 }
 
 # ----------------------------------------------------------------------------

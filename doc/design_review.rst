@@ -284,3 +284,22 @@ The known weaknesses of the RTL as built are listed below with their status.
        XOR gate.
      - the flow must buffer it
      - timing of the placed partition
+   * - W9
+     - The link model decided that an ILAS sequence error requests
+       resynchronization. The design does not: the error is flagged and
+       counted as an optional error (specification, section 6), and the lane
+       takes its frame boundary from the first octet that is not K28.5. After
+       a lost /R/ the link stays up with its error flags set until software
+       writes LINK_CTRL.resync.
+     - open, the model and the design disagree; the model has not been run
+       with that rule off
+     - model_cases run lost_r (boundary and flags only)
+   * - W10
+     - A link's request holds SYNC~ low for 8 frames, shorter than the 9.5
+       frames (5 frames and 9 octets) that a transmitter may take to
+       recognize a request. The link recovers because its lanes return to
+       CS_INIT and the hold restarts, but a transmitter that takes longer
+       than 8 frames sees a short pulse first.
+     - open
+     - model_cases run short_request (with a transmitter that recognizes a
+       request after 5 frames)

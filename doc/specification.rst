@@ -241,17 +241,23 @@ previous read. A lane that starts later than the window allows therefore
 shows a fill below the limit and not one wrapped by 256. The checks start with
 the first fill that contains the write pointer, after a toggle from the lane
 has told the core side that the first ILAS frame is written. An underflow is
-flagged when the fill falls below 3 and an overflow when it exceeds 252, once
+flagged when the fill falls below 2 and an overflow when it exceeds 250, once
 per stretch outside these limits.
 
-A lane inside the window of section 5.3 gives a fill of 4 to 252. The
-synchronized pointer lags the write, which can only lower the fill, and the
-lower limit of 3 keeps one frame in hand for that lag, so a lane inside the
-window never raises a flag. A lane whose data would be wrong (a read before
-the write, or a write over an unread frame) always raises one. A lane less
-than about 1.5 frames beyond the upper end of the window still reads correct
-data and raises no underflow. The interface specification, section 4.5,
-asks for a flag there, and this point is open (design review, section 2).
+A lane inside the window of section 5.3 gives a fill of 4 to 252. The core
+side sees the write pointer about two frames late (the pointer register on
+the lane clock, two synchronizer stages and the sampling once per frame read),
+which lowers the fill, so both limits sit two frames inside. The lag varies
+by up to about a frame and a half with the phase of the lane clock, so a lane
+within two frames outside the window may or may not be flagged, as the
+interface specification, section 4.5, allows. A lane whose data would be
+wrong (a read before the write, or a write over an unread frame) always
+raises a flag. The limits were 3 and 252 until a directed run found a lane
+0.2 frames inside the upper end flagged, and the window run found a lane
+about two frames below the lower end unflagged. The limits of 2 and 250 have been run
+only at the transmitter phases and lane delays of those two runs, so the
+claim that no lane inside the window is flagged rests on the lag analysis
+above at other phases.
 
 While the link requests synchronization or its datapath soft reset is set,
 the fill is held at its start value and both checks are off, because the

@@ -22,10 +22,10 @@ module jrx_elastic_buffer (
 );
 
     // A lane inside the window gives a fill (last written address seen less
-    // the address read) from 4 to 252. The pointer lags by at least one
-    // frame, so both limits sit one frame low.
-    localparam logic signed [9:0] FILL_MINIMUM = 10'sd3;
-    localparam logic signed [9:0] FILL_MAXIMUM = 10'sd251;
+    // the address read) from 4 to 252. The write pointer is seen about two
+    // frames late, which lowers the fill, so both limits sit two frames low.
+    localparam logic signed [9:0] FILL_MINIMUM = 10'sd2;
+    localparam logic signed [9:0] FILL_MAXIMUM = 10'sd250;
 
     // ------------------------------------------------------------------------
     // Write side (lane clock)

@@ -45,14 +45,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before the power grid and stitched after global placement"
 
-# The out_clk_N register of each DDR cluster is clocked 0.3 ns after the
-# cluster's data registers at the slow corner, so that the forwarded clock
-# lies inside the DDR window in both modes: the window lets the clock edge
-# follow the data by 0.95 ns at most (hold) and asks for at least -0.128 ns
-# in mode A and +0.2 ns in mode B (setup, 3% uncertainty of out_clk).
+# The out_clk_N register of each DDR cluster is clocked later than the
+# cluster's data registers, so that at the slow corner the forwarded clock
+# reaches its pin 0.25 ns after the mean of its data pins: the window lets
+# the clock edge follow the data by 0.95 ns at most (hold) and asks for at
+# least -0.128 ns in mode A and +0.2 ns in mode B (setup, 3% uncertainty of
+# out_clk), and OCV takes about 0.3 ns from each side.
 [[timing.offset]]
 name = ["u_ddr_out_0/_289_", "u_ddr_out_1/_289_", "u_ddr_out_2/_289_", "u_ddr_out_3/_289_"]
-reason = "forwarded clock registers, held 0.3 ns after their data registers for the DDR output window"
+reason = "forwarded clock registers, clocked apart from their data registers to place the clock inside the DDR output window at the pins"
 
 # Clock-domain crossings of the top
 # Handshakes between aclk and core_clk, and the switch's enable and start

@@ -111,10 +111,11 @@ set clock_slew_limit     0.18
 
 # Repair after the tree, at the slow and the fast corner together. The
 # setup margin covers the routed detours that the placement estimate can't
-# see.
+# see. Hold keeps 100 ps: one scan path repaired to 50 ps at global route
+# read -39 ps at the fast corner once routed and extracted (run link-so-5).
 set repair_corners       {slow fast}
 set repair_setup_margin  0.2
-set repair_hold_margin   0.05
+set repair_hold_margin   0.10
 
 # Global route. Metal2 carries most pin access, so it keeps most of its
 # capacity free for the detailed router. Repair on the global routes keeps

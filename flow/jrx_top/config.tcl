@@ -101,16 +101,19 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  200
 set cts_delay_buffer     sg13g2_buf_2
 set cts_long_delay       sg13g2_dlygate4sd3_1
-set cts_forward_offset   0.3
+set cts_forward_offset   0.25
+set cts_west_lead        0.2
 
 # The device clocks get a tree of their own too, for the synchronizers of
 # the glitch-free multiplexer that they clock directly.
 set cts_clock_nets       {core_clk aclk_muxed rx_clk[0] rx_clk[1] rx_clk[2] rx_clk[3]
                           rx_clk[4] rx_clk[5] rx_clk[6] rx_clk[7] dev_clk_a dev_clk_b}
 
-# Repair after the tree, one corner per session
+# Repair after the tree, one corner per session. Routing took 68 ps from
+# the fast-corner hold of one scan path repaired with 50 ps in hand (run
+# top-so-2), so hold keeps 80 ps.
 set repair_setup_margin  0.2
-set repair_hold_margin   0.05
+set repair_hold_margin   0.08
 
 # Global route. Metal2 carries most pin access, and TopMetal1 is shared
 # with the partitions' straps.

@@ -155,6 +155,15 @@ build_trees [tree_nets [concat $cts_clock_nets core_clk_west core_clk_partitions
 [$partition_root findITerm A] connect $core_net
 remove_cone_buffers
 
+# The tree builder moves each net's driver to the root of its tree, which
+# left the two branch roots 250 um and 1.8 mm from the multiplexer, on the
+# multiplexer's own output gate (a slew of 2.66 ns at sign-off). They go
+# back beside the multiplexer and drive the long wires themselves.
+lassign [[$core_driver getInst] getLocation] x y
+foreach root [list $west_root $partition_root] {
+    $root setLocation $x $y
+}
+
 # Legalized without padding. The tree puts branch buffers over the
 # partitions, and the padding check on their way out of a partition
 # crashes the detailed placer. Dummy loads are left out, because each one
@@ -235,31 +244,50 @@ proc view_insertion {pin_name} {
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
-# Forwarded clocks. Each out_clk_N register sits in its DDR cluster beside
-# the data registers, but the data registers hang behind the cluster's
-# clock gate. The window at the pins is [-(T - 1.0), T - 1.0], so the clock
-# edge may come at most 1.0 ns less the hold uncertainty after the data
-# (hold) and at least the setup uncertainty less 1.0 ns after it (setup:
-# 0.872 ns in mode A, 1.2 ns in mode B, that is -0.128 and +0.2 ns).
-# Buffers go ahead of the out_clk register's clock pin until it follows the
-# data registers' mean by cts_forward_offset at the slow corner. The run
-# top-so-1 held it 0.6 ns behind and missed the hold edge by 0.282 ns at
-# the slow corner, and its hold repair then lengthened some data paths of
-# links 1 and 2 by up to 0.7 ns. Half of that offset keeps the clock inside
-# the window's hold edge without hold buffers on the bus.
+# Arrival of a rise or fall at an output port, from the core_clk edge that
+# launches it, or of the forwarded clock's own rising edge (ns)
+proc port_arrival {port_name clock} {
+    set vertex [lindex [[sta::get_port_pin [get_ports $port_name]] vertices] 0]
+    set times {}
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ (\S+) \^ } [$path tag] -> launch] && $launch eq $clock} {
+                lappend times [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+        if {$clock ne "core_clk"} break
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Forwarded clocks. The window at the pins is [-(T - 1.0), T - 1.0], so the
+# clock edge may come at most 1.0 ns less the hold uncertainty after the
+# data (hold) and at least the setup uncertainty less 1.0 ns after it
+# (setup: 0.872 ns in mode A, 1.2 ns in mode B, that is -0.128 and +0.2 ns).
+# OCV on the unshared branches, with no credit where the clock is data,
+# takes about 0.3 ns from each side. Buffers go ahead of the out_clk
+# register's clock pin until the clock at its pin follows the mean of its
+# data pins by cts_forward_offset at the slow corner. The run top-so-1 held
+# the registers 0.6 ns apart, which with the clock's slower output path put
+# the pins 0.85 ns apart, and missed the hold edge by 0.282 ns.
+sta::worst_slack_cmd max
 for {set link 0} {$link < 4} {incr link} {
     set clock_register [register_names [get_fanin -to [get_ports out_clk_$link] -startpoints_only -flat]]
-    set data_registers [register_names [get_fanin -to [get_ports "out_data_$link\[*\]"] -startpoints_only -flat]]
-    set data_mean [mean_latency [lmap name $data_registers {string cat $name /CLK}] core_clk]
-    set before [clock_latency $clock_register/CLK core_clk]
+    set data_ports [lmap port [get_ports "out_data_$link\[*\]"] {get_full_name $port}]
+    set data_time [expr {[tcl::mathop::+ {*}[lmap port $data_ports {port_arrival $port core_clk}]] / [llength $data_ports]}]
+    set before [port_arrival out_clk_$link out_clk_$link]
     set added 0
-    while {$data_mean + $cts_forward_offset - [clock_latency $clock_register/CLK core_clk] > 0.03 && $added < 12} {
+    while {$data_time + $cts_forward_offset - [port_arrival out_clk_$link out_clk_$link] > 0.03 && $added < 12} {
         delay_pin [[block] findInst $clock_register] CLK $cts_delay_buffer out_clock_delay_${link}_$added
         incr added
         estimate_parasitics -placement
+        sta::worst_slack_cmd max
     }
-    puts [format "out_clk_%d: data registers %.3f ns, clock register %.3f ns, %.3f ns with %d buffers" \
-        $link $data_mean $before [clock_latency $clock_register/CLK core_clk] $added]
+    puts [format "out_clk_%d: data pins %.3f ns, clock pin %.3f ns, %.3f ns with %d buffers" \
+        $link $data_time $before [port_arrival out_clk_$link out_clk_$link] $added]
 }
 
 # Branch delays, first in steps of a delay cell and then of a buffer, up
@@ -346,7 +374,12 @@ if {$partition_time > [mean_latency $main_sinks core_clk]} {
     delay_branch partition_clock_root $partition_pins $insertion \
         [mean_latency $main_sinks core_clk] partition_clock_delay
 }
-delay_branch west_clock_root $west_sinks 0.0 [mean_latency $main_sinks core_clk] west_clock_delay
+# The west branch holds the sysref register, whose input hold counts from
+# the mean arrival and had no margin at the slow corner after extraction
+# (-0.169 ns). The branch aims 0.2 ns before the H-tree's mean, inside the
+# 0.3 ns allowed for port registers.
+delay_branch west_clock_root $west_sinks 0.0 [expr {[mean_latency $main_sinks core_clk] - $cts_west_lead}] \
+    west_clock_delay
 
 # Lane clocks. The tree builder balances a partition's rx_clk pin only as
 # a pin, so the PHY capture registers lead the partition's lane registers
