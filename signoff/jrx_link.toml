@@ -196,3 +196,29 @@ reason = "the ILAS octets are read once the synchronized ILAS done bit is 1, and
 [[goal]]
 figure = "die_area_um2"
 max = 786600
+
+# Directed runs of the model counterexamples and a sweep of the release
+# window over lane clock and transmitter phases
+[[extra_bench]]
+top = "jrx_model_cases_tb"
+files = ["rtl/jrx_axi_slave.sv",
+         "rtl/jrx_clock_merge.sv",
+         "rtl/jrx_clock_monitor.sv",
+         "rtl/jrx_clock_mux.sv",
+         "rtl/jrx_clock_reset.sv",
+         "rtl/jrx_clock_switch.sv",
+         "rtl/jrx_core_regs.sv",
+         "rtl/jrx_counter_pipe.sv",
+         "rtl/jrx_ddr_out.sv",
+         "rtl/jrx_phy_capture.sv",
+         "rtl/jrx_reg_request.sv",
+         "rtl/jrx_reg_response.sv",
+         "rtl/jrx_regif.sv",
+         "rtl/jrx_sysref.sv",
+         "rtl/jrx_top.sv",
+         "tb/jrx_axi_master.sv",
+         "tb/jrx_ddr_checker.sv",
+         "tb/jrx_tx_lane.sv",
+         "tests/jrx_model_cases_tb.sv"]
+plusargs = ["+test=short_request", "+test=ilas_in_request", "+test=lost_r", "+test=lap",
+            "+test=window_edges", "+test=boundary", "+test=window_sweep"]

@@ -269,3 +269,14 @@ sources.VSS = [
 [[goal]]
 figure = "die_area_um2"
 max = 4084488
+
+# Directed runs of the model counterexamples and a sweep of the release
+# window over lane clock and transmitter phases
+[[extra_bench]]
+top = "jrx_model_cases_tb"
+files = ["tb/jrx_axi_master.sv",
+         "tb/jrx_ddr_checker.sv",
+         "tb/jrx_tx_lane.sv",
+         "tests/jrx_model_cases_tb.sv"]
+plusargs = ["+test=short_request", "+test=ilas_in_request", "+test=lost_r", "+test=lap",
+            "+test=window_edges", "+test=boundary", "+test=window_sweep"]

@@ -8,6 +8,13 @@ source [file join [file dirname [info script]] corner.tcl]
 load_stage 3_5_place_dp slow
 read_checked_sdc $flow_sdc
 set_estimate_rc {slow}
+
+# The platform estimates clock wires at 2.5 ohm/um, the figure of the lower
+# layers. The long branches from the multiplexer are routed on Metal4 and
+# above, and run top-3 read them 0.9 to 1.6 ns faster once extracted
+# than these estimates, so the branches balanced here came apart. Clock
+# wires are estimated with Metal4's figures instead.
+set_wire_rc -clock -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * [dict get $rc_scale slow]}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $flow_dont_use
 
@@ -422,6 +429,20 @@ for {set lane 0} {$lane < 8} {incr lane} {
 hold_corner_cells
 detailed_placement
 check_placement -verbose
+
+# The balancing cells stay where they are now. Later repairs put hundreds of
+# hold buffers beside the capture registers, and legalization then spread
+# one lane's chain over 100 um, which made it 0.8 ns slower (run top-3).
+set locked 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^(lane_clock_delay|out_clock_delay|partition_pin_delay|main_clock_delay|west_clock_delay)_|_clock_root$} \
+            [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr locked
+    }
+}
+puts "balancing cells locked: $locked"
+
 estimate_parasitics -placement
 report_cts -out_file [file join $report_dir cts_4_1_tree.txt]
 report_clock_arrivals [file join $report_dir clock_arrivals_4_1_tree.txt]
