@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 SIGNOFF_J  ?= 4
 
-.PHONY: ci check-function check-early model signoff signoff-levels signoff-scripts clean
+.PHONY: ci check-function check-early model signoff handoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -54,6 +54,27 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and script passed"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, netlist, parasitics (slow and fast) and constraints of both levels,
+# and the partition's LEF and Liberty views, in build/handoff
+
+HANDOFF_DIR := build/handoff
+
+handoff: link-final link-views top-final flat-parasitics
+	@mkdir -p $(HANDOFF_DIR)/jrx_link $(HANDOFF_DIR)/jrx_top
+	@for level in jrx_link jrx_top; do \
+	    cp build/$$level/results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
+	    cp build/$$level/results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v && \
+	    for corner in slow fast; do \
+	        cp build/flat/$$level/parasitics/$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef || exit 1; \
+	    done && \
+	    cp constraints/$$level.*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	@cp build/jrx_link/views/jrx_link.lef build/jrx_link/views/jrx_link_*.lib $(HANDOFF_DIR)/jrx_link/
+	@ls $(HANDOFF_DIR)/*
 
 # ----------------------------------------------------------------------------
 # Models (outside CI)

@@ -52,6 +52,10 @@ module jrx_tb;
   localparam int INJECT_CONTROL      = 3;
   localparam int INJECT_SYNC_LOSS    = 4;
   localparam int INJECT_ILAS_ORDER   = 5;
+  localparam int INJECT_SPACED       = 6;
+  localparam int INJECT_BURST        = 7;
+  localparam int INJECT_SPREAD       = 8;
+  localparam int INJECT_NO_R         = 9;
 
   localparam int CHECK_RUN  = 3;
   localparam int CHECK_DONE = 4;
@@ -608,6 +612,11 @@ module jrx_tb;
           if (!resync_allowed[link]) begin
             fail($sformatf("sync_n_%0d low for %0.1f ns with no resynchronization due", link, width));
           end
+          // lmfc_valid reaches the partition 2 core cycles after frame 0, and
+          // the request then lasts 8 frames and ends one cycle before sync_n
+          if (counter_valid && t < t_zero + 19.0 * t_core - 0.01) begin
+            fail($sformatf("sync_n_%0d released %0.1f ns after the counter was aligned, less than 8 frames", link, t - t_zero));
+          end
           if (counter_valid) begin
             position = wrap(edge_of(t) - 2 * (32 * link_slot[link] + link_offset[link]), 512);
             if (sync_constant < 0) begin
@@ -789,6 +798,16 @@ module jrx_tb;
 
   typedef int counter_set_t [2][10];
 
+  task automatic read_counters(input int link, output counter_set_t counters);
+    logic [31:0] data;
+    for (int i = 0; i < 10; i++) begin
+      read_register(link_register(link, COUNT_LANE0 + 4 * i), data);
+      counters[0][i] = int'(data);
+      read_register(link_register(link, COUNT_LANE1 + 4 * i), data);
+      counters[1][i] = int'(data);
+    end
+  endtask
+
   task automatic snapshot(input int link, output counter_set_t counters);
     logic [31:0] data;
     write_register(link_register(link, SNAPSHOT), 32'h1);
@@ -797,11 +816,20 @@ module jrx_tb;
       if (data[0] == 1'b0) break;
       if (attempt == 19) fail($sformatf("link %0d snapshot still in progress", link));
     end
-    for (int i = 0; i < 10; i++) begin
-      read_register(link_register(link, COUNT_LANE0 + 4 * i), data);
-      counters[0][i] = int'(data);
-      read_register(link_register(link, COUNT_LANE1 + 4 * i), data);
-      counters[1][i] = int'(data);
+    read_counters(link, counters);
+  endtask
+
+  // Counter reads return the last snapshot however the live counters move
+  task automatic expect_snapshot_held(input int link, input counter_set_t copied, input string what);
+    counter_set_t again;
+    read_counters(link, again);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 10; i++) begin
+        if (again[lane][i] != copied[lane][i]) begin
+          fail($sformatf("%s: link %0d lane %0d counter %0d reads %0d, its snapshot %0d", what, link, lane, i,
+                         again[lane][i], copied[lane][i]));
+        end
+      end
     end
   endtask
 
@@ -836,6 +864,24 @@ module jrx_tb;
   // ==========================================================================
   // Clock switching
   // ==========================================================================
+
+  // Longest time between out_clk edges while watched
+  logic watch_pause;
+  real  longest_pause;
+  real  out_clk_last;
+
+  initial begin
+    watch_pause = 1'b0;
+    longest_pause = 0.0;
+    out_clk_last = -1.0;
+  end
+
+  always @(out_clk[0]) begin
+    if (watch_pause && out_clk_last >= 0.0 && $realtime - out_clk_last > longest_pause) begin
+      longest_pause = $realtime - out_clk_last;
+    end
+    out_clk_last = $realtime;
+  end
 
   task automatic switch_clock(input int new_mode);
     bit done;
@@ -927,8 +973,10 @@ module jrx_tb;
       snapshot(link, second[link]);
       note_counters_built(second[link]);
       for (int lane = 0; lane < 2; lane++) begin
-        for (int i = 0; i < 6; i++) begin
-          if (second[link][lane][i] != 0) fail($sformatf("link %0d lane %0d counter %0d is %0d in clean traffic", link, lane, i, second[link][lane][i]));
+        for (int i = 0; i < 10; i++) begin
+          if ((i < 6 || i > 7) && second[link][lane][i] != 0) begin
+            fail($sformatf("link %0d lane %0d counter %0d is %0d in clean traffic", link, lane, i, second[link][lane][i]));
+          end
         end
         if (counters_built > 7) begin
           difference = (second[link][lane][7] - first[link][lane][7]) - (tx_user_frames[2 * link + lane] - frames_sent[link][lane]);
@@ -946,6 +994,8 @@ module jrx_tb;
         end
       end
     end
+    wait_core(400);
+    for (int link = 0; link < 4; link++) expect_snapshot_held(link, second[link], "steady traffic");
     check_links_clean();
     $display("NOTE monitor counters built: %0d or more", counters_built);
     $display("FIGURE link_samples_per_kcycle %0d", fewest);
@@ -1155,8 +1205,11 @@ module jrx_tb;
     wait_core(200);
     check_links_clean();
 
-    // re-arm: every link resynchronizes to the new alignment
+    // re-arm: every link resynchronizes to the new alignment. Its release
+    // frame 6 comes too early after the aligning edge, so the release waits
+    // for the counter's next lap.
     for (int link = 0; link < 4; link++) restart(link);
+    for (int link = 0; link < 4; link++) set_sync_config(link, 0, 6);
     write_register(SYSREF_CTRL, 32'h1);
     timing_on = 1'b0;
     counter_valid = 1'b0;
@@ -1366,8 +1419,165 @@ module jrx_tb;
     end
     write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
 
+    spaced_errors();
+    error_bursts();
+    spread_loss();
+    ilas_faults_held();
+
     wait_core(200);
     check_links_clean();
+  endtask
+
+  // Counters of one link against an earlier snapshot, with the increase
+  // expected of each lane's counters 0 to 5
+  task automatic expect_increase(input int link, input counter_set_t earlier, input int increase [2][6],
+                                 input string what, output counter_set_t after);
+    snapshot(link, after);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 6; i++) begin
+        if (after[lane][i] != earlier[lane][i] + increase[lane][i]) begin
+          fail($sformatf("%s: link %0d lane %0d counter %0d rose by %0d, expected %0d", what, link, lane, i,
+                         after[lane][i] - earlier[lane][i], increase[lane][i]));
+        end
+      end
+    end
+  endtask
+
+  // Isolated not-in-table octets on every lane, at both octet positions and
+  // four or more valid octets apart. The error count of CS_DATA never
+  // reaches three, so every lane keeps code group sync.
+  task automatic spaced_errors();
+    counter_set_t earlier [4];
+    counter_set_t after;
+    int           increase [2][6];
+    logic [31:0]  errors;
+
+    foreach (increase[row, i]) increase[row][i] = 0;
+    increase[0][1] = 7;
+    increase[1][1] = 7;
+    for (int link = 0; link < 4; link++) begin
+      snapshot(link, earlier[link]);
+      report_allowed[link] = 1'b1;
+    end
+    for (int lane = 0; lane < 8; lane++) inject(lane, INJECT_SPACED);
+    wait_core(2 * 40 + 160);
+    for (int link = 0; link < 4; link++) begin
+      report_allowed[link] = 1'b0;
+      read_register(link_register(link, LINK_ERRORS), errors);
+      if (errors[15:0] !== 16'h0202) begin
+        fail($sformatf("isolated invalid octets: link %0d LINK_ERRORS 0x%04h, expected 0x0202", link, errors[15:0]));
+      end
+      write_register(link_register(link, LINK_ERRORS), 32'h0000_FFFF);
+      expect_increase(link, earlier[link], increase, "isolated invalid octets", after);
+      expect_register(link_register(link, LINK_STATUS), LINK_UP_STATUS);
+    end
+  endtask
+
+  // Sixteen frames in a row with K28.5 in octet 0, one lane of each link at
+  // a time. A report holds SYNC~ low for two frames and the two frames after
+  // it start no report, so a new report follows every four to six frames.
+  task automatic error_bursts();
+    counter_set_t earlier [4];
+    counter_set_t after;
+    int           increase [2][6];
+    int           reports_before [4];
+    int           reports;
+    logic [31:0]  errors;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (increase[row, i]) increase[row][i] = 0;
+      increase[lane][2] = 16;
+      for (int link = 0; link < 4; link++) begin
+        snapshot(link, earlier[link]);
+        reports_before[link] = reports_seen[link];
+        report_allowed[link] = 1'b1;
+      end
+      for (int link = 0; link < 4; link++) inject(2 * link + lane, INJECT_BURST);
+      wait_core(2 * 16 + 160);
+      for (int link = 0; link < 4; link++) begin
+        report_allowed[link] = 1'b0;
+        reports = reports_seen[link] - reports_before[link];
+        if (reports < 3 || reports > 4) begin
+          fail($sformatf("16 frames with errors on lane %0d gave %0d error reports on sync_n_%0d, expected 3 or 4",
+                         2 * link + lane, reports, link));
+        end
+        read_register(link_register(link, LINK_ERRORS), errors);
+        if (errors[15:0] !== 16'(32'h4 << (8 * lane))) begin
+          fail($sformatf("error burst on lane %0d: LINK_ERRORS 0x%04h", 2 * link + lane, errors[15:0]));
+        end
+        write_register(link_register(link, LINK_ERRORS), 32'h0000_FFFF);
+        expect_increase(link, earlier[link], increase, "error burst", after);
+      end
+    end
+  endtask
+
+  // Three invalid octets one frame apart: with a single valid octet between
+  // them the count reaches three, and lane 1 of every link loses sync
+  task automatic spread_loss();
+    counter_set_t earlier [4];
+    counter_set_t after;
+    int           increase [2][6];
+
+    foreach (increase[row, i]) increase[row][i] = 0;
+    increase[1][1] = 3;
+    increase[1][3] = 1;
+    for (int link = 0; link < 4; link++) begin
+      snapshot(link, earlier[link]);
+      report_allowed[link] = 1'b1;
+      restart(link);
+    end
+    for (int link = 0; link < 4; link++) inject(2 * link + 1, INJECT_SPREAD);
+    wait_up(4'hF);
+    for (int link = 0; link < 4; link++) begin
+      report_allowed[link] = 1'b0;
+      expect_register(link_register(link, LINK_ERRORS), 32'h0000_0A00, 32'h0000_FFFF);
+      write_register(link_register(link, LINK_ERRORS), 32'h0000_FFFF);
+      expect_increase(link, earlier[link], increase, "three invalid octets one frame apart", after);
+    end
+  endtask
+
+  // /Q/ repeated on one lane and a data octet for /R/ on the other, in the
+  // third ILAS multiframe of every link. Then a counter clear: reads keep
+  // the snapshot until the next one.
+  task automatic ilas_faults_held();
+    counter_set_t earlier [4];
+    counter_set_t after [4];
+    counter_set_t cleared;
+    int           increase [2][6];
+    int           repeated;
+
+    for (int link = 0; link < 4; link++) begin
+      repeated = link % 2;
+      snapshot(link, earlier[link]);
+      report_allowed[link] = 1'b1;
+      inject(2 * link + repeated, INJECT_ILAS_ORDER);
+      inject(2 * link + 1 - repeated, INJECT_NO_R);
+      restart(link);
+      write_register(link_register(link, LINK_CTRL), LINK_RESYNC);
+    end
+    wait_up(4'hF);
+    for (int link = 0; link < 4; link++) begin
+      repeated = link % 2;
+      foreach (increase[row, i]) increase[row][i] = 0;
+      increase[0][5] = 1;
+      increase[1][5] = 1;
+      increase[repeated][2] = 1;
+      report_allowed[link] = 1'b0;
+      expect_register(link_register(link, LINK_ERRORS), (repeated == 0) ? 32'h0000_8084 : 32'h0000_8480, 32'h0000_FFFF);
+      write_register(link_register(link, LINK_ERRORS), 32'h0000_FFFF);
+      expect_increase(link, earlier[link], increase, "ILAS sequence errors", after[link]);
+      write_register(link_register(link, COUNT_CLEAR), 32'h1);
+    end
+    wait_core(40);
+    for (int link = 0; link < 4; link++) begin
+      expect_snapshot_held(link, after[link], "counter clear");
+      snapshot(link, cleared);
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < 6; i++) begin
+          if (cleared[lane][i] != 0) fail($sformatf("link %0d lane %0d counter %0d is %0d after a clear", link, lane, i, cleared[lane][i]));
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1504,18 +1714,30 @@ module jrx_tb;
     timing_on = 1'b0;
     wait_core(13);
     #0.9;
-    rst_n = 1'b0;
-    core_registers_reset();
-    phy_mode = 0;
-    set_mode(0);
-    armed = 1'b1;
-    counter_valid = 1'b0;
-    repeat (4) @(posedge aclk);
-    @(negedge aclk);
-    rst_n = 1'b1;
+
+    // with a link read in flight: SLVERR, and no timeout is recorded
+    fork
+      axi.read_timed(link_register(3, EXPECT_ID), data, response, cycles);
+      begin
+        do @(posedge aclk); while (!(s_axi_arvalid && s_axi_arready));
+        repeat (3) @(posedge aclk);
+        #0.9;
+        rst_n = 1'b0;
+        core_registers_reset();
+        phy_mode = 0;
+        set_mode(0);
+        armed = 1'b1;
+        counter_valid = 1'b0;
+        repeat (4) @(posedge aclk);
+        @(negedge aclk);
+        rst_n = 1'b1;
+      end
+    join
+    if (response != SLVERR) fail($sformatf("read in flight at rst_n: response %0d after %0d cycles", response, cycles));
     axi.read(link_register(2, RELEASE_DELAY), data, response, 1);
     if (response != OKAY || data !== 32'h40) fail($sformatf("RELEASE_DELAY after rst_n: response %0d, 0x%08h", response, data));
     expect_register(CLOCK_SELECT, 32'h0);
+    expect_register(ACCESS_STATUS, 32'h0, 32'h3);
     expect_register(SCRATCH, 32'h0);
     expect_register(link_register(1, EXPECT_ID), 32'h0100_0000);
     write_register(SCRATCH, 32'hC0DE_0002);
@@ -1713,6 +1935,27 @@ module jrx_tb;
     end
     set_mode(0);
 
+    // A write-back within 8 aclk cycles is applied once they have passed.
+    // With dev_clk_b stopped, core_clk stands still for those cycles, less
+    // a dev_clk_a period for the two branch A synchronizers to differ.
+    stop_b = 1'b1;
+    longest_pause = 0.0;
+    watch_pause = 1'b1;
+    write_register(CLOCK_SELECT, 32'h1);
+    write_register(CLOCK_SELECT, 32'h0);
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(CLOCK_STATUS, data);
+      if (data[0] == 1'b0 && data[3] == 1'b0) break;
+      if (attempt == 99) fail($sformatf("CLOCK_STATUS 0x%08h after a quick write-back to dev_clk_a", data));
+    end
+    repeat (16) @(posedge aclk);
+    watch_pause = 1'b0;
+    stop_b = 1'b0;
+    $display("NOTE quick write-back to dev_clk_a: longest out_clk interval %0.1f ns", longest_pause);
+    if (longest_pause < 8.0 * period_aclk - period_a) begin
+      fail($sformatf("select written back within 8 aclk cycles: longest out_clk interval %0.1f ns", longest_pause));
+    end
+
     // links come up with the register values written back
     bring_up();
     for (int link = 0; link < 4; link++) begin
@@ -1767,6 +2010,33 @@ module jrx_tb;
     d_tx1 = wrap_frames((tx_ilas_start[1] - t_zero) / (2.0 * t_core) - real'(32 * ((slot + 1) % 8)));
   endtask
 
+  // A lane well outside the window stays outside, so each flag is counted
+  // exactly once. The specification sets MON_COUNTERS to 10, so counters 8
+  // (overflow) and 9 (underflow) are built.
+  task automatic outside_trial(input int delay0, input int delay1, input int release_frames, input int phi,
+                               input logic [3:0] expected);
+    counter_set_t earlier;
+    counter_set_t after;
+    logic [3:0]   flags;
+    real          d_tx0;
+    real          d_tx1;
+    int           counted;
+
+    snapshot(0, earlier);
+    window_trial(delay0, delay1, release_frames, phi, 1, 0, flags, d_tx0, d_tx1);
+    snapshot(0, after);
+    if (flags != expected) fail($sformatf("lane delays %0d and %0d flagged %b, expected %b", delay0, delay1, flags, expected));
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 8; i < 10; i++) begin
+        counted = after[lane][i] - earlier[lane][i];
+        if (counted != int'(expected[2 * lane + i - 8])) begin
+          fail($sformatf("lane delays %0d and %0d: lane %0d counter %0d rose by %0d, expected %0d", delay0, delay1, lane, i,
+                         counted, expected[2 * lane + i - 8]));
+        end
+      end
+    end
+  endtask
+
   function automatic real wrap_frames(input real frames);
     real result;
     result = frames - 256.0 * $floor(frames / 256.0);
@@ -1782,6 +2052,8 @@ module jrx_tb;
     int          middle [2];
     real         pipeline [2];
     int          upper0;
+    int          lower0;
+    int          upper1;
     int          lower1;
     int          release_frames;
     int          phi_early;
@@ -1832,6 +2104,12 @@ module jrx_tb;
       window_trial(upper0 + 1, lower1 - 1, release_frames, phi_early, 1, 0, flags, d_tx0, d_tx1);
       if (flags != 4'b0110) fail($sformatf("lane delays %0d and %0d outside the window flagged %b, expected lane 0 underflow and lane 1 overflow",
                                            upper0 + 1, lower1 - 1, flags));
+
+      // three frames outside, both ways round
+      lower0 = $rtoi($floor(real'(release_frames - 252) - d_tx0 - pipeline[0] + 0.5));
+      upper1 = $rtoi($floor(real'(release_frames - 4) - d_tx1 - pipeline[1] + 0.5));
+      outside_trial(upper0 + 3, lower1 - 3, release_frames, phi_early, 4'b0110);
+      outside_trial(lower0 - 3, upper1 + 3, release_frames, phi_early, 4'b1001);
     end
 
     // transmitter boundary at several phases, offset by the rule: same latency
@@ -1921,7 +2199,7 @@ module jrx_tb;
       "resync_b":    watchdog_ns = 1.1e6;
       "resets":      watchdog_ns = 6.0e5;
       "window":      watchdog_ns = 6.0e5;
-      "errors":      watchdog_ns = 4.0e5;
+      "errors":      watchdog_ns = 1.0e6;
       default:       watchdog_ns = 3.0e5;
     endcase
     fork

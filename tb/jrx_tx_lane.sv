@@ -52,6 +52,11 @@ module jrx_tx_lane #(
   localparam int INJECT_CONTROL    = 3;
   localparam int INJECT_SYNC_LOSS  = 4;
   localparam int INJECT_ILAS_ORDER = 5;
+  localparam int INJECT_SPACED     = 6;
+  localparam int INJECT_BURST      = 7;
+  localparam int INJECT_SPREAD     = 8;
+  localparam int INJECT_NO_R       = 9;
+  localparam int INJECT_SECOND     = 10;
 
   localparam logic [7:0] K28_0 = 8'h1C;
   localparam logic [7:0] K28_3 = 8'h7C;
@@ -60,6 +65,16 @@ module jrx_tx_lane #(
   localparam logic [7:0] K28_7 = 8'hFC;
 
   localparam int LINE_DEPTH = 1024;
+
+  // Isolated not-in-table octets, by frame after the request and octet.
+  // Four or more valid octets lie between two of them, and the uneven gaps
+  // meet every phase of the receiver's run of valid octets.
+  localparam int SPACED_COUNT = 7;
+  localparam int SPACED_FRAME [SPACED_COUNT] = '{5, 13, 20, 24, 31, 35, 39};
+  localparam int SPACED_OCTET [SPACED_COUNT] = '{0, 1, 1, 0, 0, 0, 0};
+
+  // K28.5 in octet 0 of this many frames in a row
+  localparam int BURST_FRAMES = 16;
 
   // ==========================================================================
   // 8b/10b encoder
@@ -265,7 +280,12 @@ module jrx_tx_lane #(
   int          inject_frame;
   int          play_words;
   int          inject_countdown;
+  int          spaced_index;
+  int          spaced_frame;
+  int          repeat_left;
+  int          repeat_kind;
   logic        ilas_fault;
+  logic        ilas_no_r;
   logic        cgs_started;
   logic        file_loaded;
   logic        started;
@@ -288,7 +308,12 @@ module jrx_tx_lane #(
     inject_seen = 0;
     inject_pending = 0;
     inject_countdown = 0;
+    spaced_index = SPACED_COUNT;
+    spaced_frame = 0;
+    repeat_left = 0;
+    repeat_kind = 0;
     ilas_fault = 1'b0;
+    ilas_no_r = 1'b0;
     cgs_started = 1'b0;
     file_loaded = 1'b0;
     started = 1'b0;
@@ -359,6 +384,13 @@ module jrx_tx_lane #(
     return shift;
   endfunction
 
+  task automatic emit_first(input logic [7:0] octet0, input logic k0);
+    logic [10:0] coded;
+    coded = encode(octet0, k0, disparity);
+    group0 = coded[9:0];
+    disparity = coded[10];
+  endtask
+
   task automatic emit_second(input logic [7:0] octet1, input logic k1);
     logic [10:0] coded;
     coded = encode(octet1, k1, disparity);
@@ -391,11 +423,23 @@ module jrx_tx_lane #(
 
     if (inject_request != inject_seen) begin
       inject_seen = inject_request;
-      if (inject_kind == INJECT_ILAS_ORDER) begin
-        ilas_fault = 1'b1;
-      end else begin
-        inject_pending = inject_kind;
-      end
+      case (inject_kind)
+        INJECT_ILAS_ORDER: ilas_fault = 1'b1;
+        INJECT_NO_R:       ilas_no_r = 1'b1;
+        INJECT_SPACED: begin
+          spaced_index = 0;
+          spaced_frame = 0;
+        end
+        INJECT_BURST: begin
+          repeat_left = BURST_FRAMES;
+          repeat_kind = INJECT_CONTROL;
+        end
+        INJECT_SPREAD: begin
+          repeat_left = 3;
+          repeat_kind = INJECT_NOT_IN_TABLE;
+        end
+        default: inject_pending = inject_kind;
+      endcase
     end
 
     if (state == STATE_CGS && seen_high && lmfc == 0) begin
@@ -433,6 +477,10 @@ module jrx_tx_lane #(
           // /Q/ in the third multiframe as well
           emit(K28_0, 1'b1, K28_4, 1'b1);
           ilas_fault = 1'b0;
+        end else if (frame == 0 && block == 2 && ilas_no_r) begin
+          // a data octet where /R/ belongs
+          emit(octet0, 1'b0, octet1, 1'b0);
+          ilas_no_r = 1'b0;
         end else if (frame == 0) begin
           emit(K28_0, 1'b1, octet1, 1'b0);
         end else if (frame == 31) begin
@@ -452,6 +500,19 @@ module jrx_tx_lane #(
 
       STATE_DATA: begin
         sample = sample_value(frame_number, epoch);
+
+        // scheduled faults
+        if (repeat_left > 0) begin
+          inject_pending = repeat_kind;
+          repeat_left--;
+        end
+        if (spaced_index < SPACED_COUNT) begin
+          if (spaced_frame == SPACED_FRAME[spaced_index]) begin
+            inject_pending = (SPACED_OCTET[spaced_index] == 0) ? INJECT_NOT_IN_TABLE : INJECT_SECOND;
+            spaced_index++;
+          end
+          spaced_frame++;
+        end
 
         // engineered octets: /F/ and /A/ in every run, D3.0 for a disparity error
         if (inject_pending == INJECT_DISPARITY) begin
@@ -488,6 +549,12 @@ module jrx_tx_lane #(
           end
           INJECT_CONTROL: begin
             emit(K28_5, 1'b1, octet1, k1);
+            corrupt = 1'b1;
+          end
+          INJECT_SECOND: begin
+            emit_first(octet0, 1'b0);
+            group1 = invalid_group(disparity);
+            if (k1) align_chars--;
             corrupt = 1'b1;
           end
           INJECT_SYNC_LOSS: begin

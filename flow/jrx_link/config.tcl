@@ -106,8 +106,10 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  100
 
 # Worst clock slew on the global routes at the slow corner. Sign-off allows
-# 150 ps at the typical corner, which is about 210 ps at the slow one.
-set clock_slew_limit     0.18
+# 150 ps at the typical corner, which is about 210 ps at the slow one. At
+# 180 ps one clock pin read 174 ps at the typical corner once routed (run
+# link-so-6), so nets are split from 160 ps.
+set clock_slew_limit     0.16
 
 # Repair after the tree, at the slow and the fast corner together. The
 # setup margin covers the routed detours that the placement estimate can't

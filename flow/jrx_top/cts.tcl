@@ -281,6 +281,20 @@ proc port_arrival {port_name clock} {
 # the registers 0.6 ns apart, which with the clock's slower output path put
 # the pins 0.85 ns apart, and missed the hold edge by 0.282 ns.
 sta::worst_slack_cmd max
+
+# The out_clk register also drives its divider, and its port buffer was the
+# smallest, so its path to the pin ran about 0.5 ns slower than a data
+# bit's (run top-so-2). Register and port buffer get a stronger size.
+for {set link 0} {$link < 4} {incr link} {
+    set clock_register [register_names [get_fanin -to [get_ports out_clk_$link] -startpoints_only -flat]]
+    replace_cell $clock_register sg13g2_sdfrbpq_2
+    set port_driver [get_cells -of_objects [get_pins -of_objects [get_nets out_clk_$link] \
+        -filter "direction == output"]]
+    replace_cell [get_full_name $port_driver] sg13g2_buf_8
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 for {set link 0} {$link < 4} {incr link} {
     set clock_register [register_names [get_fanin -to [get_ports out_clk_$link] -startpoints_only -flat]]
     set data_ports [lmap port [get_ports "out_data_$link\[*\]"] {get_full_name $port}]
@@ -388,6 +402,8 @@ if {$partition_time > [mean_latency $main_sinks core_clk]} {
 delay_branch west_clock_root $west_sinks 0.0 [expr {[mean_latency $main_sinks core_clk] - $cts_west_lead}] \
     west_clock_delay
 
+set lane_chains {}
+
 # Lane clocks. The tree builder balances a partition's rx_clk pin only as
 # a pin, so the PHY capture registers lead the partition's lane registers
 # by the view's insertion. Buffers go ahead of the registers' branch until
@@ -413,22 +429,47 @@ for {set lane 0} {$lane < 8} {incr lane} {
         set input [$branch findITerm A]
     }
 
+    # Delay cells first and buffers for the rest, so that the chain stays
+    # short. Fifteen buffers at one spot were spread over 100 um by
+    # legalization, which made the chain 0.35 ns slower (run top-4).
     set before [mean_latency $sinks rx_clk_$lane]
     set added 0
-    while {$target - [mean_latency $sinks rx_clk_$lane] > 0.05 && $added < 24} {
-        delay_pin $branch [[$input getMTerm] getName] $cts_delay_buffer lane_clock_delay_${lane}_$added
-        set branch [[ord::get_db_block] findInst lane_clock_delay_${lane}_$added]
-        set input [$branch findITerm A]
-        incr added
-        estimate_parasitics -placement
+    foreach {cell step} [list $cts_long_delay 0.6 $cts_delay_buffer 0.05] {
+        while {$target - [mean_latency $sinks rx_clk_$lane] > $step && $added < 24} {
+            delay_pin $branch [[$input getMTerm] getName] $cell lane_clock_delay_${lane}_$added
+            set branch [[ord::get_db_block] findInst lane_clock_delay_${lane}_$added]
+            set input [$branch findITerm A]
+            incr added
+            estimate_parasitics -placement
+        }
     }
-    puts [format "rx_clk_%d: partition registers %.3f ns, capture registers %.3f ns, %.3f ns with %d buffers" \
+    dict set lane_chains $lane [list $target $sinks $added]
+    puts [format "rx_clk_%d: partition registers %.3f ns, capture registers %.3f ns, %.3f ns with %d cells" \
         $lane $target $before [mean_latency $sinks rx_clk_$lane] $added]
 }
 
 hold_corner_cells
 detailed_placement
 check_placement -verbose
+
+# Legalization moves the chains' cells apart. A lane chain that came out
+# more than 80 ps late loses its cells nearest the root until it is back
+# within that.
+estimate_parasitics -placement
+dict for {lane chain} $lane_chains {
+    lassign $chain target sinks added
+    set removed 0
+    while {$added > 0 && [mean_latency $sinks rx_clk_$lane] - $target > 0.08} {
+        incr added -1
+        # remove_buffers with a name that matches nothing strips every buffer
+        if {[[block] findInst lane_clock_delay_${lane}_$added] eq "NULL"} break
+        remove_buffers lane_clock_delay_${lane}_$added
+        incr removed
+        estimate_parasitics -placement
+    }
+    puts [format "rx_clk_%d after legalization: %.3f ns against %.3f ns, %d cells removed" \
+        $lane [mean_latency $sinks rx_clk_$lane] $target $removed]
+}
 
 # The balancing cells stay where they are now. Later repairs put hundreds of
 # hold buffers beside the capture registers, and legalization then spread
