@@ -109,12 +109,15 @@ source /opt/signoff/sdc.tcl
 # The flow times the lane words from the rx_clk pin, where the PHY launches
 # them, so that hold repair delays each word past the capture registers'
 # insertion (specification, section 9.2). The sign-off modes count the same
-# budget from the mean arrival, inside which the added delay fits.
+# budget from the mean arrival, inside which the added delay fits. The
+# flow's minimum is 0.1 ns above the PHY's 0.6 ns, because repair works on
+# placement estimates and one lane came out 16 ps short once extracted
+# (run top-so-3).
 for {set lane 0} {$lane < 8} {incr lane} {
     set words [get_ports "rx_data_$lane\[*\]"]
     if {$mode eq "flow"} {
         set_input_delay -clock rx_clk_$lane -max 5.8 $words
-        set_input_delay -clock rx_clk_$lane -min 0.6 $words
+        set_input_delay -clock rx_clk_$lane -min 0.7 $words
     } else {
         set_input_delay {*}[at_mean_arrival rx_clk_$lane] -max 5.8 $words
         set_input_delay {*}[at_mean_arrival rx_clk_$lane] -min 0.6 $words

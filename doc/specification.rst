@@ -792,29 +792,34 @@ source changes its data relative to the clock at the pin and not at the
 registers. Two inputs need a further rule.
 
 rx_data_N changes 0.6 to 5.8 ns after rx_clk_N at the pins, while the capture
-registers see rx_clk_N about 2.7 ns after the pin at the slow corner and about
-half that at the fast corner. Each rx_data path is therefore given a delay of
-at least the rx_clk insertion at its capture register less 0.6 ns, plus the
-hold uncertainty, at every corner, so that the capture edge falls in the data
-eye. At the slow corner that is about 2.2 ns. The upper limit set by sign-off
-setup (T - 5.8 ns less setup time and uncertainty, about 8.2 ns in mode A)
-leaves ample room. The flow gives hold repair this requirement, referenced to
-the rx_clk pin, so that it inserts the delay.
+registers see rx_clk_N about 2 ns after the pin at the slow corner (they are
+balanced to the partition's lane registers) and about 0.8 ns after it at the
+fast corner. Each rx_data path therefore needs a delay of at least the rx_clk
+insertion at its capture register less 0.6 ns, plus the hold uncertainty, at
+every corner, so that the capture edge falls in the data eye. The upper limit
+set by setup (T - 5.8 ns less setup time and uncertainty, about 8 ns in mode
+A) leaves ample room. The flow's constraints give the lane words their
+budget from the rx_clk pin, so that hold repair inserts the delay, while the
+sign-off modes count the same budget from the mean arrival, as the
+specification's limits require.
 
 sysref changes 0.4 to 3.3 ns after the device clock at the pin. It is
 sampled by ``u_sysref/sysref_sample`` (section 3.8), which sits at the
-southwest corner on the balanced tree (5.1 ns insertion at the slow corner,
-about half at the fast corner). Referenced to the pin, such a register can
-take the edge in one core cycle at the slow corner and in the next at the
-fast corner, which would break the fixed latency, and a delay that fixes the
-pin timing fails sign-off setup instead. Capture across the corners has not
-yet been checked from the pins, because the flat pin-referenced timing check
-has not been run, and design review case S2 stays open. The planned fix is a
-sample register at the root of the tree, whose clock arrives within about
-1 ns of the pin, with an ordinary timed core_clk path to the counter that the
-flow repairs for hold. That register would be listed, with this reason, as a
-register clocked apart for pin timing in the sign-off configuration of the
-top.
+southwest corner on the balanced tree (about 4.5 ns insertion at the slow
+corner and 1.8 ns at the fast corner). Referenced to the pin, such a register
+takes the edge in one core cycle at the slow corner and possibly in the next
+at the fast corner, which would break the fixed latency. A delay that fixes
+the pin timing fails the sign-off budget instead, because that budget counts
+the input from the mean arrival. A sample register at the root of the tree
+(about 1 ns after the pin at the slow corner) does not resolve it either: the
+pin timing then needs at least 0.65 ns of delay in front of it, and the
+sign-off budget puts the latest input at the mean arrival plus 3.3 ns plus
+that delay, about 8.4 ns, after the next root edge less the setup
+uncertainty (about 8.0 ns in mode A). The capture of sysref from its pin
+therefore stays open (design review case S2) until the budget's reference is
+settled with the PHY: either sysref is launched from the tree's mean arrival,
+or the budget is counted from the pin and the sample register moves to the
+root.
 
 The flat timing script checks both inputs from their clock pins at the slow
 and the fast corner.

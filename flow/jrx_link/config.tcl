@@ -108,13 +108,13 @@ set cts_buffer_distance  100
 # Worst clock slew on the global routes at the slow corner. Sign-off allows
 # 150 ps at the typical corner, which is about 210 ps at the slow one. At
 # 180 ps one clock pin read 174 ps at the typical corner once routed (run
-# link-so-6), so nets are split from 160 ps.
+# link-so-7), so nets are split from 160 ps.
 set clock_slew_limit     0.16
 
 # Repair after the tree, at the slow and the fast corner together. The
 # setup margin covers the routed detours that the placement estimate can't
 # see. Hold keeps 100 ps: one scan path repaired to 50 ps at global route
-# read -39 ps at the fast corner once routed and extracted (run link-so-5).
+# read -39 ps at the fast corner once routed and extracted (run link-so-6).
 set repair_corners       {slow fast}
 set repair_setup_margin  0.2
 set repair_hold_margin   0.10

@@ -101,7 +101,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  200
 set cts_delay_buffer     sg13g2_buf_2
 set cts_long_delay       sg13g2_dlygate4sd3_1
-set cts_forward_offset   0.25
+set cts_forward_offset   0.5
 set cts_west_lead        0.2
 
 # The device clocks get a tree of their own too, for the synchronizers of

@@ -277,9 +277,10 @@ proc port_arrival {port_name clock} {
 # OCV on the unshared branches, with no credit where the clock is data,
 # takes about 0.3 ns from each side. Buffers go ahead of the out_clk
 # register's clock pin until the clock at its pin follows the mean of its
-# data pins by cts_forward_offset at the slow corner. The run top-so-1 held
-# the registers 0.6 ns apart, which with the clock's slower output path put
-# the pins 0.85 ns apart, and missed the hold edge by 0.282 ns.
+# data pins by cts_forward_offset at the slow corner. With 0.25 ns (run
+# top-so-3) every link passed hold by 0.20 to 0.49 ns and missed mode B
+# setup by 0.01 to 0.23 ns, and the pins then stood 0.26 to 0.39 ns apart
+# in this estimate, so the middle of each link's window lies near 0.5 ns.
 sta::worst_slack_cmd max
 
 # The out_clk register also drives its divider, and its port buffer was the
