@@ -152,15 +152,16 @@ and rows S1 to S5 from the second.
        slow and about half that fast is taken one core cycle apart across
        corners, which breaks the fixed latency.
      - serious
-     - Not yet built. sysref is still sampled by u_sysref/sysref_sample at
-       the southwest corner on the balanced tree, and the top misses sysref
-       hold by 0.290 ns at the slow corner. The planned fixes are rx_data
-       paths delayed beyond the rx_clk insertion by hold repair referenced
-       to the rx_clk pin, and a core_clk register at the root of the tree
-       with a timed path to the counter (specification, section 9.2).
-     - open, because capture across corners is not yet checked from the
-       pins. The flat timing script with pin-referenced inputs at both
-       corners has not been run.
+     - rx_data: the flow repairs hold with the lane words' budget counted
+       from the rx_clk pin, so each word is delayed past the capture
+       registers' insertion. sysref: not fixed. A sample register at the
+       root of the tree needs a delay that the sign-off budget, counted from
+       the mean arrival, cannot take in mode A (specification, section
+       9.2), so the reference of the budget must be settled first.
+     - open. check-flat-timing times both inputs from their pins: seven
+       lanes pass (0.005 to 0.43 ns), rx_data_3 misses hold by 0.115 ns at
+       the slow corner, and sysref misses hold by 2.586 ns (slow) and
+       0.865 ns (fast).
    * - S3
      - Software selects a stopped dev_clk_b and rst_n pulses alone. The
        core-in-reset status never clears because its synchronizer needs

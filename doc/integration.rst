@@ -48,30 +48,36 @@ The PHY drives rx_data_N 0.6 to 5.8 ns after rx_clk_N and sysref 0.4 to 3.3 ns
 after the device clock, both at the pins of the block. Inside the block the
 clocks reach their registers later, and that insertion changes with the corner
 (specification, section 9.2). The figures that the chip must meet are
-therefore taken at the pins, from the Liberty view of the top at each corner.
+therefore taken at the pins, at the slow and the fast corner.
 The setup value is how long before the clock edge at the pin the input must be
 stable, and the hold value how long after it. sysref is referenced to the
 device clock of the mode, because core_clk is made inside the block. Its
-capture register is on the balanced core tree, and whether the sysref rows
-fit at both corners is still open (specification, section 9.2).
+capture register is on the balanced core tree (specification, section 9.2).
 
 The budget of the PHY fits when, at every corner, the setup value is at most
 T - 5.8 ns for rx_data (T the rx_clk period) or T - 3.3 ns for sysref (T the
 core period), and the hold value is at most 0.6 ns or 0.4 ns. The table below
-is filled in from the views once they are built.
+gives the worst lane, from the flat timing script (check-flat-timing) on the
+routed netlists of both levels with their extracted parasitics. A negative
+setup value means that the input may change after the clock edge at the pin.
 
 ==============  =============  ======  ======  ==========  =========  ==========
 Port            Clock pin      Mode    Corner  Setup (ns)  Hold (ns)  Fits
 ==============  =============  ======  ======  ==========  =========  ==========
-rx_data_N       rx_clk_N       mode_a  slow    --          --         --
-rx_data_N       rx_clk_N       mode_a  fast    --          --         --
-rx_data_N       rx_clk_N       mode_b  slow    --          --         --
-rx_data_N       rx_clk_N       mode_b  fast    --          --         --
-sysref          dev_clk_a      mode_a  slow    --          --         --
-sysref          dev_clk_a      mode_a  fast    --          --         --
-sysref          dev_clk_b      mode_b  slow    --          --         --
-sysref          dev_clk_b      mode_b  fast    --          --         --
+rx_data_N       rx_clk_N       mode_a  slow    1.10        0.71       no
+rx_data_N       rx_clk_N       mode_a  fast    0.67        0.33       yes
+rx_data_N       rx_clk_N       mode_b  slow    1.26        0.71       no
+rx_data_N       rx_clk_N       mode_b  fast    0.83        0.33       yes
+sysref          dev_clk_a      mode_a  slow    -2.00       2.99       no
+sysref          dev_clk_a      mode_a  fast    -0.72       1.27       no
+sysref          dev_clk_b      mode_b  slow    -1.93       3.01       no
+sysref          dev_clk_b      mode_b  fast    -0.64       1.27       no
 ==============  =============  ======  ======  ==========  =========  ==========
+
+Only rx_data_3 misses at the slow corner (hold value 0.71 ns against
+0.6 ns); the other lanes have hold values of 0.17 to 0.60 ns there. sysref
+cannot meet its budget from the pin while its sample register sits on the
+balanced tree (design review, case S2).
 
 3 Clock Requirements
 ====================

@@ -25,12 +25,25 @@ link-so-2     jrx_link  sign-off        +0.529    0         +0.058    0         
 link-so-3     jrx_link  sign-off        +0.493    0         +0.005    0         0      --          link_route.rst
 link-so-4     jrx_link  sign-off        +0.317    0         +0.030    0         0      287,214     link_route.rst
 top-so-1      jrx_top   sign-off        +0.054    --        -0.290    0         0      124,898     top_route.rst
+link-so-5     jrx_link  sign-off        +0.486    0         +0.016    0         0      286,584     freeze_pass.rst
+top-so-2      jrx_top   sign-off        --        --        -0.282    0         0      --          freeze_pass.rst
+link-so-7     jrx_link  sign-off        --        0         --        0         0      --          freeze_pass.rst
+top-so-3      jrx_top   sign-off        --        --        --        0         --     --          freeze_pass.rst
+link-so-9     jrx_link  sign-off        +0.430    0         +0.045    0         0      292,864     freeze_pass.rst
+top-so-4      jrx_top   sign-off        +0.358    --        +0.068    0         0      128,741     freeze_pass.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
 corner); at the fast corner it is -0.023 ns. Mode B setup at the top is
--0.273 ns on the DDR outputs (top_route.rst).
+-0.273 ns on the DDR outputs (top_route.rst). From top-so-2 on, the hold
+figure is the worst at any corner. Mode B setup at the top, on the DDR
+outputs, was -0.230 ns in top-so-3 and is +0.030 ns (slow), -0.071 ns (typ)
+and -0.126 ns (fast) in top-so-4. link-so-7 met timing but had one LVS short
+and one clock pin over the slew limit (freeze_pass.rst). The reports of
+top-so-2 and top-so-3 were overwritten by later runs before their figures
+were taken: their rows give only what the logs printed (top-so-3 met every
+hold check and was stopped before DRC).
 
 The layout picture runs/jrx_top_routed.png is written by `make top-picture`
-(flow/jrx_top/picture.py, KLayout) from the GDS of run top-so-1 and reduced
+(flow/jrx_top/picture.py, KLayout) from the GDS of run top-so-4 and reduced
 with ImageMagick (`convert -resize 900x -strip -colors 64`).

@@ -104,6 +104,15 @@ else
     flat_net=$(awk '/^ *sg13g2_mux2_[0-9]+ +[^ ]*u_clock_reset\.u_core_clock_mux[^ ]* +\($/ { found = 1 }
                     found && /\.X\(/ { sub(/^ *\.X\(/, ""); sub(/\),?$/, ""); print; exit }' \
                "$work/jrx_top.v")
+    # A routed netlist names instances with '/', and synthesis may have
+    # built the multiplexer from NAND gates: the output is then the one net
+    # that a gate of the multiplexer drives outside it.
+    if [[ -z $flat_net ]]; then
+        flat_net=$(grep -E '^ *sg13g2_[a-z0-9_]+ +\\u_clock_reset/u_core_clock_mux/' "$work/jrx_top.v" \
+                   | sed -n 's/.*(\.[XY](\([^ )]*\) *),.*/\1/p' \
+                   | grep -v '^\\u_clock_reset/u_core_clock_mux/' | sort -u)
+        [[ $(wc -w <<< "$flat_net") -le 1 ]] || fail "several outputs of u_core_clock_mux: $flat_net"
+    fi
     [[ -n $flat_net ]] || fail "core clock multiplexer u_core_clock_mux not found in the netlist"
     [[ $flat_net == \\* ]] && flat_net="$flat_net "
     core_clk_net="dut.$flat_net"

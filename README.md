@@ -14,31 +14,29 @@ the DDR output clusters and an AXI4-Lite register interface.
 
 ## Status
 
-Not signed off. Both levels have been taken to GDS and through a full
-`signoff run`; neither gives SIGNOFF PASS. Every miss stands in
-`signoff/pending` with its figure. RTL freeze is not declared.
+Not signed off. RTL freeze is declared (doc/specification.rst, section 14).
+`jrx_link` gives SIGNOFF PASS (run link-so-9). `jrx_top` does not: its
+forwarded clocks miss mode B's DDR setup check at the typical and fast
+corners, and pin-referenced capture of sysref (design review case S2) is
+open. Every miss stands in `signoff/pending` with its figure, and the records
+of the runs are in runs/ (runs/freeze_pass.rst for this pass).
 
 - Closed: RTL of every unit at full size (MON_COUNTERS = 10), the
   specification and interface, the reference model and two Murphi models,
-  the top-level testbench (11 runs, 9 passing), constraints for both levels
-  in mode_a, mode_b and shift, both levels placed, routed and streamed with
-  0 DRC markers and clean LVS, scan chains stitched, the netlist checks for
-  clock switching, four-state reset and scan shift.
-- jrx_link: every layout, timing, decks and logic check passed in sign-off
-  run 4. The function checks (bench, gate simulation, coverage, mutants)
-  stop on the two failing testbench runs, and rx_clk skew inside the
-  partition (0.505 ns) uses the whole lane tree budget.
-- jrx_top: misses on the DDR output window (mode B setup, which the locked
-  out_clk uncertainty makes unreachable, and the hold edge), sysref hold and
-  port skew, two fast-corner scan hold paths, 292 unreviewed crossings, and
-  the function checks as above.
-- Open: flat timing across the levels, pin-referenced timing of sysref and
-  rx_data (review case S2), the 20-resynchronization measurement as a
-  netlist script, insertion and skew scripts, coverage, RTL freeze.
+  the testbench (11 runs, all passing, mutants 27 of 30 and 16 of 20 at the
+  top, coverage 99% of lines), a second bench with the model counterexamples
+  and a sweep of the release window, constraints for both levels in mode_a,
+  mode_b and shift, both levels routed to GDS with DRC and LVS clean, the
+  top's 293 crossings per mode reviewed, and the project's scripts: clock
+  switching, four-state reset, scan shift, flat timing, clock targets,
+  layout targets and the 20-resynchronization count on the netlists.
+- Open: DDR setup in mode B at the typical and fast corners, sysref
+  capture from its pin (and rx_data_3, 0.115 ns short of pin-referenced
+  hold), rx_clk skew on the odd lanes (0.76 ns inside the partition, target
+  0.5 ns) and core_clk skew across the levels (0.840 ns, target 0.8 ns).
 
-The figures below come from the RTL of commit f3d9a3f, built with the flow
-of commit d5ae5b8, and from the runs named in each row (records in runs/).
-The testbench figures are those of CI on the same RTL.
+The figures below come from commit 820e06d (RTL, flow and constraints) and
+the runs named in each row.
 
 ## Targets and results
 
@@ -46,19 +44,21 @@ The testbench figures are those of CI on the same RTL.
 |---|---|---|---|
 | Samples per link in 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload |
 | Release to pin at zero sample delay | at most 16 core cycles | 12 | testbench, workload |
-| Spread of SYSREF-to-first-sample count, 20 resyncs | 0 | 0 in mode A and mode B | testbench, resync_a, resync_b |
-| jrx_link setup, mode_a, slow | 0 ns | +0.317 ns | link-so-4 |
-| jrx_link hold, fast | 0 ns | +0.030 ns | link-so-4 |
-| rx_clk skew inside the partition | 0.5 ns with the top | 0.505 ns | link-so-4 |
-| jrx_top setup, mode_a / mode_b | 0 ns | +0.054 / -0.273 ns (DDR) | top-so-1 |
-| jrx_top hold, any corner | 0 ns | -0.290 ns (sysref, slow) | top-so-1 |
-| core_clk insertion and skew across partitions | 5.1 ns, 0.8 ns | 4.32 ns, 1.02 ns | top-so-1 |
-| Partition utilization at placement | 53% | 53.0% (60.3% routed) | place-1, link-so-4 |
-| Channels between partitions | at most 25 um | 24.96 um | place-1 |
-| Static IR drop, partition / top | 1.5% / 1.5% | 0.19% / 0.32% | link-so-4, top-so-1 |
-| DRC markers, partition / top | 0 | 0 / 0 | link-so-4, top-so-1 |
-| Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | 3.636 ns shortest | check-clock-switch |
-| Cells, 4 x jrx_link + jrx_top | about 57,000 | 45,142 placed logic cells | place-1 |
+| SYSREF-to-first-sample count, 20 resyncs per mode | one count | 504 in mode A and mode B, on the routed netlists | check-resync |
+| jrx_link setup (slow) / hold (fast) | 0 ns | +0.430 / +0.045 ns | link-so-9 |
+| jrx_top setup, mode_a / mode_b, slow | 0 ns | +0.358 / +0.030 ns | top-so-4 |
+| jrx_top DDR setup, mode_b, typ / fast | 0 ns | -0.071 / -0.126 ns | top-so-4 |
+| jrx_top hold, every corner | 0 ns | +0.068 ns (slow) | top-so-4 |
+| Flat timing across both levels, every mode, slow and fast | 0 ns | every run passes but mode B setup at the fast corner, -0.126 ns (DDR) | check-flat-timing |
+| sysref and rx_data from their clock pins | 0 ns | sysref hold -2.586 ns (slow), rx_data_3 hold -0.115 ns (slow), other lanes pass | check-flat-timing |
+| core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.808 ns, 0.840 ns | check-clock-targets |
+| rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.62 ns; 0.452 ns (even lanes), 0.760 ns (odd lanes) | check-clock-targets |
+| Partition utilization at RTL freeze | 53% | 53.05% | check-layout-targets |
+| Channels between partitions | at most 25 um | 24.96 um | check-layout-targets |
+| Static IR drop, partition / top | 1.5% / 1.5% | 0.14% / 0.33% | link-so-9, top-so-4 |
+| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-9, top-so-4 |
+| Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | 3.636 ns shortest, on the routed netlist | check-clock-switch |
+| Cells, 4 x jrx_link + jrx_top | about 57,000 | 45,281 logic cells; 68,913 placed cells with taps, clock and repair buffers (15,554 per partition, 6,697 at the top) | link-so-9, top-so-4 |
 
 ## Documents
 
@@ -81,20 +81,28 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-flow of `jrx_link` through global placement (stopping on an unconstrained
-endpoint, an SDC name that matches nothing, an illegal macro or an unconnected
-supply), the floorplan check, and `signoff run --early` on both levels.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the flow of `jrx_link` through global placement (stopping on an
+unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
+an unconnected supply), the floorplan check, and `signoff run --early` on
+both levels.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make link-final` | jrx_link to routed database and GDS |
-| `make link-views` | LEF and Liberty views of jrx_link, one corner per session |
+| `make signoff` | every level to GDS, `signoff run` on both levels, then every script below on the routed netlists |
+| `make handoff` | GDS, netlist, SPEF (slow, fast) and constraints of both levels, LEF and Liberty of jrx_link, in build/handoff |
+| `make link-final`, `make link-views` | jrx_link to routed database and GDS; its LEF and Liberty views, one corner per session |
 | `make top-final` | jrx_top to routed database and GDS on the partition views |
 | `make top-picture` | the layout picture of the routed top |
-| `make check-clock-switch` | netlist simulation, 50 clock switches each way with dev_clk_b running and stopped |
+| `make check-clock-switch` | netlist simulation, 50 clock switches each way with dev_clk_b running, stopped, and stopped while selected |
 | `make check-reset-x` | four-state reset simulation of the netlists |
 | `make check-scan-shift` | scan shift simulation through every chain |
+| `make check-flat-timing` | flat timing of both levels from their netlists and extracted parasitics, every mode, slow and fast, with pin-referenced inputs |
+| `make check-clock-targets` | core_clk and rx_clk insertion and skew over every register of both levels |
+| `make check-layout-targets` | partition utilization at RTL freeze and channel widths |
+| `make check-resync` | 20 resynchronizations per mode on the routed netlists |
 | `make model` | reference model self-test and the Murphi models (outside CI) |
+
+Each check has a `-fault` target that feeds it a bad input and must fail.
