@@ -92,9 +92,10 @@ top-4      clock wires estimated on Metal4, balancing cells     flat: core_clk s
 top-so-3   lane chains of delay cells, corrected after          all hold met; core_clk skew 0.79 ns; mode B DDR
            legalization; out_clk register and port buffer       setup -0.230 ns; clock slew 153 ps at one
            upsized                                              out_clk register
-top-so-4   forwarded clocks 0.5 ns after their data at the      see below
-           pins; lane words 0.1 ns above the PHY's minimum
-           in the flow
+top-so-4   forwarded clocks 0.5 ns after their data at the      every check passes but mode B DDR setup at the
+           pins; lane words 0.1 ns above the PHY's minimum      typical (-0.071 ns) and fast (-0.126 ns)
+           in the flow                                          corners; levels read an older partition run
+top-so-5   the same layout, after link-so-10                    SIGNOFF OPEN: only mode B DDR setup is open
 =========  ===================================================  ==============================================
 
 The earlier reading that mode B's DDR setup could not be met was wrong.
@@ -102,6 +103,35 @@ top-so-3 measured, per link, hold slack of 0.20 to 0.49 ns and mode B setup
 slack of -0.23 to -0.01 ns, so each link's window holds 0.19 to 0.26 ns, and
 the forwarded clock only had to move later. The placement estimate put the
 clock pins 0.26 to 0.39 ns after their data, so top-so-4 aims at 0.5 ns.
+That met mode B at the slow corner (+0.030 ns) but not at the typical and
+fast corners: the offset is made of cell delays, which halve from the slow
+to the fast corner, while the window must hold in absolute time. With the
+locked out_clk uncertainty of 1.2 ns, the clock must follow its data by at
+least 0.2 ns plus OCV at every corner and by at most 0.95 ns less OCV at the
+slow corner's hold edge. At the slow corner top-so-4 keeps 0.068 to
+0.192 ns of DDR hold slack per link, and moving the clock later by the fast
+corner's shortfall (0.126 ns, about 0.25 ns of cell delay at the slow
+corner) would break that edge on every link.
+
+The top of top-so-4, from the run's report:
+
+=================================  ============
+Figure                             Value
+=================================  ============
+Setup slack, slow, mode A / B      +0.358 / +0.030 ns
+Setup slack, mode B, typ / fast    -0.071 / -0.126 ns
+Hold slack, any corner             +0.068 ns
+Static IR drop                     0.33%
+Power (workload)                   85.7 mW
+Placed cells, top                  6,697
+DRC markers                        0
+=================================  ============
+
+The flat scripts on these two layouts give core_clk 4.808 ns of insertion
+and 0.840 ns of skew, rx_clk 0.452 ns of skew on the even lanes and 0.760 ns
+on the odd ones, and from the pins a sysref hold miss of 2.586 ns (slow) and
+an rx_data_3 hold miss of 0.115 ns (slow). check-resync counts 504 cycles in
+all 20 resynchronizations of each mode on the routed netlists.
 
 Not run
 -------

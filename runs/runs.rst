@@ -31,6 +31,8 @@ link-so-7     jrx_link  sign-off        --        0         --        0         
 top-so-3      jrx_top   sign-off        --        --        --        0         --     --          freeze_pass.rst
 link-so-9     jrx_link  sign-off        +0.430    0         +0.045    0         0      292,864     freeze_pass.rst
 top-so-4      jrx_top   sign-off        +0.358    --        +0.068    0         0      128,741     freeze_pass.rst
+link-so-10    jrx_link  sign-off        +0.430    0         +0.045    0         0      292,864     freeze_pass.rst
+top-so-5      jrx_top   sign-off        +0.358    --        +0.068    0         0      128,741     freeze_pass.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -42,7 +44,11 @@ and -0.126 ns (fast) in top-so-4. link-so-7 met timing but had one LVS short
 and one clock pin over the slew limit (freeze_pass.rst). The reports of
 top-so-2 and top-so-3 were overwritten by later runs before their figures
 were taken: their rows give only what the logs printed (top-so-3 met every
-hold check and was stopped before DRC).
+hold check and was stopped before DRC). link-so-10 and top-so-5 repeat
+link-so-9 and top-so-4 on the same layouts, with the partition's run in the
+folder that the top's levels check reads: SIGNOFF PASS for jrx_link and
+SIGNOFF OPEN for jrx_top, whose only open item is mode B's DDR setup at the
+typical and fast corners.
 
 The layout picture runs/jrx_top_routed.png is written by `make top-picture`
 (flow/jrx_top/picture.py, KLayout) from the GDS of run top-so-4 and reduced

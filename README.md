@@ -15,10 +15,10 @@ the DDR output clusters and an AXI4-Lite register interface.
 ## Status
 
 Not signed off. RTL freeze is declared (doc/specification.rst, section 14).
-`jrx_link` gives SIGNOFF PASS (run link-so-9). `jrx_top` does not: its
-forwarded clocks miss mode B's DDR setup check at the typical and fast
-corners, and pin-referenced capture of sysref (design review case S2) is
-open. Every miss stands in `signoff/pending` with its figure, and the records
+`jrx_link` gives SIGNOFF PASS (runs link-so-9 and link-so-10). `jrx_top`
+gives SIGNOFF OPEN (run top-so-5): every check passes but the DDR setup check
+of mode B at the typical and fast corners. Pin-referenced capture of sysref
+(design review case S2) is open as well. Every miss stands in `signoff/pending` with its figure, and the records
 of the runs are in runs/ (runs/freeze_pass.rst for this pass).
 
 - Closed: RTL of every unit at full size (MON_COUNTERS = 10), the
@@ -46,19 +46,19 @@ the runs named in each row.
 | Release to pin at zero sample delay | at most 16 core cycles | 12 | testbench, workload |
 | SYSREF-to-first-sample count, 20 resyncs per mode | one count | 504 in mode A and mode B, on the routed netlists | check-resync |
 | jrx_link setup (slow) / hold (fast) | 0 ns | +0.430 / +0.045 ns | link-so-9 |
-| jrx_top setup, mode_a / mode_b, slow | 0 ns | +0.358 / +0.030 ns | top-so-4 |
-| jrx_top DDR setup, mode_b, typ / fast | 0 ns | -0.071 / -0.126 ns | top-so-4 |
-| jrx_top hold, every corner | 0 ns | +0.068 ns (slow) | top-so-4 |
+| jrx_top setup, mode_a / mode_b, slow | 0 ns | +0.358 / +0.030 ns | top-so-5 |
+| jrx_top DDR setup, mode_b, typ / fast | 0 ns | -0.071 / -0.126 ns | top-so-5 |
+| jrx_top hold, every corner | 0 ns | +0.068 ns (slow) | top-so-5 |
 | Flat timing across both levels, every mode, slow and fast | 0 ns | every run passes but mode B setup at the fast corner, -0.126 ns (DDR) | check-flat-timing |
 | sysref and rx_data from their clock pins | 0 ns | sysref hold -2.586 ns (slow), rx_data_3 hold -0.115 ns (slow), other lanes pass | check-flat-timing |
 | core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.808 ns, 0.840 ns | check-clock-targets |
 | rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.62 ns; 0.452 ns (even lanes), 0.760 ns (odd lanes) | check-clock-targets |
 | Partition utilization at RTL freeze | 53% | 53.05% | check-layout-targets |
 | Channels between partitions | at most 25 um | 24.96 um | check-layout-targets |
-| Static IR drop, partition / top | 1.5% / 1.5% | 0.14% / 0.33% | link-so-9, top-so-4 |
-| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-9, top-so-4 |
+| Static IR drop, partition / top | 1.5% / 1.5% | 0.14% / 0.33% | link-so-9, top-so-5 |
+| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-9, top-so-5 |
 | Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | 3.636 ns shortest, on the routed netlist | check-clock-switch |
-| Cells, 4 x jrx_link + jrx_top | about 57,000 | 45,281 logic cells; 68,913 placed cells with taps, clock and repair buffers (15,554 per partition, 6,697 at the top) | link-so-9, top-so-4 |
+| Cells, 4 x jrx_link + jrx_top | about 57,000 | 45,281 logic cells; 68,913 placed cells with taps, clock and repair buffers (15,554 per partition, 6,697 at the top) | link-so-9, top-so-5 |
 
 ## Documents
 
