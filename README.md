@@ -106,3 +106,6 @@ Other targets:
 | `make model` | reference model self-test and the Murphi models (outside CI) |
 
 Each check has a `-fault` target that feeds it a bad input and must fail.
+`make signoff` and `make handoff` have not yet been run end to end from a
+clean checkout; the figures above come from their steps run one by one on
+the same build (runs/freeze_pass.rst).
