@@ -133,6 +133,12 @@ on the odd ones, and from the pins a sysref hold miss of 2.586 ns (slow) and
 an rx_data_3 hold miss of 0.115 ns (slow). check-resync counts 504 cycles in
 all 20 resynchronizations of each mode on the routed netlists.
 
+After top-so-5 the two benches were folded onto one include file
+(tb/jrx_bench_common.svh) with no change to any check: the 18 runs print the
+same NOTE figures as before, and `signoff run --only
+lock,design,bench,coverage,mutants,gatesim` passes on both levels with the
+new files.
+
 Not run
 -------
 

@@ -9,24 +9,15 @@ module jrx_model_cases_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // The cases re-arm the counter close to a slot and measure these SYNC~
+  // times themselves, so the monitor's framing checks stay off.
+  localparam bit SYNC_FRAMING_CHECKS = 1'b0;
+
+  `include "jrx_bench_common.svh"
+
   // ==========================================================================
-  // Register map
+  // Constants of the cases
   // ==========================================================================
-
-  localparam logic [11:0] CLOCK_SELECT = 12'h004;
-  localparam logic [11:0] CLOCK_STATUS = 12'h008;
-  localparam logic [11:0] SYSREF_CTRL  = 12'h100;
-
-  localparam int LINK_CTRL     = 'h00;
-  localparam int SYNC_CFG      = 'h04;
-  localparam int RELEASE_DELAY = 'h08;
-  localparam int EXPECT_ID     = 'h10;
-  localparam int LINK_STATUS   = 'h14;
-  localparam int LINK_ERRORS   = 'h18;
-
-  localparam logic [31:0] LINK_ENABLE    = 32'h0000_0005;
-  localparam logic [31:0] LINK_RESYNC    = 32'h0000_0007;
-  localparam logic [31:0] LINK_UP_STATUS = 32'h0001_1F1F;
 
   // LINK_ERRORS and LINK_STATUS bits of one lane
   localparam int NOT_IN_TABLE  = 1;
@@ -36,60 +27,20 @@ module jrx_model_cases_tb;
   localparam int ILAS_DONE     = 2;
   localparam int STARTED       = 4;
 
-  localparam int OKAY      = 0;
-  localparam int TX_CGS    = 0;
-  localparam int CHECK_RUN = 3;
-
   // Frames from the transmitter's word to the buffer's write port: the top's
   // capture register and the five stages of the lane receiver (specification,
   // sections 3.1 and 3.6)
   localparam real WRITE_PIPELINE = 6.0;
 
-  function automatic logic [11:0] link_register(input int link, input int offset);
-    return 12'(12'h400 + 12'h100 * link + offset);
-  endfunction
-
   // ==========================================================================
-  // Clocks
+  // Lanes
   // ==========================================================================
-
-  real  period_a;
-  real  period_b;
-  real  period_aclk;
-  logic dev_clk_a;
-  logic dev_clk_b;
-  logic aclk;
-  logic [7:0] rx_clk;
-
-  initial begin
-    period_a = 7.272;
-    period_b = 10.0;
-    period_aclk = 14.545;
-    void'($value$plusargs("period_ns=%f", period_a));
-    dev_clk_a = 1'b0;
-    forever #(period_a / 2.0) dev_clk_a = ~dev_clk_a;
-  end
-
-  initial begin
-    dev_clk_b = 1'b0;
-    #2.345;
-    forever #(period_b / 2.0) dev_clk_b = ~dev_clk_b;
-  end
-
-  initial begin
-    aclk = 1'b0;
-    #1.1;
-    forever #(period_aclk / 2.0) aclk = ~aclk;
-  end
 
   // Lane clocks at the frame rate of the mode in effect
   // A lane clock rises at rx_phase + 2k half periods. A new phase takes
   // effect at the next edge, and no pulse is made shorter than 0.4 of a half
   // period, so a lane can be moved while its link is held.
-  int  phy_mode;
   real rx_phase [8];
-
-  initial phy_mode = 0;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_rx_clock
     initial begin
@@ -115,119 +66,9 @@ module jrx_model_cases_tb;
     end
   end
 
-  // Bench copy of core_clk: the device clock in effect
-  int   mode;
-  real  t_core;
-  logic core_ref;
-
-  initial mode = 0;
-
-  assign core_ref = (mode == 1) ? dev_clk_b : dev_clk_a;
-
-  // ==========================================================================
-  // Design under test
-  // ==========================================================================
-
-  logic        rst_n;
-  logic        aresetn;
-  logic        sysref;
-  logic        test_mode;
-  logic        scan_clk;
-  logic        scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
-  logic [19:0] tx_word [8];
-  logic [19:0] line_word [2];
-  logic [31:0] out_data [4];
-  logic [3:0]  out_clk;
-  logic [3:0]  sync_n;
-
-  logic        s_axi_awvalid;
-  logic        s_axi_awready;
-  logic [11:0] s_axi_awaddr;
-  logic        s_axi_wvalid;
-  logic        s_axi_wready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0]  s_axi_wstrb;
-  logic        s_axi_bvalid;
-  logic        s_axi_bready;
-  logic [1:0]  s_axi_bresp;
-  logic        s_axi_arvalid;
-  logic        s_axi_arready;
-  logic [11:0] s_axi_araddr;
-  logic        s_axi_rvalid;
-  logic        s_axi_rready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0]  s_axi_rresp;
-
-  initial begin
-    rst_n = 1'b0;
-    aresetn = 1'b0;
-    sysref = 1'b0;
-    test_mode = 1'b0;
-    scan_clk = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-  end
-
-  jrx_top dut (
-    .dev_clk_a     (dev_clk_a),
-    .dev_clk_b     (dev_clk_b),
-    .sysref        (sysref),
-    .rx_clk_0      (rx_clk[0]),
-    .rx_clk_1      (rx_clk[1]),
-    .rx_clk_2      (rx_clk[2]),
-    .rx_clk_3      (rx_clk[3]),
-    .rx_clk_4      (rx_clk[4]),
-    .rx_clk_5      (rx_clk[5]),
-    .rx_clk_6      (rx_clk[6]),
-    .rx_clk_7      (rx_clk[7]),
-    .rx_data_0     (line_word[0]),
-    .rx_data_1     (line_word[1]),
-    .rx_data_2     (tx_word[2]),
-    .rx_data_3     (tx_word[3]),
-    .rx_data_4     (tx_word[4]),
-    .rx_data_5     (tx_word[5]),
-    .rx_data_6     (tx_word[6]),
-    .rx_data_7     (tx_word[7]),
-    .out_data_0    (out_data[0]),
-    .out_data_1    (out_data[1]),
-    .out_data_2    (out_data[2]),
-    .out_data_3    (out_data[3]),
-    .out_clk_0     (out_clk[0]),
-    .out_clk_1     (out_clk[1]),
-    .out_clk_2     (out_clk[2]),
-    .out_clk_3     (out_clk[3]),
-    .sync_n_0      (sync_n[0]),
-    .sync_n_1      (sync_n[1]),
-    .sync_n_2      (sync_n[2]),
-    .sync_n_3      (sync_n[3]),
-    .aclk          (aclk),
-    .aresetn       (aresetn),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .scan_clk      (scan_clk),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  function automatic int first_lane_delay(input int lane);
+    return lane + 2;
+  endfunction
 
   // ==========================================================================
   // SYNC~ path to the transmitters
@@ -237,83 +78,12 @@ module jrx_model_cases_tb;
   // It is changed only while the link holds SYNC~ low.
   real        sync_extra_ns;
   logic       sync_late;
-  logic [3:0] sync_to_tx;
 
   initial sync_extra_ns = 0.0;
 
   always @(sync_n[0]) sync_late <= #(sync_extra_ns) sync_n[0];
 
   assign sync_to_tx = {sync_n[3:1], (sync_extra_ns > 0.0) ? sync_late : sync_n[0]};
-
-  // ==========================================================================
-  // Transmitters
-  // ==========================================================================
-
-  int          lane_delay [8];
-  int          lane_phi [8];
-  logic [7:0]  lane_did [8];
-  logic [3:0]  lane_bid [8];
-  logic [4:0]  lane_lid [8];
-  logic        cgs_hold [8];
-  int          align_request [8];
-  real         align_time [8];
-
-  int          tx_state [8];
-  int          tx_epoch [8];
-  int          tx_user_frames [8];
-  int          tx_align_chars [8];
-  real         tx_sync_seen [8];
-  real         tx_ilas_start [8];
-  int          user_index [8];
-  logic [15:0] user_sample [8];
-  logic        user_corrupt [8];
-  logic        user_toggle [8];
-
-  initial begin
-    for (int lane = 0; lane < 8; lane++) begin
-      lane_delay[lane] = lane + 2;
-      lane_phi[lane] = 0;
-      lane_did[lane] = 8'h00;
-      lane_bid[lane] = 4'h0;
-      lane_lid[lane] = 5'(lane);
-      cgs_hold[lane] = 1'b0;
-      align_request[lane] = 0;
-      align_time[lane] = 0.0;
-    end
-  end
-
-  // Bit offset 0 keeps octet 0 in bits 9:0 of every word, where the line
-  // faults below look for /R/.
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    jrx_tx_lane #(.LANE(lane)) u_tx (
-      .rx_clk          (rx_clk[lane]),
-      .sync_n          (sync_to_tx[lane / 2]),
-      .rx_data         (tx_word[lane]),
-      .delay_frames    (lane_delay[lane]),
-      .bit_offset      (0),
-      .did             (lane_did[lane]),
-      .bid             (lane_bid[lane]),
-      .lid             (lane_lid[lane]),
-      .cgs_hold        (cgs_hold[lane]),
-      .force_align     (1'b0),
-      .playback        (1'b0),
-      .word_file       (""),
-      .align_request   (align_request[lane]),
-      .align_time      (align_time[lane]),
-      .inject_request  (0),
-      .inject_kind     (0),
-      .state           (tx_state[lane]),
-      .epoch           (tx_epoch[lane]),
-      .user_frames     (tx_user_frames[lane]),
-      .align_chars     (tx_align_chars[lane]),
-      .sync_seen_time  (tx_sync_seen[lane]),
-      .ilas_start_time (tx_ilas_start[lane]),
-      .user_index      (user_index[lane]),
-      .user_sample     (user_sample[lane]),
-      .user_corrupt    (user_corrupt[lane]),
-      .user_toggle     (user_toggle[lane])
-    );
-  end
 
   // ==========================================================================
   // Line faults on lanes 0 and 1
@@ -336,6 +106,10 @@ module jrx_model_cases_tb;
     return code;
   endfunction
 
+  // Bit offset 0 keeps octet 0 in bits 9:0 of every word, where the line
+  // faults look for /R/.
+  logic [19:0] line_word [2];
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_line_fault
     always @(tx_word[lane]) begin
       logic [19:0] word;
@@ -353,395 +127,17 @@ module jrx_model_cases_tb;
     end
   end
 
-  // ==========================================================================
-  // Multiframe counter of the bench
-  // ==========================================================================
-
-  // Frame 0, phase 0 of the design's counter falls on the core edge at t_zero
-  real  t_zero;
-  logic counter_valid;
-  logic armed;
-  logic timing_on;
-  logic checks_on;
-
-  initial begin
-    t_core = 7.272;
-    t_zero = 0.0;
-    counter_valid = 1'b0;
-    armed = 1'b1;
-    timing_on = 1'b0;
-    checks_on = 1'b0;
-  end
-
-  function automatic int wrap(input int value, input int modulus);
-    int result = value % modulus;
-    return (result < 0) ? result + modulus : result;
-  endfunction
-
-  function automatic real wrap_frames(input real frames);
-    real result;
-    result = frames - 256.0 * $floor(frames / 256.0);
-    return (result >= 128.0) ? result - 256.0 : result;
-  endfunction
-
-  function automatic int edge_of(input real t);
-    return $rtoi($floor((t - t_zero) / t_core + 0.5));
-  endfunction
-
-  function automatic real time_of(input int core_edge);
-    return t_zero + real'(core_edge) * t_core;
-  endfunction
-
-  task automatic wait_core(input int cycles);
-    repeat (cycles) @(posedge core_ref);
-  endtask
-
-  task automatic wait_until(input real t);
-    if (t > $realtime) #(t - $realtime);
-  endtask
-
-  // First core edge after now + margin at which the counter shows frame f, phase 0
-  function automatic int next_frame_edge(input int frame, input int margin);
-    int now_edge;
-    now_edge = edge_of($realtime) + margin;
-    return now_edge + wrap(2 * frame - now_edge, 512);
-  endfunction
-
-  // ==========================================================================
-  // Errors and reporting
-  // ==========================================================================
-
-  int bench_errors;
-  int printed_errors;
-
-  initial begin
-    bench_errors = 0;
-    printed_errors = 0;
-  end
-
-  function automatic void fail(input string text);
-    bench_errors++;
-    if (printed_errors < 40) $display("ERROR %0.1f ns: %s", $realtime, text);
-    printed_errors++;
-  endfunction
-
-  // ==========================================================================
-  // Register access
-  // ==========================================================================
-
-  int   axi_errors;
-  logic axi_checks_on;
-
-  initial axi_checks_on = 1'b0;
-
-  jrx_axi_master axi (
-    .aclk      (aclk),
-    .aresetn   (aresetn),
-    .awvalid   (s_axi_awvalid),
-    .awready   (s_axi_awready),
-    .awaddr    (s_axi_awaddr),
-    .wvalid    (s_axi_wvalid),
-    .wready    (s_axi_wready),
-    .wdata     (s_axi_wdata),
-    .wstrb     (s_axi_wstrb),
-    .bvalid    (s_axi_bvalid),
-    .bready    (s_axi_bready),
-    .bresp     (s_axi_bresp),
-    .arvalid   (s_axi_arvalid),
-    .arready   (s_axi_arready),
-    .araddr    (s_axi_araddr),
-    .rvalid    (s_axi_rvalid),
-    .rready    (s_axi_rready),
-    .rdata     (s_axi_rdata),
-    .rresp     (s_axi_rresp),
-    .checks_on (axi_checks_on),
-    .errors    (axi_errors)
-  );
-
-  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
-    int response;
-    axi.write(address, data, response);
-    if (response != OKAY) fail($sformatf("write 0x%03h = 0x%08h: response %0d", address, data, response));
-  endtask
-
-  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-    int response;
-    axi.read(address, data, response);
-    if (response != OKAY) fail($sformatf("read 0x%03h: response %0d", address, response));
-  endtask
-
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
-                                 input logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] data;
-    read_register(address, data);
-    if ((data & mask) !== (expected & mask)) begin
-      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
-    end
-  endtask
-
-  // ==========================================================================
-  // Link configuration kept by the bench
-  // ==========================================================================
-
-  int link_slot [4];
-  int link_offset [4];
-  int link_release [4];
-  int link_first_address [4];
-
-  initial begin
-    for (int link = 0; link < 4; link++) begin
-      link_slot[link] = 0;
-      link_offset[link] = 8;
-      link_release[link] = 64;
-      link_first_address[link] = 160;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_line
+    if (lane < 2) begin : g_fault
+      assign rx_data[lane] = line_word[lane];
+    end else begin : g_direct
+      assign rx_data[lane] = tx_word[lane];
     end
   end
-
-  task automatic set_sync_config(input int link, input int slot, input int offset);
-    link_slot[link] = slot;
-    link_offset[link] = offset;
-    link_first_address[link] = wrap(32 * ((slot + 1) % 8) + 128, 256);
-    write_register(link_register(link, SYNC_CFG), {19'd0, 5'(offset), 5'd0, 3'(slot)});
-  endtask
-
-  task automatic set_release_delay(input int link, input int frames);
-    link_release[link] = frames;
-    write_register(link_register(link, RELEASE_DELAY), 32'(frames));
-  endtask
-
-  function automatic logic [31:0] expect_id_value(input int link);
-    return {3'd0, lane_lid[2 * link + 1], 3'd0, lane_lid[2 * link], 4'd0, lane_bid[2 * link], lane_did[2 * link]};
-  endfunction
-
-  // ==========================================================================
-  // DDR pin checkers
-  // ==========================================================================
-
-  int   restart_request [4];
-  logic ignore_data [4];
-  int   latency_global;
-
-  int   check_state [4];
-  int   good_frames [4];
-  int   check_errors [4];
-  int   first_edge [4];
-  int   latency [4];
-  int   starts [4];
-  int   clock_phase [4];
-  int   training_offset [4];
-  int   vectors_left [4];
-  int   starts_before [4];
-
-  initial begin
-    for (int link = 0; link < 4; link++) begin
-      restart_request[link] = 0;
-      ignore_data[link] = 1'b0;
-      starts_before[link] = 0;
-    end
-    latency_global = -1;
-  end
-
-  for (genvar link = 0; link < 4; link++) begin : g_link
-    jrx_ddr_checker #(.LINK(link)) u_check (
-      .out_clk           (out_clk[link]),
-      .out_data          (out_data[link]),
-      .sync_n            (sync_n[link]),
-      .index0            (user_index[2 * link]),
-      .sample0           (user_sample[2 * link]),
-      .corrupt0          (user_corrupt[2 * link]),
-      .toggle0           (user_toggle[2 * link]),
-      .epoch0            (tx_epoch[2 * link]),
-      .index1            (user_index[2 * link + 1]),
-      .sample1           (user_sample[2 * link + 1]),
-      .corrupt1          (user_corrupt[2 * link + 1]),
-      .toggle1           (user_toggle[2 * link + 1]),
-      .epoch1            (tx_epoch[2 * link + 1]),
-      .t_zero            (t_zero),
-      .t_core            (t_core),
-      .counter_valid     (counter_valid),
-      .timing_on         (timing_on),
-      .first_address     (link_first_address[link]),
-      .release_delay     (link_release[link]),
-      .sample_delay      (0),
-      .latency_reference (latency_global),
-      .training          (0),
-      .train_pattern     (8'h35),
-      .restart_request   (restart_request[link]),
-      .checks_on         (checks_on),
-      .ignore            (ignore_data[link]),
-      .drop_allowed      (1'b0),
-      .phase_expected    (-1),
-      .vectors_mode      (1'b0),
-      .vectors_file      (""),
-      .state             (check_state[link]),
-      .good_frames       (good_frames[link]),
-      .errors            (check_errors[link]),
-      .first_edge        (first_edge[link]),
-      .latency           (latency[link]),
-      .starts            (starts[link]),
-      .clock_phase       (clock_phase[link]),
-      .training_offset   (training_offset[link]),
-      .vectors_left      (vectors_left[link])
-    );
-  end
-
-  // ==========================================================================
-  // SYNC~ monitors
-  // ==========================================================================
-
-  // A low pulse of exactly four core cycles is an error report. Any other is
-  // a synchronization request, which must last at least 8 frames and end a
-  // fixed number of edges after the counter shows 32 x slot + offset.
-  int   sync_constant;
-  int   reports_seen [4];
-  logic report_allowed [4];
-  logic resync_allowed [4];
-  logic sync_checks_on;
-  real  sync_fall_time [4];
-  real  last_fall [4];
-  real  last_rise [4];
-
-  initial begin
-    sync_constant = -1;
-    sync_checks_on = 1'b0;
-    for (int link = 0; link < 4; link++) begin
-      reports_seen[link] = 0;
-      report_allowed[link] = 1'b0;
-      resync_allowed[link] = 1'b1;
-      sync_fall_time[link] = -1.0;
-      last_fall[link] = -1.0;
-      last_rise[link] = -1.0;
-    end
-  end
-
-  for (genvar link = 0; link < 4; link++) begin : g_sync
-    always @(sync_n[link]) begin
-      real t;
-      real width;
-      int  position;
-      t = $realtime;
-      if (sync_n[link] === 1'b0) last_fall[link] = t;
-      if (sync_n[link] === 1'b1) last_rise[link] = t;
-      if (!sync_checks_on) begin
-        sync_fall_time[link] = (sync_n[link] === 1'b0) ? t : -1.0;
-      end else if (sync_n[link] === 1'b0) begin
-        sync_fall_time[link] = t;
-      end else if (sync_n[link] === 1'b1 && sync_fall_time[link] >= 0.0) begin
-        width = t - sync_fall_time[link];
-        if (width > 4.0 * t_core - 0.002 && width < 4.0 * t_core + 0.002) begin
-          reports_seen[link]++;
-          if (!report_allowed[link]) fail($sformatf("error report on sync_n_%0d that no error explains", link));
-        end else begin
-          if (!resync_allowed[link]) begin
-            fail($sformatf("sync_n_%0d low for %0.1f ns with no resynchronization due", link, width));
-          end
-          if (width < 16.0 * t_core - 0.002) begin
-            fail($sformatf("sync_n_%0d low for %0.2f core cycles: neither an error report nor a request of 8 frames",
-                           link, width / t_core));
-          end
-          if (counter_valid) begin
-            position = wrap(edge_of(t) - 2 * (32 * link_slot[link] + link_offset[link]), 512);
-            if (sync_constant < 0) begin
-              sync_constant = position;
-              $display("NOTE sync_n deasserts %0d core edges after the counter shows 32 x slot + offset", position);
-            end else if (position != sync_constant) begin
-              fail($sformatf("sync_n_%0d deasserted %0d core edges after its slot, earlier deassertions %0d",
-                             link, position, sync_constant));
-            end
-          end
-        end
-        sync_fall_time[link] = -1.0;
-      end
-    end
-  end
-
-  task automatic wait_sync(input int link, input logic level, input int timeout_cycles, input string what);
-    for (int half = 0; half < 2 * timeout_cycles; half++) begin
-      if (sync_n[link] === level) return;
-      @(posedge core_ref or negedge core_ref);
-    end
-    if (sync_n[link] !== level) fail($sformatf("%s: sync_n_%0d not %b within %0d core cycles", what, link, level, timeout_cycles));
-  endtask
 
   // ==========================================================================
   // Bring-up
   // ==========================================================================
-
-  real sync_path_frames;
-
-  initial sync_path_frames = -1.0;
-
-  task automatic set_mode(input int new_mode);
-    mode = new_mode;
-    t_core = (new_mode == 1) ? period_b : period_a;
-  endtask
-
-  task automatic power_on();
-    set_mode(0);
-    phy_mode = 0;
-    rst_n = 1'b0;
-    aresetn = 1'b0;
-    repeat (6) @(posedge aclk);
-    #3.3;
-    rst_n = 1'b1;
-    @(negedge aclk);
-    aresetn = 1'b1;
-    repeat (4) @(posedge aclk);
-    armed = 1'b1;
-    counter_valid = 1'b0;
-    checks_on = 1'b1;
-    timing_on = 1'b1;
-    axi_checks_on = 1'b1;
-    sync_checks_on = 1'b1;
-  endtask
-
-  task automatic configure_links(input logic [3:0] mask);
-    for (int link = 0; link < 4; link++) begin
-      if (mask[link]) begin
-        write_register(link_register(link, EXPECT_ID), expect_id_value(link));
-        write_register(link_register(link, LINK_CTRL), LINK_ENABLE);
-      end
-    end
-  endtask
-
-  task automatic align_lane(input int lane, input int phi);
-    int boundary;
-    lane_phi[lane] = phi;
-    boundary = edge_of($realtime) + 4;
-    boundary = boundary + wrap(2 * phi - boundary, 64);
-    align_time[lane] = time_of(boundary);
-    align_request[lane]++;
-  endtask
-
-  // One SYSREF edge, sampled by the core edge half a period after it is driven
-  task automatic sysref_edge();
-    real t_sample;
-    @(negedge core_ref);
-    sysref = 1'b1;
-    t_sample = $realtime + t_core / 2.0;
-    if (armed) begin
-      timing_on = 1'b0;
-      t_zero = t_sample + 4.0 * t_core;
-      counter_valid = 1'b1;
-      armed = 1'b0;
-      for (int lane = 0; lane < 8; lane++) begin
-        align_time[lane] = t_zero + 2.0 * t_core * lane_phi[lane];
-        align_request[lane]++;
-      end
-    end
-    repeat (4) @(negedge core_ref);
-    sysref = 1'b0;
-    if (!timing_on && counter_valid) begin
-      wait_until(t_zero + 16.0 * t_core);
-      timing_on = 1'b1;
-    end
-  endtask
-
-  task automatic restart(input int link);
-    restart_request[link]++;
-    resync_allowed[link] = 1'b1;
-    starts_before[link] = starts[link];
-  endtask
 
   task automatic check_latency(input int link);
     if (latency[link] < 0) return;
@@ -749,29 +145,6 @@ module jrx_model_cases_tb;
       latency_global = latency[link];
     end else if (latency[link] != latency_global) begin
       fail($sformatf("link %0d release-to-pin latency %0d core cycles, earlier %0d", link, latency[link], latency_global));
-    end
-  endtask
-
-  task automatic wait_up(input logic [3:0] mask, input int timeout_cycles = 4000);
-    bit done;
-    for (int cycle = 0; cycle < timeout_cycles; cycle++) begin
-      @(posedge core_ref);
-      done = 1;
-      for (int link = 0; link < 4; link++) begin
-        if (mask[link] && !(check_state[link] == CHECK_RUN && starts[link] > starts_before[link])) done = 0;
-      end
-      if (done) break;
-    end
-    for (int link = 0; link < 4; link++) begin
-      if (mask[link]) begin
-        if (!(starts[link] > starts_before[link])) begin
-          fail($sformatf("link %0d: no user data at the pins within %0d core cycles (sync_n %b, checker state %0d)",
-                         link, timeout_cycles, sync_n[link], check_state[link]));
-        end else begin
-          check_latency(link);
-        end
-        resync_allowed[link] = 1'b0;
-      end
     end
   endtask
 
@@ -785,41 +158,12 @@ module jrx_model_cases_tb;
     end
   endtask
 
-  task automatic bring_up(input logic [3:0] mask = 4'hF);
-    configure_links(mask);
-    for (int link = 0; link < 4; link++) if (mask[link]) restart(link);
-    sysref_edge();
-    wait_up(mask);
-    for (int link = 0; link < 4; link++) if (mask[link]) measure_sync_path(link);
-    $display("NOTE links up: release-to-pin %0d core cycles, SYNC~ path %0.2f frames", latency_global, sync_path_frames);
-  endtask
-
-  task automatic check_links_clean(input logic [3:0] mask = 4'hF);
-    for (int link = 0; link < 4; link++) begin
-      if (mask[link]) begin
-        expect_register(link_register(link, LINK_STATUS), LINK_UP_STATUS);
-        expect_register(link_register(link, LINK_ERRORS), 32'h0, 32'h0000_FFFF);
-      end
+  task automatic wait_sync(input int link, input logic level, input int timeout_cycles, input string what);
+    for (int half = 0; half < 2 * timeout_cycles; half++) begin
+      if (sync_n[link] === level) return;
+      @(posedge core_ref or negedge core_ref);
     end
-  endtask
-
-  task automatic wait_tx_cgs(input int link);
-    for (int cycle = 0; cycle < 2000; cycle++) begin
-      @(posedge core_ref);
-      if (tx_state[2 * link] == TX_CGS && tx_state[2 * link + 1] == TX_CGS) return;
-    end
-    fail($sformatf("transmitters of link %0d never saw a synchronization request", link));
-  endtask
-
-  // Resynchronize a link and keep its transmitters in invalid code groups,
-  // so that it stays in synchronization while it is reconfigured.
-  task automatic hold_link(input int link);
-    cgs_hold[2 * link] = 1'b1;
-    cgs_hold[2 * link + 1] = 1'b1;
-    restart(link);
-    write_register(link_register(link, LINK_CTRL), LINK_RESYNC);
-    wait_tx_cgs(link);
-    wait_core(16);
+    if (sync_n[link] !== level) fail($sformatf("%s: sync_n_%0d not %b within %0d core cycles", what, link, level, timeout_cycles));
   endtask
 
   task automatic release_link(input int link);
@@ -852,31 +196,10 @@ module jrx_model_cases_tb;
   // Clock switch
   // ==========================================================================
 
-  task automatic wait_clock_status(input int expected_mode);
-    logic [31:0] status;
-    for (int attempt = 0; attempt < 200; attempt++) begin
-      read_register(CLOCK_STATUS, status);
-      if (status[0] == expected_mode[0] && status[1] && !status[3]) return;
-    end
-    fail($sformatf("clock switch to %0d not complete, CLOCK_STATUS 0x%08h", expected_mode, status));
-  endtask
-
   // Every link requests synchronization over the switch, and the counter
   // is re-armed by it and aligned by the next SYSREF edge.
-  task automatic switch_clock(input int new_mode);
-    for (int link = 0; link < 4; link++) restart(link);
-    timing_on = 1'b0;
-    write_register(CLOCK_SELECT, 32'(new_mode));
-    phy_mode = new_mode;
-    wait_clock_status(new_mode);
-    set_mode(new_mode);
-    armed = 1'b1;
-    counter_valid = 1'b0;
-    wait_core(32);
-    for (int link = 0; link < 4; link++) begin
-      if (sync_n[link] !== 1'b0) fail($sformatf("link %0d still synchronized after the clock switch", link));
-    end
-    timing_on = 1'b1;
+  task automatic switch_mode(input int new_mode);
+    switch_clock(new_mode);
     sysref_edge();
     wait_up(4'hF);
     sync_path_frames = -1.0;
@@ -1444,7 +767,7 @@ module jrx_model_cases_tb;
     if (run[0]) sweep_mode(full);
     if (run[1]) begin
       restore_link0();
-      switch_clock(1);
+      switch_mode(1);
       sweep_mode(full);
     end
     restore_link0();
@@ -1522,22 +845,6 @@ module jrx_model_cases_tb;
   // Run
   // ==========================================================================
 
-  string test_name;
-  real   watchdog_ns;
-
-  task automatic finish_run();
-    int total;
-    total = bench_errors + axi_errors;
-    for (int link = 0; link < 4; link++) total += check_errors[link];
-    if (total == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors (bench %0d, AXI %0d, pins %0d %0d %0d %0d)", total, bench_errors, axi_errors,
-               check_errors[0], check_errors[1], check_errors[2], check_errors[3]);
-    end
-    $finish;
-  endtask
-
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "short_request";
     // about three times the simulated time of a passing run
@@ -1547,15 +854,7 @@ module jrx_model_cases_tb;
       "lap":          watchdog_ns = 1.6e5;
       default:        watchdog_ns = 1.0e5;
     endcase
-    fork
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
-        finish_run();
-      end
-    join_none
-    #0.1;
-    $display("NOTE test %s, dev_clk_a period %0.3f ns", test_name, period_a);
+    start_run();
     case (test_name)
       "short_request":   test_short_request();
       "ilas_in_request": test_ilas_in_request();
@@ -1566,12 +865,7 @@ module jrx_model_cases_tb;
       "boundary":        test_boundary();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
-    for (int link = 0; link < 4; link++) begin
-      if (!ignore_data[link] && check_state[link] != CHECK_RUN && counter_valid) begin
-        fail($sformatf("link %0d not delivering data at the end of the run", link));
-      end
-    end
-    finish_run();
+    end_run();
   end
 
 endmodule
