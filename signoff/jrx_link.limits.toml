@@ -53,3 +53,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline frozen at RTL freeze: 760 x 1,035 um, core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 786600

@@ -192,11 +192,6 @@ from = ["ilas_config", "snapshot_counts"]
 to = ["reg_rdata"]
 reason = "the ILAS octets are read once the synchronized ILAS done bit is 1, and the counter snapshots only while no snapshot runs, so neither changes while it is read (specification, section 3.5)"
 
-# Frozen partition outline, 760 x 1,035 um (specification, section 10.2)
-[[goal]]
-figure = "die_area_um2"
-max = 786600
-
 # Directed runs of the model counterexamples and a sweep of the release
 # window over lane clock and transmitter phases
 [[extra_bench]]

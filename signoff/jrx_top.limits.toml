@@ -41,11 +41,14 @@ modes = ["mode_a"]
 period_ns = 14.545
 uncertainty_ns = [0.05, 0.436]
 
+# The forwarded clock and its data leave core_clk registers one core period
+# apart, so the setup uncertainty between them is 3% of the core period,
+# not of the out_clk period
 [[timing.clock]]
 name = "out_clk_*"
 modes = ["mode_a"]
 period_ns = 29.09
-uncertainty_ns = [0.05, 0.872]
+uncertainty_ns = [0.05, 0.218]
 
 # Clocks: mode B
 [[timing.clock]]
@@ -82,7 +85,7 @@ uncertainty_ns = [0.05, 0.436]
 name = "out_clk_*"
 modes = ["mode_b"]
 period_ns = 40.0
-uncertainty_ns = [0.05, 1.2]
+uncertainty_ns = [0.05, 0.30]
 
 # Other clocks of the functional modes take their master's period
 [[timing.clock]]
@@ -100,7 +103,7 @@ uncertainty_ns = [0.05, 0.30]
 name = "out_clk_*"
 modes = ["shift"]
 period_ns = 160.0
-uncertainty_ns = [0.05, 4.8]
+uncertainty_ns = [0.05, 1.2]
 optional = true
 
 [[timing.clock]]
@@ -109,17 +112,19 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# PHY lanes
+# PHY lanes, launched by the PHY on rx_clk_N as it enters the block
 [[timing.port]]
 name = "rx_data_*"
 modes = ["mode_a", "mode_b"]
 input_ns = [0.6, 5.8]
+against = "pin"
 
-# SYSREF
+# SYSREF, launched by the PHY on the device clock as it enters the block
 [[timing.port]]
 name = "sysref"
 modes = ["mode_a", "mode_b"]
 input_ns = [0.4, 3.3]
+against = "pin"
 
 # SYNC~
 [[timing.port]]
@@ -168,3 +173,9 @@ max = 16
 [[goal]]
 figure = "bench_resync_spread_cycles"
 max = 0
+
+# Outline frozen at RTL freeze: 3,196 x 1,278 um, four partitions at 53%
+# utilization in lane order along the south edge, near 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 4084488

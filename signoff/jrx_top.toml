@@ -265,11 +265,6 @@ sources.VSS = [
     ["TopMetal2", 1.0, 1231.34], ["TopMetal2", 3195.0, 1231.34]
 ]
 
-# Frozen die outline, 3,196 x 1,278 um (specification, section 10.3)
-[[goal]]
-figure = "die_area_um2"
-max = 4084488
-
 # Directed runs of the model counterexamples and a sweep of the release
 # window over lane clock and transmitter phases
 [[extra_bench]]
