@@ -237,8 +237,9 @@ partition's own copy, so a frame is held for two core cycles.
 A link requests synchronization (sync_req high) while LINK_CTRL.enable is
 0, while LINK_CTRL[4] (datapath soft reset) is 1, while lmfc_valid is 0 and
 while either lane is not in code group sync, and after a write of 1 to
-LINK_CTRL.resync. The request lasts at least 8 frames after the last of these
-causes has gone. Each lane returns to CS_INIT when the request rises. The
+LINK_CTRL.resync. The request lasts at least 12 frames after the last of
+these causes has gone, longer than the 9.5 frames (5 frames and 9 octets)
+that a transmitter may take to recognize it. Each lane returns to CS_INIT when the request rises. The
 lane receiver follows the code group synchronization of reference section 3.2
 with these states.
 
@@ -247,15 +248,15 @@ State       Behaviour
 ==========  ===================================================================
 CS_INIT     SYNC~ requested. Each K28.5 moves to CS_CHECK with a count of one.
 CS_CHECK    Counts consecutive K28.5 octets. Any other octet returns to
-            CS_INIT. The fourth K28.5 moves to CS_DATA: the lane's code group
-            sync is complete.
+            CS_INIT and counts no error. The fourth K28.5 moves to CS_DATA:
+            the lane's code group sync is complete.
 CS_DATA     An invalid octet (disparity or not-in-table) adds one to an error
             count, and four valid octets in a row take one off (not below
             zero). A count of three returns to CS_INIT and is a code group
             synchronization error.
 ==========  ===================================================================
 
-Once both lanes are in CS_DATA and the 8 frames have passed, the link ends
+Once both lanes are in CS_DATA and the 12 frames have passed, the link ends
 its request at the next point at which the multiframe counter itself shows
 frame 32 x SYNC_CFG.slot + SYNC_CFG.offset, phase 0. sync_req falls 4 core
 cycles after that edge (2 cycles after lmfc_frame at the partition ports
@@ -318,7 +319,8 @@ structure above is an ILAS sequence error. If that octet is a control
 character (a misplaced one, or a different one where /R/, /Q/ or /A/ belongs)
 it is also an unexpected control character. A data octet where /R/, /Q/ or
 /A/ belongs is a sequence error only, and an octet that is not in the code
-table in a data position of the ILAS is not a sequence error.
+table in a data position of the ILAS is not a sequence error. A sequence
+error returns the lane to CS_INIT, so the link requests synchronization.
 
 4.3 User Data
 -------------

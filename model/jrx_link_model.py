@@ -416,9 +416,8 @@ class LaneReceiver:
             return None
 
         value, control, error, self.disparity = decode_group(code, self.disparity)
-        if error:
-            self.error(error)
 
+        # CS_CHECK only looks for /K/, so its code groups add no error counts
         if self.state == "CS_CHECK":
             if error is None and control and value == K28_5:
                 self.k_count += 1
@@ -432,6 +431,7 @@ class LaneReceiver:
             return None
 
         if error:
+            self.error(error)
             self.error_count += 1
             self.valid_run = 0
             if self.error_count == 3:
@@ -470,6 +470,7 @@ class LaneReceiver:
     # ILAS check (Interface Specification, section 4.2)
     def receive_ilas_frame(self, first, second):
         index = self.frame_count
+        sequence_errors = self.counts["ilas_sequence"]
         multiframe, frame = divmod(index, FRAMES_PER_MULTIFRAME)
         expect_first = K28_0 if frame == 0 else None
         expect_second = None
@@ -491,6 +492,11 @@ class LaneReceiver:
                 checked = list(range(11)) + [13]
                 if any(self.config[i] != self.expected_config[i] for i in checked):
                     self.error("config_mismatch")
+        # An ILAS sequence error returns the lane to CS_INIT, which requests
+        # resynchronization
+        if self.counts["ilas_sequence"] > sequence_errors:
+            self.reset()
+            return None
         self.frame_count += 1
         if self.frame_count == ILAS_FRAMES:
             self.ilas = "USER"

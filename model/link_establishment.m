@@ -36,8 +36,8 @@
 --   - A rise of sync_req returns both lanes to CS_INIT (not counted as a
 --     code group synchronization error), and sync_req stays high for at
 --     least MINIMUM_REQUEST frames, longer than the transmitter needs to
---     recognize a request (found 1 and 2). In the link this is one
---     multiframe.
+--     recognize a request (found 1 and 2). In the link this is 12 frames
+--     after the last cause, against the transmitter's 9.5.
 --   - After the deassertion, the first code group in CS_DATA that is not
 --     /K/ must be the /R/ of the ILAS, and anything else is an ILAS
 --     sequence error (found 3 and 5). A K28.0 with a disparity error still

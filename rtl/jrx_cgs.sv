@@ -107,7 +107,10 @@ module jrx_cgs (
     assign cs_init    = current.state == CS_INIT;
     assign cs_data    = current.state[1];
     assign data_next  = next.state == CS_DATA;
-    assign checked    = {after_first.sync.state != CS_INIT, current.state != CS_INIT};
+    // Disparity and not-in-table errors count in CS_DATA only. In CS_CHECK
+    // such a code group just ends the check, so a false comma in leftover
+    // user data after a request adds no errors.
+    assign checked    = {after_first.sync.state == CS_DATA, current.state == CS_DATA};
     assign sync_error = ~restart & (after_first.lost | after_second.lost);
 
 endmodule

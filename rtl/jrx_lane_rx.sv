@@ -181,14 +181,17 @@ module jrx_lane_rx #(
     logic [1:0] checked;
     logic       data_next;
     logic       sync_error;
+    logic [1:0] sequence_error;
 
     assign comma[0] = pair_control[0] & (pair_octets[15:8] == 8'hBC) & ~pair_disparity[0];
     assign comma[1] = pair_control[1] & (pair_octets[7:0] == 8'hBC) & ~pair_disparity[1];
 
+    // An ILAS sequence error returns the lane to CS_INIT, so the link asks
+    // for resynchronization instead of running a multiframe off
     jrx_cgs u_cgs (
         .clk        (rx_clk),
         .rst_n      (rx_rst_n),
-        .restart    (sync_rise),
+        .restart    (sync_rise | (|sequence_error)),
         .comma      (comma),
         .invalid    (pair_disparity | pair_table),
         .cs_init    (cs_init),
@@ -225,7 +228,6 @@ module jrx_lane_rx #(
 
     logic       user_data;
     logic       last_frame;
-    logic [1:0] sequence_error;
     logic [1:0] ilas_control;
     logic       config_mismatch;
 

@@ -21,9 +21,10 @@ module jrx_link_sync (
     output logic [2:0] start_slot
 );
 
-    // The request lasts HOLD_CYCLES + 1 = 16 core cycles (eight frames) after
-    // its last cause
-    localparam logic [3:0] HOLD_CYCLES   = 4'd15;
+    // The request lasts HOLD_CYCLES + 1 = 24 core cycles (12 frames) after its
+    // last cause, longer than the 9.5 frames (5 frames and 9 octets) that a
+    // transmitter may take to recognize it
+    localparam logic [4:0] HOLD_CYCLES   = 5'd23;
     localparam logic [3:0] REPORT_CYCLES = 4'd8;
 
     // ------------------------------------------------------------------------
@@ -33,7 +34,7 @@ module jrx_link_sync (
     logic       blocked;
     logic       at_slot;
     logic       request_next;
-    logic [3:0] hold_count;
+    logic [4:0] hold_count;
 
     assign blocked = ~link_enable
                    | ~counter_valid
@@ -45,18 +46,18 @@ module jrx_link_sync (
     assign at_slot = (frame == {slot, offset}) & ~phase;
 
     assign request_next = blocked
-                        | (hold_count != 4'd0)
+                        | (hold_count != 5'd0)
                         | (sync_request & ~at_slot);
 
     // The hold count reloads while any cause is present, so a lane that
-    // leaves CS_DATA in answer to the request restarts the eight frames.
+    // leaves CS_DATA in answer to the request restarts the 12 frames.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_count <= HOLD_CYCLES;
         end else if (blocked) begin
             hold_count <= HOLD_CYCLES;
-        end else if (hold_count != 4'd0) begin
-            hold_count <= hold_count - 4'd1;
+        end else if (hold_count != 5'd0) begin
+            hold_count <= hold_count - 5'd1;
         end
     end
 
