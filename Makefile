@@ -56,27 +56,6 @@ signoff:
 	echo "make signoff: every level and script passed"
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# GDS, netlist, parasitics (slow and fast) and constraints of both levels,
-# and the partition's LEF and Liberty views, in build/handoff
-
-HANDOFF_DIR := build/handoff
-
-handoff: link-final link-views top-final flat-parasitics
-	@mkdir -p $(HANDOFF_DIR)/jrx_link $(HANDOFF_DIR)/jrx_top
-	@for level in jrx_link jrx_top; do \
-	    cp build/$$level/results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
-	    cp build/$$level/results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v && \
-	    for corner in slow fast; do \
-	        cp build/flat/$$level/parasitics/$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef || exit 1; \
-	    done && \
-	    cp constraints/$$level.*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
-	@cp build/jrx_link/views/jrx_link.lef build/jrx_link/views/jrx_link_*.lib $(HANDOFF_DIR)/jrx_link/
-	@ls $(HANDOFF_DIR)/*
-
-# ----------------------------------------------------------------------------
 # Models (outside CI)
 # ----------------------------------------------------------------------------
 
@@ -98,6 +77,10 @@ handoff: link-final link-views top-final flat-parasitics
 -include scripts/flat.mk
 -include scripts/resync.mk
 -include scripts/layout.mk
+-include scripts/handoff.mk
+-include scripts/ddr.mk
+-include scripts/sysref.mk
+-include scripts/antenna.mk
 
 clean:
 	rm -rf build/*
