@@ -506,6 +506,50 @@ proc report_clock_arrivals {file} {
 # Port diodes
 # ----------------------------------------------------------------------------
 
+# Diodes beside the macro input pins that match one of the patterns, just
+# outside the macro edge that holds the pin
+proc place_pin_diodes {cell patterns} {
+    set master [[ord::get_db] findMaster $cell]
+    set gap [to_dbu 3.0]
+    set count 0
+    foreach inst [macro_instances] {
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set wanted 0
+            foreach pattern $patterns {
+                if {[string match $pattern $pin]} { set wanted 1 }
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$wanted || !$found} continue
+            if {$y > $middle} {
+                set y [expr {[$box yMax] + $gap}]
+            } else {
+                set y [expr {[$box yMin] - $gap - [$master getHeight]}]
+            }
+            set name "pin_diode_[regsub -all {[^A-Za-z0-9_]} [$inst getName]_$pin _]"
+            set diode [odb::dbInst_create [block] $master $name]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr count
+        }
+    }
+    return $count
+}
+
+# Cut spacing of Via1 to Via4 (um), changed only while the router runs
+proc set_cut_spacing {from to} {
+    foreach name {Via1 Via2 Via3 Via4} {
+        foreach rule [[[ord::get_db_tech] findLayer $name] getV54SpacingRules] {
+            if {[$rule getSpacing] == [to_dbu $from]} { $rule setSpacing [to_dbu $to] }
+        }
+    }
+}
+
 # One diode on the net of every signal input, placed at its pin and
 # legalized by the next detailed placement
 proc place_port_diodes {cell} {

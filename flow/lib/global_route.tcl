@@ -21,6 +21,14 @@ set_dont_use $flow_dont_use
 
 set diodes [place_port_diodes $antenna_cell]
 puts "port diodes: $diodes"
+
+# check_antennas leaves out the metal inside an SRAM that its LEF gives as
+# ANTENNAMAXAREACAR (up to 82 on the address pins), so a long route to an
+# address pin passes it and breaks the rule in the GDS (A_ADDR[6] of
+# u_buffer_1 at 229). Every SRAM address pin gets a diode beside it.
+set sram_diodes [place_pin_diodes $antenna_cell {A_ADDR* B_ADDR*}]
+puts "SRAM address diodes: $sram_diodes"
+
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 global_connect
