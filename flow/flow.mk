@@ -20,7 +20,7 @@ TOP_SDC    := constraints/jrx_top.common.sdc constraints/jrx_top.flow.sdc
 TOP_MODE_SDC  := $(foreach mode,$(FLOW_MODES),constraints/jrx_top.$(mode).sdc)
 
 .PHONY: link-synth link-floorplan link-pdn link-gpl link-place link-timing \
-        link-cts link-route link-final link-final-timing link-views \
+        link-cts link-route link-eco link-final link-final-timing link-views \
         top-synth top-floorplan top-pdn top-gpl top-place top-timing \
         floorplan-check cell-count flow-clean-link flow-clean-top
 
@@ -110,6 +110,7 @@ $(LINK_RESULTS)/3_5_place_dp.odb: $(LINK_STAMPS)/3_5_place_dp.sum
 # repair at the slow and the fast corner together
 link-cts:   $(LINK_RESULTS)/4_1_cts.odb
 link-route: $(LINK_RESULTS)/5_2_route.odb
+link-eco:   $(LINK_RESULTS)/5_3_eco.odb
 link-final: $(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/6_final.gds
 
 $(LINK_STAMPS)/4_1_cts_tree.sum: $(LINK_RESULTS)/3_5_place_dp.odb flow/lib/cts.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
@@ -132,7 +133,13 @@ $(LINK_STAMPS)/5_2_route.sum: $(LINK_RESULTS)/5_1_grt.odb flow/lib/detail_route.
 $(LINK_RESULTS)/5_2_route.odb: $(LINK_STAMPS)/5_2_route.sum
 	$(call openroad_stage,jrx_link,route,flow/lib/detail_route.tcl)
 
-$(LINK_STAMPS)/6_final.sum: $(LINK_RESULTS)/5_2_route.odb flow/lib/final.tcl $(FLOW_LIB) $(LINK_CONFIG) FORCE
+# Setup, hold and limit repair on the extracted wires, rerouted in place
+$(LINK_STAMPS)/5_3_eco.sum: $(LINK_RESULTS)/5_2_route.odb flow/lib/eco.tcl flow/jrx_link/eco.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
+	$(stage_checksum)
+$(LINK_RESULTS)/5_3_eco.odb: $(LINK_STAMPS)/5_3_eco.sum
+	$(call openroad_stage,jrx_link,eco,flow/lib/eco.tcl)
+
+$(LINK_STAMPS)/6_final.sum: $(LINK_RESULTS)/5_3_eco.odb flow/lib/final.tcl $(FLOW_LIB) $(LINK_CONFIG) FORCE
 	$(stage_checksum)
 $(LINK_RESULTS)/6_final.odb: $(LINK_STAMPS)/6_final.sum
 	$(call openroad_stage,jrx_link,final,flow/lib/final.tcl)

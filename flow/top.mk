@@ -2,12 +2,13 @@
 # top.mk  Top level clock trees, routing, GDS and final timing
 # ============================================================================
 
-.PHONY: top-cts top-route top-final top-final-timing top-picture
+.PHONY: top-cts top-route top-eco top-final top-final-timing top-picture
 
 TOP_FLOW := flow/jrx_top
 
 top-cts:   $(TOP_RESULTS)/4_1_cts.odb
 top-route: $(TOP_RESULTS)/5_2_route.odb
+top-eco:   $(TOP_RESULTS)/5_3_eco.odb
 top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -46,11 +47,24 @@ $(TOP_STAMPS)/5_2_route.sum: $(TOP_RESULTS)/5_1_grt.odb flow/lib/detail_route.tc
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/5_2_route.sum
 	$(call openroad_stage,jrx_top,route,flow/lib/detail_route.tcl)
 
+# Repair on the extracted wires, rerouted in place, one corner per session
+# as for the trees: slew, setup and hold at the slow corner, then hold at
+# the fast corner
+$(TOP_STAMPS)/5_3_eco_slow.sum: $(TOP_RESULTS)/5_2_route.odb flow/lib/eco.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corner.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(TOP_CONFIG) $(TOP_SDC) FORCE
+	$(stage_checksum)
+$(TOP_RESULTS)/5_3_eco_slow.odb: $(TOP_STAMPS)/5_3_eco_slow.sum
+	$(call openroad_stage,jrx_top,eco_slow,flow/lib/eco.tcl,CORNER=slow FROM_STAGE=5_2_route TO_STAGE=5_3_eco_slow)
+
+$(TOP_STAMPS)/5_3_eco.sum: $(TOP_RESULTS)/5_3_eco_slow.odb flow/lib/eco.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corner.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(TOP_CONFIG) $(TOP_SDC) FORCE
+	$(stage_checksum)
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_STAMPS)/5_3_eco.sum
+	$(call openroad_stage,jrx_top,eco_fast,flow/lib/eco.tcl,CORNER=fast FROM_STAGE=5_3_eco_slow TO_STAGE=5_3_eco)
+
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_STAMPS)/6_final.sum: $(TOP_RESULTS)/5_2_route.odb flow/lib/final.tcl $(FLOW_LIB) $(TOP_CONFIG) FORCE
+$(TOP_STAMPS)/6_final.sum: $(TOP_RESULTS)/5_3_eco.odb flow/lib/final.tcl $(FLOW_LIB) $(TOP_CONFIG) FORCE
 	$(stage_checksum)
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/6_final.sum
 	$(call openroad_stage,jrx_top,final,flow/lib/final.tcl)

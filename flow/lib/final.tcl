@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] flow.tcl]
 
-load_stage 5_2_route slow
+load_stage 5_3_eco slow
 
 filler_placement $fill_cells
 check_placement -verbose

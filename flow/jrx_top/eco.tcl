@@ -1,0 +1,71 @@
+# ============================================================================
+# eco.tcl  Top level settings for the routed repair
+# ============================================================================
+
+source [file join [file dirname [info script]] corner.tcl]
+
+# One corner per session, as for the tree repair: slew, setup and hold at
+# the slow corner, then hold at the fast corner
+set eco_corners      [list $::env(CORNER)]
+set eco_stages       {5_3_eco_slow 5_3_eco}
+set eco_repairs      [expr {$::env(CORNER) eq "slow" ? {design setup hold} : {hold}}]
+
+set eco_setup_margin 0.02
+set eco_hold_margin  0.04
+set eco_slew_margin  10
+set eco_cap_margin   10
+
+# No padding once the tree exists (see cts.tcl)
+set eco_padding      {0 0}
+
+# test_mode's case analysis is lifted while nets are repaired (see
+# cts_repair.tcl)
+set eco_unheld_ports {test_mode}
+
+# ----------------------------------------------------------------------------
+# DDR outputs
+# ----------------------------------------------------------------------------
+# The window of a DDR output is set by its forwarded clock's offset, not by
+# the cells on its path. Every net and cell from the output pin back to the
+# first register is kept from repair.
+
+set kept_objects {}
+
+proc eco_before_repair {} {
+    global kept_objects
+    foreach bterm [[block] getBTerms] {
+        if {![string match out_data_* [$bterm getName]] && ![string match out_clk_* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            lappend kept_objects $net
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "NULL"} break
+            lappend kept_objects $driver
+            set inputs [lmap iterm [$driver getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set iterm
+            }]
+            if {[[$driver getMaster] isSequential] || [llength $inputs] != 1} break
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    set kept_objects [lmap object [lsort -unique $kept_objects] {
+        if {[$object isDoNotTouch]} continue
+        set object
+    }]
+    foreach object $kept_objects { $object setDoNotTouch 1 }
+    set ::eco_note "Kept from repair: [llength $kept_objects] cells and nets of the DDR outputs"
+    puts $::eco_note
+}
+
+proc eco_after_repair {} {
+    global kept_objects
+    foreach object $kept_objects { $object setDoNotTouch 0 }
+}
+
+proc eco_before_placement {} {
+    hold_corner_cells
+}
