@@ -81,7 +81,10 @@ if {$mode ne "shift"} {
 }
 
 # In shift every clock takes the shift clock's 3%, the device clocks too.
+# A forwarded clock and its data leave core_clk registers one core period
+# apart, so out_clk_N takes 3% of the core period, not of its own.
 dict for {clock period} $periods {
+    if {[string match out_clk_* $clock]} { set period $core_period }
     if {$mode eq "shift"} { set period [expr {max($period, 40.0)}] }
     set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
     set_clock_uncertainty -hold 0.05 [get_clocks $clock]
@@ -106,30 +109,36 @@ source /opt/signoff/sdc.tcl
 # PHY lanes
 # ----------------------------------------------------------------------------
 
-# The flow times the lane words from the rx_clk pin, where the PHY launches
-# them, so that hold repair delays each word past the capture registers'
-# insertion (specification, section 9.2). The sign-off modes count the same
-# budget from the mean arrival, inside which the added delay fits. The
-# flow's minimum is 0.1 ns above the PHY's 0.6 ns, because repair works on
-# placement estimates and one lane came out 16 ps short once extracted
-# (run top-so-3).
+# The PHY launches each lane word on rx_clk_N as it enters the block, so the
+# budget counts from the rx_clk pin, and hold repair delays each word past
+# the capture registers' insertion (specification, section 9.2). The flow's
+# minimum is 0.2 ns below the PHY's 0.6 ns, so that hold repair on placement
+# estimates leaves margin once the wires are extracted. In shift the lane
+# words are scan-clocked inputs like any other, timed from the mean arrival.
+set lane_minimum [expr {$mode eq "flow" ? 0.4 : 0.6}]
 for {set lane 0} {$lane < 8} {incr lane} {
     set words [get_ports "rx_data_$lane\[*\]"]
-    if {$mode eq "flow"} {
-        set_input_delay -clock rx_clk_$lane -max 5.8 $words
-        set_input_delay -clock rx_clk_$lane -min 0.7 $words
-    } else {
-        set_input_delay {*}[at_mean_arrival rx_clk_$lane] -max 5.8 $words
-        set_input_delay {*}[at_mean_arrival rx_clk_$lane] -min 0.6 $words
-    }
+    set launch [expr {$mode eq "shift" ? [at_mean_arrival rx_clk_$lane] : [list -clock rx_clk_$lane]}]
+    set_input_delay {*}$launch -max 5.8 $words
+    set_input_delay {*}$launch -min $lane_minimum $words
 }
 
 # ----------------------------------------------------------------------------
 # SYSREF and SYNC~
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}[at_mean_arrival core_clk] -max 3.3 [get_ports sysref]
-set_input_delay  {*}[at_mean_arrival core_clk] -min 0.4 [get_ports sysref]
+# The PHY launches SYSREF on the device clock as it enters the block, so its
+# budget counts from the device clock pin, the multiplexer's delay included.
+# The sample register stays on the balanced core tree, and hold repair
+# delays the input past the tree's insertion at every corner. The flow's
+# minimum is 0.1 ns below the PHY's 0.4 ns. With 0.6 ns below, the slow
+# corner kept 1.82 ns of hold and 0.83 ns of setup from the pin (run top-6),
+# and 0.1 ns puts the arrival near the middle of the window there
+# (specification, section 9.2).
+set sysref_minimum [expr {$mode eq "flow" ? 0.3 : 0.4}]
+set launch [expr {$mode eq "shift" ? [at_mean_arrival core_clk] : [list -clock core_clk]}]
+set_input_delay {*}$launch -max 3.3 [get_ports sysref]
+set_input_delay {*}$launch -min $sysref_minimum [get_ports sysref]
 set_output_delay {*}[at_mean_arrival core_clk] -max 3.6 [get_ports sync_n_*]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports sync_n_*]
 

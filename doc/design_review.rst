@@ -14,8 +14,9 @@ RTL as built.
 1 Failing Cases of the Plan
 ===========================
 
-The failing cases are listed below. Rows R1 to R12 come from the first review
-and rows S1 to S5 from the second.
+The failing cases are listed below. Rows R1 to R12 come from the first review,
+rows S1 to S5 from the second, and rows F1 to F3 from a review of the built
+design.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +153,13 @@ and rows S1 to S5 from the second.
        slow and about half that fast is taken one core cycle apart across
        corners, which breaks the fixed latency.
      - serious
-     - rx_data: the flow repairs hold with the lane words' budget counted
-       from the rx_clk pin, so each word is delayed past the capture
-       registers' insertion. sysref: not fixed. A sample register at the
-       root of the tree needs a delay that the sign-off budget, counted from
-       the mean arrival, cannot take in mode A (specification, section
-       9.2), so the reference of the budget must be settled first.
-     - open. check-flat-timing times both inputs from their pins: seven
-       lanes pass (0.005 to 0.43 ns), rx_data_3 misses hold by 0.115 ns at
-       the slow corner, and sysref misses hold by 2.586 ns (slow) and
-       0.865 ns (fast).
+     - Both budgets count from the clock pin, where the PHY launches the
+       inputs. rx_data: hold repair delays each word past the capture
+       registers' insertion. sysref: the sample register stays on the
+       balanced tree and hold repair delays the input past the tree's
+       insertion at every corner (specification, section 9.2).
+     - sign-off, which now counts both budgets from the clock pins;
+       check-flat-timing; check-sysref-capture (row F1)
    * - S3
      - Software selects a stopped dev_clk_b and rst_n pulses alone. The
        core-in-reset status never clears because its synchronizer needs
@@ -192,6 +190,47 @@ and rows S1 to S5 from the second.
      - CLOCK_SELECT is reset only by rst_n (interface specification, sections
        6 and 7.2).
      - mode_switch, resets (aresetn alone in both modes)
+
+   * - F1
+     - A SYSREF sample register at the root of the core tree would lie
+       about 3.8 ns before the mean core_clk arrival of the built top
+       (4.8 ns at the slow corner). It would break the 500 ps allowed for
+       port registers with macros, raise the core_clk skew to about 4 ns
+       against 0.8 ns, and need about 4 ns of hold delay at its scan
+       neighbours.
+     - serious
+     - The register stays on the balanced tree, and the sysref input is
+       delayed by cells that track the tree over the corners (about 6 ns
+       at the slow corner and 2.4 ns at the fast one), so that it arrives
+       between L - 0.3 ns and L + 3.6 ns after the pin edge in mode A for
+       an insertion L (specification, section 9.2).
+     - sign-off (sysref against its pin), check-flat-timing,
+       check-sysref-capture (netlist with SDF delays at the slow and fast
+       corners, SYSREF 0.4 and 3.3 ns after the pin edge in both modes)
+   * - F2
+     - With the one-cycle hold multicycle, the DDR hold edge compares the
+       out_clk edge of core edge k with the data of edge k + 1, the same
+       one-period relation as setup, yet keeps 50 ps of uncertainty while
+       setup takes 3% of the core period.
+     - minor
+     - No change. The requirements give 50 ps of hold uncertainty and 3% of
+       the period for setup, and a period shortened by jitter is not skew
+       at the pins. Each forwarded clock is placed 0.1 ns after the mean of
+       its data, near the middle of the window (specification, section
+       9.3).
+     - check-ddr-skew (every bus, corner and mode), sign-off output hold
+   * - F3
+     - MON_COUNTERS = 10 was chosen on logic cells, while the routed design
+       places 4 x 15,554 + 6,697 = 68,913 cells, 21% over the 57,000 of the
+       requirements.
+     - minor
+     - No change. The 57,000 cells and the per-level estimates compare with
+       cells at placement, before clock trees and hold repair (45,142 at
+       MON_COUNTERS = 10, the nearest value in range). The growth after
+       placement is clock buffers and the hold delay of the pin-referenced
+       inputs. The planned size is corrected to the measured figures
+       (specification, section 1.2).
+     - cell counts of each sign-off run (runs/)
 
 The reviews also made these lesser observations, which the plan already
 covered:

@@ -419,7 +419,8 @@ synthesis does not merge them into one register far from three of the links.
 The partition drives sync_req for both the synchronization request and the
 two-frame error report. sync_req falls 4 core cycles after the counter shows
 the slot value (interface specification, section 4.1). The request is held
-for at least 16 core cycles (8 frames) after its last cause. A lane that
+for at least 24 core cycles (12 frames) after its last cause, which covers
+the 9.5 frames that a transmitter may take to recognize a request. A lane that
 leaves CS_DATA in answer to the request is itself a cause, so the hold starts
 again. The DDR cluster
 combines sync_req with its copy of lmfc_valid and registers sync_n_N next to
@@ -698,14 +699,16 @@ reported on SYNC~ as the interface specification, section 4.4, gives. The
 optional errors that also have flags and counters are the configuration
 mismatch, the ILAS sequence error and the buffer overflow and underflow.
 
-Disparity and not-in-table errors come from the decoders, the unexpected
-control character from the position check of section 3.1, and the code group
-synchronization error from the CS_DATA error count. A code group
-synchronization error makes the link request synchronization, while the other
-required errors send an error report (when enabled) and leave the link
-running. The optional errors neither report nor resynchronize. A configuration
-mismatch or an overflow points to a setting or board fault that a
-resynchronization would not cure, and software reads the flags and decides.
+Disparity and not-in-table errors come from the decoders and count in
+CS_DATA only, the unexpected control character from the position check of
+section 3.1, and the code group synchronization error from the CS_DATA error
+count. A code group synchronization error makes the link request
+synchronization, while the other required errors send an error report (when
+enabled) and leave the link running. An ILAS sequence error returns its lane
+to CS_INIT, so the link requests synchronization as well. The other optional
+errors neither report nor resynchronize. A configuration mismatch or an
+overflow points to a setting or board fault that a resynchronization would
+not cure, and software reads the flags and decides.
 
 7 Resets
 ========
@@ -766,10 +769,10 @@ numbered from west to east. The budgets below apply in both functional modes.
 =============  =================================  ===============  ==================================================
 Interface      Top ports                          Edge             Budget
 =============  =================================  ===============  ==================================================
-PHY lanes      rx_clk_N, rx_data_N[19:0]          south, under     input 0.6 to 5.8 ns on rx_clk_N
-                                                  the partition
-Device clocks  dev_clk_a, dev_clk_b, sysref       southwest        sysref input 0.4 to 3.3 ns on core_clk
-                                                  corner
+PHY lanes      rx_clk_N, rx_data_N[19:0]          south, under     input 0.6 to 5.8 ns on rx_clk_N,
+                                                  the partition    from its pin
+Device clocks  dev_clk_a, dev_clk_b, sysref       southwest        sysref input 0.4 to 3.3 ns on core_clk,
+                                                  corner           from the device clock pin
 DDR output     out_data_N[31:0], out_clk_N        north, above     data to clock skew 1.0 ns at the pins, both edges
                                                   the link
 SYNC~          sync_n_N                           north            output 3.6 ns on core_clk
@@ -778,51 +781,49 @@ Reset, test    rst_n, test_mode, scan_clk,        west             section 9.4
                scan_en, scan_in, scan_out
 =============  =================================  ===============  ==================================================
 
-Sign-off counts each budget from the mean clock arrival at the registers of
-the level, and the registers on port paths lie within 300 ps of that mean.
-The budget of sysref is on core_clk, the clock that samples it, and not on
-the device clock, whose only registers are the multiplexer synchronizers. The
-partition ports are register-to-register paths on the balanced trees.
+Sign-off counts the budgets of rx_data_N and sysref from their clock pins,
+and every other budget from the mean clock arrival at the registers of the
+level, where the registers on port paths lie within 300 ps of that mean.
+The budget of sysref is on core_clk, the clock that samples it, counted from
+the device clock's pin, so the multiplexer's delay is part of the clock
+path. The partition ports are register-to-register paths on the balanced
+trees.
 
 9.2 Pin-Referenced Inputs
 -------------------------
 
-Counting from the mean arrival hides what happens at the pins, because the
-source changes its data relative to the clock at the pin and not at the
-registers. Two inputs need a further rule.
+The PHY launches rx_data_N on rx_clk_N and sysref on the device clock as
+each clock enters the block, so both budgets count from the clock pin.
 
 rx_data_N changes 0.6 to 5.8 ns after rx_clk_N at the pins, while the capture
 registers see rx_clk_N about 2 ns after the pin at the slow corner (they are
 balanced to the partition's lane registers) and about 0.8 ns after it at the
 fast corner. Each rx_data path therefore needs a delay of at least the rx_clk
 insertion at its capture register less 0.6 ns, plus the hold uncertainty, at
-every corner, so that the capture edge falls in the data eye. The upper limit
-set by setup (T - 5.8 ns less setup time and uncertainty, about 8 ns in mode
-A) leaves ample room. The flow's constraints give the lane words their
-budget from the rx_clk pin, so that hold repair inserts the delay, while the
-sign-off modes count the same budget from the mean arrival, as the
-specification's limits require.
+every corner. The upper limit set by setup (T - 5.8 ns less setup time and
+uncertainty, about 8 ns in mode A) leaves ample room. Hold repair inserts
+the delay. The flow asks for a minimum of 0.4 ns instead of 0.6 ns, so that
+repair on placement estimates leaves margin once the wires are extracted.
 
-sysref changes 0.4 to 3.3 ns after the device clock at the pin. It is
-sampled by ``u_sysref/sysref_sample`` (section 3.8), which sits at the
-southwest corner on the balanced tree (about 4.5 ns insertion at the slow
-corner and 1.8 ns at the fast corner). Referenced to the pin, such a register
-takes the edge in one core cycle at the slow corner and possibly in the next
-at the fast corner, which would break the fixed latency. A delay that fixes
-the pin timing fails the sign-off budget instead, because that budget counts
-the input from the mean arrival. A sample register at the root of the tree
-(about 1 ns after the pin at the slow corner) does not resolve it either: the
-pin timing then needs at least 0.65 ns of delay in front of it, and the
-sign-off budget puts the latest input at the mean arrival plus 3.3 ns plus
-that delay, about 8.4 ns, after the next root edge less the setup
-uncertainty (about 8.0 ns in mode A). The capture of sysref from its pin
-therefore stays open (design review case S2) until the budget's reference is
-settled with the PHY: either sysref is launched from the tree's mean arrival,
-or the budget is counted from the pin and the sample register moves to the
-root.
+sysref changes 0.4 to 3.3 ns after the device clock edge at its pin. It is
+sampled by ``u_sysref/sysref_sample`` (section 3.8), which stays on the
+balanced core tree with insertion L (about 4.8 ns at the slow corner and
+2 ns at the fast corner, multiplexer included). Its input is delayed by
+cells so that it arrives between L - 0.3 ns and L + 3.6 ns after the pin
+edge in mode A (L + 6.4 ns in mode B). The register then takes SYSREF on the
+same core edge at every corner, which keeps the latency fixed. The delay
+cells are inserted by hold repair and scale over the corners with the tree's
+buffers. The flow asks for a minimum of 0.3 ns instead of 0.4 ns, which puts
+the arrival near the middle of the window at the slow corner, and the fast
+corner, whose delay shrinks with the tree, keeps its own margin. A register at the
+root of the tree would sit about 3.8 ns before the mean arrival, outside the
+300 ps allowed for port registers, and would add about 4 ns to the core_clk
+skew and to the hold of its scan neighbours.
 
 The flat timing script checks both inputs from their clock pins at the slow
-and the fast corner.
+and the fast corner, and a netlist simulation with SDF delays checks that
+the multiframe counter takes the same phase for arrivals of 0.4 and 3.3 ns
+at both corners in both modes.
 
 9.3 DDR Output Window
 ---------------------
@@ -831,6 +832,12 @@ out_clk_N is a generated clock on its output port, and out_data_N is checked
 against that pin on both edges. Each clock edge follows its data change by one
 core period T, so a skew of 1.0 ns at the pins gives an output window of
 [-(T - 1.0), T - 1.0], that is 6.272 ns in mode A and 9.0 ns in mode B.
+The clock and its data leave core_clk registers one core period apart, so
+the setup uncertainty of out_clk_N is 3% of the core period (0.218 ns in
+mode A, 0.30 ns in mode B). Data minus clock at the pins must therefore lie
+between -0.95 ns (hold, 0.05 ns uncertainty) and +0.78 ns in mode A or
++0.70 ns in mode B (setup). The flow places each forwarded clock 0.1 ns after
+the mean of its data at the pins, near the middle of both windows.
 
 Static timing launches the data registers on each core edge, including the
 edge that also moves out_clk_N, which would give a hold slack of about -6.27
@@ -949,22 +956,22 @@ included, is 82.1%.
 The west column keeps about 100 registers and the clock trunk, after the
 AXI4-Lite slave and its registers moved to the north strip (estimate).
 
-The pins per edge are counted below.
+The pins per edge of the frozen outlines are counted below.
 
 ==============================  ==========================  ====  =============
 Edge                            Ports                       Pins  Length (um)
 ==============================  ==========================  ====  =============
-Top, north                      out_data_N, out_clk_N,      136   3,640
+Top, north                      out_data_N, out_clk_N,      136   3,196
                                 sync_n_N
-Top, south                      rx_clk_N, rx_data_N         168   3,640
-Top, west                       AXI4-Lite, aclk, aresetn,   144   1,455
+Top, south                      rx_clk_N, rx_data_N         168   3,196
+Top, west                       AXI4-Lite, aclk, aresetn,   144   1,278
                                 rst_n, test and scan
 Top, southwest corner           dev_clk_a, dev_clk_b,       3     --
                                 sysref
-Partition, north                core_clk, rst_n, register   127   870
+Partition, north                core_clk, rst_n, register   127   760
                                 bus, counter, frame_data,
                                 sync_req, test and scan
-Partition, south                rx_clk_0, rx_clk_1,         42    870
+Partition, south                rx_clk_0, rx_clk_1,         42    760
                                 rx_data_0, rx_data_1
 ==============================  ==========================  ====  =============
 
@@ -1149,8 +1156,35 @@ layout, the power grid and the static drop.
 RTL freeze is declared. The frozen outlines are the partition's 760 x
 1,035 um (section 10.2, 53.05% of its core filled by the synthesized RTL)
 and the die's 3,196 x 1,278 um (section 10.3, ratio 2.50:1), and the die
-area of each level stands as a goal in its sign-off configuration. A later
+area of each level stands as a goal in the specification's limits. A later
 RTL change needs a reason from a report, a review or a failing test.
+
+The RTL changes after the freeze are listed below with their reasons.
+
+==========================  =====================================================
+Change                      Reason
+==========================  =====================================================
+SYNC~ request held 12       A transmitter may take 5 frames and 9 octets (9.5
+frames after its last       frames) to recognize a request and may take a
+cause instead of 8          shorter pulse for an error report. The bench's
+(``jrx_link_sync``)         transmitter, made to wait 9.5 frames, missed the
+                            request of the short_request case with 8 frames.
+An ILAS sequence error      The JESD204B link-layer overview, section 3.4.2,
+returns the lane to         lets a receiver answer an ILAS error by requesting
+CS_INIT (``jrx_lane_rx``)   resynchronization, by reporting it, or by ignoring
+                            it. The link model showed that a lane that lost
+                            its /R/ otherwise runs a multiframe off until
+                            software writes LINK_CTRL.resync, so the lane now
+                            requests it. The error is still flagged and
+                            counted.
+Disparity and               The reference lists the required errors (section
+not-in-table errors count   5.2, Table 18) for the data stream and has the
+in CS_DATA only             receiver look only for /K/ until four have arrived
+(``jrx_cgs``)               (section 3.2). In CS_CHECK such a code group ends
+                            the check. A K28.7 in leftover user data after a
+                            request could otherwise lock a false comma in
+                            CS_INIT and add error counts in CS_CHECK.
+==========================  =====================================================
 
 The figures marked as estimates are those of the plan and the kit data.
 The first synthesis has given the cell counts of section 1.2, before

@@ -101,8 +101,15 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  200
 set cts_delay_buffer     sg13g2_buf_2
 set cts_long_delay       sg13g2_dlygate4sd3_1
-set cts_forward_offset   0.5
-set cts_west_lead        0.2
+set cts_forward_offset   0.1
+set pin_delay_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+set cts_west_lead        0.0
+# The partitions' registers spread from 0.33 ns before to 0.17 ns after
+# their mean, and the top's from 0.20 ns before to 0.34 ns after its own,
+# so the span over both is least with the top's mean 0.17 ns before the
+# partitions'. Balanced to the view's insertion, the top's mean came out
+# 0.16 ns after them (run top-6), so the H-tree aims 0.33 ns earlier.
+set cts_main_lead        0.33
 
 # The device clocks get a tree of their own too, for the synchronizers of
 # the glitch-free multiplexer that they clock directly.

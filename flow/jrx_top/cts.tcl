@@ -271,16 +271,12 @@ proc port_arrival {port_name clock} {
 }
 
 # Forwarded clocks. The window at the pins is [-(T - 1.0), T - 1.0], so the
-# clock edge may come at most 1.0 ns less the hold uncertainty after the
-# data (hold) and at least the setup uncertainty less 1.0 ns after it
-# (setup: 0.872 ns in mode A, 1.2 ns in mode B, that is -0.128 and +0.2 ns).
-# OCV on the unshared branches, with no credit where the clock is data,
-# takes about 0.3 ns from each side. Buffers go ahead of the out_clk
-# register's clock pin until the clock at its pin follows the mean of its
-# data pins by cts_forward_offset at the slow corner. With 0.25 ns (run
-# top-so-3) every link passed hold by 0.20 to 0.49 ns and missed mode B
-# setup by 0.01 to 0.23 ns, and the pins then stood 0.26 to 0.39 ns apart
-# in this estimate, so the middle of each link's window lies near 0.5 ns.
+# data may lead its clock edge by at most 1.0 ns less the setup uncertainty
+# (3% of the core period: 0.78 ns in mode A, 0.70 ns in mode B) and trail it
+# by at most 1.0 ns less the hold uncertainty (0.95 ns). The middle of that
+# window has the clock 0.09 to 0.13 ns after its data. Buffers go ahead of
+# the out_clk register's clock pin until the clock at its pin follows the
+# mean of its data pins by cts_forward_offset at the slow corner.
 sta::worst_slack_cmd max
 
 # The out_clk register also drives its divider, and its port buffer was the
@@ -350,32 +346,62 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
 set partition_pins [lmap partition [macro_instances] {string cat [$partition getName] /core_clk}]
 set insertion [view_insertion core_clk]
 
+# Takes out a cell that delay_pin put in, with its net
+proc undo_delay_pin {tag} {
+    set buffer [[block] findInst $tag]
+    set input [[$buffer findITerm A] getNet]
+    set output [[block] findNet ${tag}_net]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 # Partition pins. The four-leaf H-tree reaches the two middle partitions
-# about 0.27 ns before the outer ones, so buffers go ahead of each earlier
-# core_clk pin until it lies within 50 ps of the latest. They are placed
-# just north of the pin, in the strip above the partitions.
+# about 0.17 ns before the outer ones. One buf_2 ahead of such a pin added
+# 0.30 ns and left it 0.14 ns late (run top-so-5), and the partitions' own
+# skew leaves no room for that. Each earlier pin therefore gets the cell
+# of pin_delay_cells that brings it nearest the latest pin, or none. The
+# cell is placed just north of the pin, in the strip above the partitions.
 set pin_times [lmap pin $partition_pins {clock_latency $pin core_clk}]
 set latest [tcl::mathfunc::max {*}$pin_times]
 foreach pin $partition_pins before $pin_times {
     set partition [[block] findInst [file dirname $pin]]
     set pin_box [[$partition findITerm core_clk] getBBox]
-    set added 0
-    while {$latest - [clock_latency $pin core_clk] > 0.05 && $added < 8} {
-        set tag partition_pin_delay_[$partition getName]_$added
-        delay_pin $partition core_clk $cts_delay_buffer $tag
+    set tag partition_pin_delay_[$partition getName]_0
+    set best_cell ""
+    set best_error [expr {abs($latest - $before)}]
+    foreach cell $pin_delay_cells {
+        delay_pin $partition core_clk $cell $tag
         [[block] findInst $tag] setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [to_dbu 2.0]}]
-        incr added
+        estimate_parasitics -placement
+        set error [expr {abs($latest - [clock_latency $pin core_clk])}]
+        if {$error < $best_error} {
+            set best_cell $cell
+            set best_error $error
+        }
+        undo_delay_pin $tag
         estimate_parasitics -placement
     }
-    puts [format "%s: %.3f ns, %.3f ns with %d buffers (latest pin %.3f ns)" \
-        $pin $before [clock_latency $pin core_clk] $added $latest]
+    if {$best_cell ne ""} {
+        delay_pin $partition core_clk $best_cell $tag
+        [[block] findInst $tag] setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [to_dbu 2.0]}]
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %.3f ns, %.3f ns with '%s' (latest pin %.3f ns)" \
+        $pin $before [clock_latency $pin core_clk] $best_cell $latest]
 }
 
-# Where the partitions' registers come after the H-tree's, the H-tree
+# The H-tree aims cts_main_lead before the partitions' registers, as the
+# view's insertion gives them. Where it comes earlier than that, the H-tree
 # itself is delayed: its root loads move to a net of their own behind a
 # root buffer, and the chain goes ahead of that buffer.
 set partition_time [group_latency $partition_pins $insertion]
-if {$partition_time > [mean_latency $main_sinks core_clk]} {
+set main_target [expr {$partition_time - $cts_main_lead}]
+if {$main_target > [mean_latency $main_sinks core_clk]} {
     set main_net [odb::dbNet_create [block] core_clk_main]
     $main_net setSigType CLOCK
     set main_root [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_root_buffer] main_clock_root]
@@ -391,15 +417,15 @@ if {$partition_time > [mean_latency $main_sinks core_clk]} {
     $main_root setLocation $x $y
     $main_root setPlacementStatus PLACED
     estimate_parasitics -placement
-    delay_branch main_clock_root $main_sinks 0.0 $partition_time main_clock_delay
+    delay_branch main_clock_root $main_sinks 0.0 $main_target main_clock_delay
 } else {
     delay_branch partition_clock_root $partition_pins $insertion \
-        [mean_latency $main_sinks core_clk] partition_clock_delay
+        [expr {[mean_latency $main_sinks core_clk] + $cts_main_lead}] partition_clock_delay
 }
-# The west branch holds the sysref register, whose input hold counts from
-# the mean arrival and had no margin at the slow corner after extraction
-# (-0.169 ns). The branch aims 0.2 ns before the H-tree's mean, inside the
-# 0.3 ns allowed for port registers.
+# The west branch holds the sysref register. Its input is timed from the
+# device clock pin and delayed past the tree, so the branch aims at the
+# H-tree's mean less cts_west_lead, which is 0 now that the register needs
+# no lead.
 delay_branch west_clock_root $west_sinks 0.0 [expr {[mean_latency $main_sinks core_clk] - $cts_west_lead}] \
     west_clock_delay
 
