@@ -38,17 +38,21 @@ check-early: link-gpl
 # its verdict.
 
 SIGNOFF_SCRIPTS := check-clock-switch check-reset-x check-scan-shift check-flat-timing \
-                   check-clock-targets check-layout-targets check-resync
+                   check-clock-targets check-layout-targets check-resync check-ddr-skew \
+                   check-sysref-capture check-antenna-strict
 
 # The netlist checks take the routed netlists here, not the synthesized ones
 FINAL_NETLISTS := TOP_NETLIST=build/jrx_top/results/6_final.v LINK_NETLIST=build/jrx_link/results/6_final.v \
                   SCAN_STAGE=6_final
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_RECORD ?=
+
 signoff:
 	@failed=""; \
 	$(MAKE) link-final link-views top-final || failed="$$failed flow"; \
-	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) --out build/signoff/jrx_link || failed="$$failed jrx_link"; \
-	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) --out build/signoff/jrx_top || failed="$$failed jrx_top"; \
+	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out build/signoff/jrx_link || failed="$$failed jrx_link"; \
+	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out build/signoff/jrx_top || failed="$$failed jrx_top"; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) $$target $(FINAL_NETLISTS) || failed="$$failed $$target"; \
 	done; \

@@ -205,7 +205,9 @@ flow-clean-link:
 TOP_CONFIG  := flow/jrx_top/config.tcl $(CONFIG_OVERRIDE)
 TOP_RESULTS := $(TOP_DIR)/results
 TOP_STAMPS  := $(TOP_DIR)/stamps
-TOP_VIEWS   := $(LINK_VIEWS)/jrx_link.lef $(LINK_VIEWS)/jrx_link_slow.lib
+# The top's repair at the fast corner and its sign-off read every corner's
+# view of the partition
+TOP_VIEWS   := $(LINK_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(LINK_VIEWS)/jrx_link_$(corner).lib)
 
 # Sign-off reads every corner's view of the partition with the top's netlist
 top-synth:     $(TOP_RESULTS)/1_synth.v link-views
