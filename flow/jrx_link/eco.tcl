@@ -31,24 +31,5 @@ set eco_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc eco_before_repair {} {
     global eco_clock_slew eco_clock_sizes
-    set upsized {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-        set worst 0.0
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                continue
-            }
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst <= $eco_clock_slew || $driver eq "NULL"} continue
-        set size [lsearch -exact $eco_clock_sizes [[$driver getMaster] getName]]
-        if {$size < 0 || $size == [llength $eco_clock_sizes] - 1} continue
-        $driver swapMaster [[ord::get_db] findMaster [lindex $eco_clock_sizes [expr {$size + 1}]]]
-        lappend upsized [format "%s %.3f ns" [$driver getName] $worst]
-    }
-    set ::eco_note "Clock drivers upsized for slew: [llength $upsized] ([join $upsized {, }])"
+    set ::eco_note [upsize_clock_drivers $eco_clock_slew $eco_clock_sizes]
 }

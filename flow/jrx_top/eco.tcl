@@ -15,6 +15,14 @@ set eco_hold_margin  0.04
 set eco_slew_margin  10
 set eco_cap_margin   10
 
+# Clock pins near the slew limit. Three out_clk registers 1 mm apart share
+# one leaf net, and their clock pins read up to 160 ps at the typical
+# corner once routed (run top-7, limit 150 ps). The slow session gives each
+# clock net whose slowest sink passes eco_clock_slew the next buffer size
+# on its driver.
+set eco_clock_slew   0.19
+set eco_clock_sizes  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # No padding once the tree exists (see cts.tcl)
 set eco_padding      {0 0}
 
@@ -58,6 +66,9 @@ proc eco_before_repair {} {
     }]
     foreach object $kept_objects { $object setDoNotTouch 1 }
     set ::eco_note "Kept from repair: [llength $kept_objects] cells and nets of the DDR outputs"
+    if {$::env(CORNER) eq "slow"} {
+        append ::eco_note "\n" [upsize_clock_drivers $::eco_clock_slew $::eco_clock_sizes]
+    }
     puts $::eco_note
 }
 

@@ -6,6 +6,31 @@ source [file join [file dirname [info script]] flow.tcl]
 
 # Block hooks, replaced by the block's own file where it needs them
 proc eco_before_repair {} {}
+
+# Gives the driver of each clock net whose slowest sink passes limit (ns,
+# first corner) the next size of sizes, and returns a line for the record
+proc upsize_clock_drivers {limit sizes} {
+    set upsized {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set worst 0.0
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit || $driver eq "NULL"} continue
+        set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} continue
+        $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        lappend upsized [format "%s %.3f ns" [$driver getName] $worst]
+    }
+    return "Clock drivers upsized for slew: [llength $upsized] ([join $upsized {, }])"
+}
 proc eco_after_repair {} {}
 proc eco_before_placement {} {}
 
