@@ -104,12 +104,14 @@ set cts_long_delay       sg13g2_dlygate4sd3_1
 set cts_forward_offset   0.1
 set pin_delay_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
 set cts_west_lead        0.0
-# The partitions' registers spread from 0.33 ns before to 0.17 ns after
-# their mean, and the top's from 0.20 ns before to 0.34 ns after its own,
-# so the span over both is least with the top's mean 0.17 ns before the
-# partitions'. Balanced to the view's insertion, the top's mean came out
-# 0.16 ns after them (run top-6), so the H-tree aims 0.33 ns earlier.
-set cts_main_lead        0.33
+# The H-tree aims cts_main_lead before the partitions' registers. Balanced
+# to the view's insertion with no lead, the top's mean came 0.16 ns after
+# the partitions' and core_clk skew was 0.894 ns (run top-6). With 0.33 ns
+# the top's mean came 0.29 ns before them and skew was 0.688 ns, set by the
+# top's earliest register, but the DDR outputs, timed from the mean arrival
+# in shift, then changed 68 ps early at the fast corner (run top-7). At
+# 0.15 ns the partitions' own spread sets the skew, and shift keeps hold.
+set cts_main_lead        0.15
 
 # The device clocks get a tree of their own too, for the synchronizers of
 # the glitch-free multiplexer that they clock directly.
