@@ -19,7 +19,8 @@ set eco_cap_margin   10
 # one leaf net, and their clock pins read up to 160 ps at the typical
 # corner once routed (run top-7, limit 150 ps). The slow session gives each
 # clock net whose slowest sink passes eco_clock_slew the next buffer size
-# on its driver.
+# on its driver. Only register clock pins count, because the long branches
+# from the multiplexer drive buffers and their roots stay where they are.
 set eco_clock_slew   0.19
 set eco_clock_sizes  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -67,7 +68,7 @@ proc eco_before_repair {} {
     foreach object $kept_objects { $object setDoNotTouch 1 }
     set ::eco_note "Kept from repair: [llength $kept_objects] cells and nets of the DDR outputs"
     if {$::env(CORNER) eq "slow"} {
-        append ::eco_note "\n" [upsize_clock_drivers $::eco_clock_slew $::eco_clock_sizes]
+        append ::eco_note "\n" [upsize_clock_drivers $::eco_clock_slew $::eco_clock_sizes 1]
     }
     puts $::eco_note
 }

@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] flow.tcl]
 proc eco_before_repair {} {}
 
 # Gives the driver of each clock net whose slowest sink passes limit (ns,
-# first corner) the next size of sizes, and returns a line for the record
-proc upsize_clock_drivers {limit sizes} {
+# first corner) the next size of sizes, and returns a line for the record.
+# With registers_only set, only register clock pins count as sinks. Locked
+# and firm drivers keep their size.
+proc upsize_clock_drivers {limit sizes {registers_only 0}} {
     set upsized {}
     foreach net [[block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
@@ -20,10 +22,12 @@ proc upsize_clock_drivers {limit sizes} {
                 set driver [$iterm getInst]
                 continue
             }
+            if {$registers_only && ![[[$iterm getInst] getMaster] isSequential]} continue
             set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
         if {$worst <= $limit || $driver eq "NULL"} continue
+        if {[$driver getPlacementStatus] in {FIRM LOCKED}} continue
         set size [lsearch -exact $sizes [[$driver getMaster] getName]]
         if {$size < 0 || $size == [llength $sizes] - 1} continue
         $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
