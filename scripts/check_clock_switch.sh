@@ -145,4 +145,7 @@ result=$(grep '^clock switch: ' "$work/simulation.log" | tail -1)
 
 grep -E '^[0-9.]+ ns: ' "$work/simulation.log" | head -10
 echo "$result ($seconds s)"
+# The cells carry no SDF delays, only the 100 ps on flop outputs, so
+# duty-cycle distortion of the tree is left to sign-off's pulse-width check
+echo "check-clock-switch: simulated without SDF delays; duty-cycle distortion of the clock tree is covered by sign-off's pulse-width check"
 [[ $status -eq 0 && $result == "clock switch: PASS, "* ]] || exit 1
