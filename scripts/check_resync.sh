@@ -150,7 +150,7 @@ fi
 # every signal an edge, as the step from X does in a four-state simulator.
 start=$(date +%s)
 timeout "$build_limit" verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial-edge -DFUNCTIONAL --timescale 1ns/1ps --top-module "$bench_top" -Mdir "$work/obj" \
+    --x-initial-edge -DFUNCTIONAL --timescale 1ns/1ps --top-module "$bench_top" -Mdir "$work/obj" -Itb \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     "${bench_files[@]}" "$work/jrx_top.v" "$work/jrx_link.v" \
     "$work/cells.v" scripts/resync_clock_gate.v "${sram_models[@]}" \
