@@ -135,7 +135,8 @@
       "+test=delay_training",
       "+test=regmap",
       "+test=window",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -84,7 +84,8 @@
       "+test=delay_training",
       "+test=regmap",
       "+test=window",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -215,5 +215,5 @@ files = ["rtl/jrx_axi_slave.sv",
          "tb/jrx_ddr_checker.sv",
          "tb/jrx_tx_lane.sv",
          "tests/jrx_model_cases_tb.sv"]
-plusargs = ["+test=short_request", "+test=ilas_in_request", "+test=lost_r", "+test=lap",
-            "+test=window_edges", "+test=boundary", "+test=window_sweep"]
+plusargs = ["+test=short_request", "+test=ilas_in_request", "+test=lost_r", "+test=false_comma",
+            "+test=lap", "+test=window_edges", "+test=boundary", "+test=window_sweep"]

@@ -52,6 +52,7 @@
   localparam int INJECT_BURST        = 7;
   localparam int INJECT_SPREAD       = 8;
   localparam int INJECT_NO_R         = 9;
+  localparam int INJECT_FALSE_COMMA  = 11;
 
   localparam int CHECK_RUN  = 3;
   localparam int CHECK_DONE = 4;
@@ -242,6 +243,7 @@
   int          tx_align_chars [8];
   real         tx_sync_seen [8];
   real         tx_ilas_start [8];
+  int          tx_short_pulses [8];
   int          user_index [8];
   logic [15:0] user_sample [8];
   logic        user_corrupt [8];
@@ -290,6 +292,7 @@
       .align_chars     (tx_align_chars[lane]),
       .sync_seen_time  (tx_sync_seen[lane]),
       .ilas_start_time (tx_ilas_start[lane]),
+      .short_pulses    (tx_short_pulses[lane]),
       .user_index      (user_index[lane]),
       .user_sample     (user_sample[lane]),
       .user_corrupt    (user_corrupt[lane]),
@@ -473,6 +476,38 @@
   endfunction
 
   // ==========================================================================
+  // Monitor counters and faults
+  // ==========================================================================
+
+  typedef int counter_set_t [2][10];
+
+  task automatic read_counters(input int link, output counter_set_t counters);
+    logic [31:0] data;
+    for (int i = 0; i < 10; i++) begin
+      read_register(link_register(link, COUNT_LANE0 + 4 * i), data);
+      counters[0][i] = int'(data);
+      read_register(link_register(link, COUNT_LANE1 + 4 * i), data);
+      counters[1][i] = int'(data);
+    end
+  endtask
+
+  task automatic snapshot(input int link, output counter_set_t counters);
+    logic [31:0] data;
+    write_register(link_register(link, SNAPSHOT), 32'h1);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      read_register(link_register(link, SNAPSHOT), data);
+      if (data[0] == 1'b0) break;
+      if (attempt == 19) fail($sformatf("link %0d snapshot still in progress", link));
+    end
+    read_counters(link, counters);
+  endtask
+
+  task automatic inject(input int lane, input int kind);
+    inject_kind[lane] = kind;
+    inject_request[lane]++;
+  endtask
+
+  // ==========================================================================
   // DDR pin checkers
   // ==========================================================================
 
@@ -605,10 +640,11 @@
           if (!resync_allowed[link]) begin
             fail($sformatf("sync_n_%0d low for %0.1f ns with no resynchronization due", link, width));
           end
-          // lmfc_valid reaches the partition 2 core cycles after frame 0, and
-          // the request then lasts 8 frames and ends one cycle before sync_n
-          if (SYNC_FRAMING_CHECKS && counter_valid && t < t_zero + 19.0 * t_core - 0.01) begin
-            fail($sformatf("sync_n_%0d released %0.1f ns after the counter was aligned, less than 8 frames", link, t - t_zero));
+          // The request lasts 12 frames after lmfc_valid reaches the
+          // partition, so sync_n rises 27 core cycles after frame 0 at the
+          // earliest
+          if (SYNC_FRAMING_CHECKS && counter_valid && t < t_zero + 27.0 * t_core - 0.01) begin
+            fail($sformatf("sync_n_%0d released %0.1f ns after the counter was aligned, less than 12 frames", link, t - t_zero));
           end
           if (counter_valid) begin
             position = wrap(edge_of(t) - 2 * (32 * link_slot[link] + link_offset[link]), 512);
@@ -839,6 +875,13 @@
   endtask
 
   task automatic end_run();
+    // Every SYNC~ pulse too short for a request must be an error report
+    for (int lane = 0; lane < 8; lane++) begin
+      if (tx_short_pulses[lane] != reports_seen[lane / 2]) begin
+        fail($sformatf("transmitter %0d took %0d SYNC~ pulses for error reports, link %0d sent %0d", lane,
+                       tx_short_pulses[lane], lane / 2, reports_seen[lane / 2]));
+      end
+    end
     for (int link = 0; link < 4; link++) begin
       if (!vectors_mode[link] && !ignore_data[link] && check_state[link] != CHECK_RUN && counter_valid) begin
         fail($sformatf("link %0d not delivering data at the end of the run", link));

@@ -87,29 +87,6 @@ module jrx_tb;
   // Counters
   // ==========================================================================
 
-  typedef int counter_set_t [2][10];
-
-  task automatic read_counters(input int link, output counter_set_t counters);
-    logic [31:0] data;
-    for (int i = 0; i < 10; i++) begin
-      read_register(link_register(link, COUNT_LANE0 + 4 * i), data);
-      counters[0][i] = int'(data);
-      read_register(link_register(link, COUNT_LANE1 + 4 * i), data);
-      counters[1][i] = int'(data);
-    end
-  endtask
-
-  task automatic snapshot(input int link, output counter_set_t counters);
-    logic [31:0] data;
-    write_register(link_register(link, SNAPSHOT), 32'h1);
-    for (int attempt = 0; attempt < 20; attempt++) begin
-      read_register(link_register(link, SNAPSHOT), data);
-      if (data[0] == 1'b0) break;
-      if (attempt == 19) fail($sformatf("link %0d snapshot still in progress", link));
-    end
-    read_counters(link, counters);
-  endtask
-
   // Counter reads return the last snapshot however the live counters move
   task automatic expect_snapshot_held(input int link, input counter_set_t copied, input string what);
     counter_set_t again;
@@ -536,11 +513,6 @@ module jrx_tb;
   // ==========================================================================
   // Test: errors
   // ==========================================================================
-
-  task automatic inject(input int lane, input int kind);
-    inject_kind[lane] = kind;
-    inject_request[lane]++;
-  endtask
 
   task automatic expect_counters(input int link, input counter_set_t earlier, input int lane, input int index,
                                  input int increase, input string what);
@@ -1373,6 +1345,72 @@ module jrx_tb;
   endtask
 
   // ==========================================================================
+  // Test: monitor counters past the carry
+  // ==========================================================================
+
+  // Link 0 takes 32 configuration mismatches in a row, one per ILAS, while
+  // links 1 to 3 carry user data until each lane has counted more than
+  // 65,536 frames. Both halves of the split counters and the carry between
+  // them are then read back through snapshots.
+  task automatic test_counters();
+    counter_set_t first [4];
+    counter_set_t second [4];
+    int           frames_sent [4][2];
+    int           counted;
+    int           sent;
+    int           fewest;
+
+    power_on();
+    bring_up();
+    check_links_clean();
+    for (int link = 0; link < 4; link++) begin
+      write_register(link_register(link, COUNT_CLEAR), 32'h1);
+      snapshot(link, first[link]);
+      for (int lane = 0; lane < 2; lane++) frames_sent[link][lane] = tx_user_frames[2 * link + lane];
+    end
+
+    // one mismatch per ILAS, the next request once the configuration is checked
+    write_register(link_register(0, EXPECT_ID), expect_id_value(0) ^ 32'h0000_005A);
+    for (int i = 0; i < 32; i++) begin
+      restart(0);
+      write_register(link_register(0, LINK_CTRL), LINK_RESYNC);
+      wait_tx_cgs(0);
+      for (int cycle = 0; cycle < 1200 && sync_n[0] !== 1'b1; cycle++) @(posedge core_ref);
+      wait_core(2 * (32 + 40 + 16));
+    end
+    write_register(link_register(0, EXPECT_ID), expect_id_value(0));
+    restart(0);
+    write_register(link_register(0, LINK_CTRL), LINK_RESYNC);
+    wait_up(4'b0001);
+    snapshot(0, second[0]);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (second[0][lane][4] != 32) fail($sformatf("link 0 lane %0d counted %0d configuration mismatches in 32 ILAS", lane, second[0][lane][4]));
+    end
+    expect_register(link_register(0, LINK_ERRORS), 32'h0000_1010, 32'h0000_FFFF);
+    write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+
+    // user data on links 1 to 3 past 65,536 frames a lane
+    do begin
+      wait_core(2000);
+      fewest = 1 << 30;
+      for (int lane = 2; lane < 8; lane++) begin
+        if (tx_user_frames[lane] - frames_sent[lane / 2][lane % 2] < fewest) fewest = tx_user_frames[lane] - frames_sent[lane / 2][lane % 2];
+      end
+    end while (fewest < 65_800);
+    for (int link = 1; link < 4; link++) begin
+      snapshot(link, second[link]);
+      for (int lane = 0; lane < 2; lane++) begin
+        counted = second[link][lane][7] - first[link][lane][7];
+        sent = tx_user_frames[2 * link + lane] - frames_sent[link][lane];
+        if (counted < 65_536 || counted - sent > 40 || sent - counted > 40) begin
+          fail($sformatf("link %0d lane %0d counted %0d user frames, the transmitter sent about %0d", link, lane, counted, sent));
+        end
+      end
+    end
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
   // Test: model vectors
   // ==========================================================================
 
@@ -1418,6 +1456,7 @@ module jrx_tb;
       "resync_b":    watchdog_ns = 1.1e6;
       "resets":      watchdog_ns = 6.0e5;
       "window":      watchdog_ns = 6.0e5;
+      "counters":    watchdog_ns = 3.0e6;
       "errors":      watchdog_ns = 1.0e6;
       default:       watchdog_ns = 3.0e5;
     endcase
@@ -1434,6 +1473,7 @@ module jrx_tb;
       "regmap":         test_regmap();
       "window":         test_window();
       "vectors":        test_vectors();
+      "counters":       test_counters();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -32,6 +32,7 @@ module jrx_tx_lane #(
   output int          align_chars,
   output real         sync_seen_time,
   output real         ilas_start_time,
+  output int          short_pulses,
 
   output int          user_index,
   output logic [15:0] user_sample,
@@ -57,6 +58,7 @@ module jrx_tx_lane #(
   localparam int INJECT_SPREAD     = 8;
   localparam int INJECT_NO_R       = 9;
   localparam int INJECT_SECOND     = 10;
+  localparam int INJECT_FALSE_COMMA = 11;
 
   localparam logic [7:0] K28_0 = 8'h1C;
   localparam logic [7:0] K28_3 = 8'h7C;
@@ -75,6 +77,11 @@ module jrx_tx_lane #(
 
   // K28.5 in octet 0 of this many frames in a row
   localparam int BURST_FRAMES = 16;
+
+  // SYNC~ is sampled once per octet, on both edges of the frame clock. A low
+  // run of 19 octets (5 frames and 9 octets) is a synchronization request,
+  // and a shorter one is an error report.
+  localparam int REQUEST_OCTETS = 19;
 
   // ==========================================================================
   // 8b/10b encoder
@@ -270,7 +277,7 @@ module jrx_tx_lane #(
   int          multiframes;
   int          ilas_frame;
   int          frame_number;
-  int          sync_low_run;
+  int          sync_low_octets;
   logic        seen_high;
   int          write_index;
   int          delay_applied;
@@ -286,6 +293,7 @@ module jrx_tx_lane #(
   int          repeat_kind;
   logic        ilas_fault;
   logic        ilas_no_r;
+  logic        false_comma;
   logic        cgs_started;
   logic        file_loaded;
   logic        started;
@@ -300,7 +308,7 @@ module jrx_tx_lane #(
     multiframes = 0;
     ilas_frame = 0;
     frame_number = 0;
-    sync_low_run = 0;
+    sync_low_octets = 0;
     seen_high = 1'b0;
     write_index = 0;
     delay_applied = 0;
@@ -314,6 +322,7 @@ module jrx_tx_lane #(
     repeat_kind = 0;
     ilas_fault = 1'b0;
     ilas_no_r = 1'b0;
+    false_comma = 1'b0;
     cgs_started = 1'b0;
     file_loaded = 1'b0;
     started = 1'b0;
@@ -324,6 +333,7 @@ module jrx_tx_lane #(
     inject_frame = -1;
     sync_seen_time = -1.0;
     ilas_start_time = -1.0;
+    short_pulses = 0;
     play_words = 0;
     user_index = 0;
     user_sample = '0;
@@ -398,6 +408,15 @@ module jrx_tx_lane #(
     disparity = coded[10];
   endtask
 
+  task automatic sample_sync();
+    if (sync_n === 1'b0) begin
+      sync_low_octets++;
+    end else begin
+      if (sync_low_octets > 0 && sync_low_octets < REQUEST_OCTETS) short_pulses++;
+      sync_low_octets = 0;
+    end
+  endtask
+
   always @(posedge rx_clk) begin
     logic [30:0] scrambled;
     logic [15:0] sample;
@@ -426,6 +445,7 @@ module jrx_tx_lane #(
       case (inject_kind)
         INJECT_ILAS_ORDER: ilas_fault = 1'b1;
         INJECT_NO_R:       ilas_no_r = 1'b1;
+        INJECT_FALSE_COMMA: false_comma = 1'b1;
         INJECT_SPACED: begin
           spaced_index = 0;
           spaced_frame = 0;
@@ -515,7 +535,13 @@ module jrx_tx_lane #(
         end
 
         // engineered octets: /F/ and /A/ in every run, D3.0 for a disparity error
-        if (inject_pending == INJECT_DISPARITY) begin
+        if (false_comma && sync_low_octets > 0) begin
+          // Each leftover frame after a request carries D20.1 and K28.7 in
+          // RD-, and the end of K28.7 with the start of D20.1 reads as a K28.5
+          // five bits late. D0.1 takes the running disparity from RD+ to RD-.
+          sample[15:8] = data_for(scrambler, disparity ? 8'h20 : 8'h34);
+          sample[7:0] = data_for(advance(scrambler, sample[15:8]), 8'hFC);
+        end else if (inject_pending == INJECT_DISPARITY) begin
           sample[15:8] = data_for(scrambler, 8'h03);
         end else if (force_align && inject_pending == 0 && inject_countdown == 0) begin
           if (lmfc == 31 && multiframes % 3 == 0) begin
@@ -621,14 +647,11 @@ module jrx_tx_lane #(
     write_index = (write_index + 1) % LINE_DEPTH;
 
     // SYNC~ sampled for the next frame
-    if (!sync_n) begin
-      sync_low_run++;
-    end else begin
-      sync_low_run = 0;
-    end
-    if (sync_low_run >= 5) begin
+    sample_sync();
+    if (sync_low_octets >= REQUEST_OCTETS) begin
       if (state != STATE_CGS) begin
         cgs_started = 1'b0;
+        false_comma = 1'b0;
         if (playback) disparity = 1'b0;
       end
       state = STATE_CGS;
@@ -641,6 +664,9 @@ module jrx_tx_lane #(
   end
 
   // Data change half a lane period after the capture edge
-  always @(negedge rx_clk) rx_data <= next_output;
+  always @(negedge rx_clk) begin
+    rx_data <= next_output;
+    sample_sync();
+  end
 
 endmodule

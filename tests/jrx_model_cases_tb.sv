@@ -19,13 +19,10 @@ module jrx_model_cases_tb;
   // Constants of the cases
   // ==========================================================================
 
-  // LINK_ERRORS and LINK_STATUS bits of one lane
-  localparam int NOT_IN_TABLE  = 1;
-  localparam int OVERFLOW      = 5;
-  localparam int UNDERFLOW     = 6;
-  localparam int ILAS_SEQUENCE = 7;
-  localparam int ILAS_DONE     = 2;
-  localparam int STARTED       = 4;
+  // LINK_ERRORS bits of one lane
+  localparam int NOT_IN_TABLE       = 1;
+  localparam int UNEXPECTED_CONTROL = 2;
+  localparam int ILAS_SEQUENCE      = 7;
 
   // Frames from the transmitter's word to the buffer's write port: the top's
   // capture register and the five stages of the lane receiver (specification,
@@ -89,14 +86,23 @@ module jrx_model_cases_tb;
   // Line faults on lanes 0 and 1
   // ==========================================================================
 
-  // The next r_faults_left /R/ code groups of a lane are replaced by a group
-  // that is not in the code table and leaves the running disparity alone.
+  // The first /R/ of each of the next r_faults_left ILAS on a lane is
+  // replaced by a group that is not in the code table and leaves the running
+  // disparity alone. The /A/ that ends the first multiframe of each of the
+  // next a_faults_left ILAS becomes K28.2 of the same column, which ends in
+  // the same running disparity.
   int r_faults_left [2];
   int r_faults_done [2];
+  int a_faults_left [2];
+  int a_faults_done [2];
+  int words_after_k [2];
 
   initial begin
     r_faults_left = '{0, 0};
     r_faults_done = '{0, 0};
+    a_faults_left = '{0, 0};
+    a_faults_done = '{0, 0};
+    words_after_k = '{0, 0};
   end
 
   function automatic logic [9:0] line_order(input logic [5:0] c6, input logic [3:0] c4);
@@ -107,21 +113,42 @@ module jrx_model_cases_tb;
   endfunction
 
   // Bit offset 0 keeps octet 0 in bits 9:0 of every word, where the line
-  // faults look for /R/.
+  // faults look for /R/, and octet 1 in bits 19:10, where they look for /A/.
   logic [19:0] line_word [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_line_fault
     always @(tx_word[lane]) begin
       logic [19:0] word;
       word = tx_word[lane];
-      if (r_faults_left[lane] > 0 && word[9:0] == line_order(6'b001111, 4'b0100)) begin
-        word[9:0] = line_order(6'b111100, 4'b0100);
-        r_faults_left[lane]--;
-        r_faults_done[lane]++;
-      end else if (r_faults_left[lane] > 0 && word[9:0] == line_order(6'b110000, 4'b1011)) begin
-        word[9:0] = line_order(6'b000011, 4'b1011);
-        r_faults_left[lane]--;
-        r_faults_done[lane]++;
+
+      // Each ILAS word differs from the one before, so word changes count frames
+      if (word[19:10] == line_order(6'b001111, 4'b1010) || word[19:10] == line_order(6'b110000, 4'b0101)) begin
+        words_after_k[lane] = 0;
+      end else begin
+        words_after_k[lane]++;
+      end
+
+      if (r_faults_left[lane] > 0 && words_after_k[lane] == 1) begin
+        if (word[9:0] == line_order(6'b001111, 4'b0100)) begin
+          word[9:0] = line_order(6'b111100, 4'b0100);
+          r_faults_left[lane]--;
+          r_faults_done[lane]++;
+        end else if (word[9:0] == line_order(6'b110000, 4'b1011)) begin
+          word[9:0] = line_order(6'b000011, 4'b1011);
+          r_faults_left[lane]--;
+          r_faults_done[lane]++;
+        end
+      end
+      if (a_faults_left[lane] > 0 && words_after_k[lane] == 32) begin
+        if (word[19:10] == line_order(6'b001111, 4'b0011)) begin
+          word[19:10] = line_order(6'b001111, 4'b0101);
+          a_faults_left[lane]--;
+          a_faults_done[lane]++;
+        end else if (word[19:10] == line_order(6'b110000, 4'b1100)) begin
+          word[19:10] = line_order(6'b110000, 4'b1010);
+          a_faults_left[lane]--;
+          a_faults_done[lane]++;
+        end
       end
       line_word[lane] = word;
     end
@@ -212,7 +239,7 @@ module jrx_model_cases_tb;
   // ==========================================================================
 
   // A request whose cause ends just before the slot must still hold SYNC~
-  // low for 8 frames, or the transmitter takes it for an error report.
+  // low for 12 frames, or the transmitter takes it for an error report.
   task automatic test_short_request();
     real latency_ns;
     int  deassertion;
@@ -234,8 +261,8 @@ module jrx_model_cases_tb;
     if (lead < 2 || lead > 14) fail($sformatf("resync request %0d core cycles before the slot, not 2 to 14", lead));
     wait_up(4'b0001, 3000);
 
-    // Counter re-arm with the slot 2 frames after the counter's frame 0
-    set_sync_config(0, 0, 2);
+    // Counter re-arm with the slot 9 frames after the counter's frame 0
+    set_sync_config(0, 0, 9);
     for (int link = 0; link < 4; link++) restart(link);
     write_register(SYSREF_CTRL, 32'h1);
     counter_valid = 1'b0;
@@ -246,9 +273,10 @@ module jrx_model_cases_tb;
     wait_sync(0, 1'b1, 1200, "request after the counter re-arm");
     rise_edge = edge_of(last_rise[0]);
     $display("NOTE sync_n_0 rises %0d core edges after the counter's frame 0", rise_edge);
-    // The counter is valid at the partition 2 edges before frame 0 at the
-    // earliest, and the request lasts 16 core cycles after that.
-    if (rise_edge < 14) fail($sformatf("sync_n_0 rose %0d core edges after the counter's frame 0, before 8 frames of valid counter", rise_edge));
+    // The request lasts 12 frames after the counter turns valid, so the first
+    // deassertion can come 27 core edges after its frame 0 (offset 11). The
+    // one at offset 9, 23 edges after frame 0, must be let pass.
+    if (rise_edge < 27) fail($sformatf("sync_n_0 rose %0d core edges after the counter's frame 0, before 12 frames of valid counter", rise_edge));
     wait_up(4'hF);
     check_links_clean();
   endtask
@@ -313,61 +341,97 @@ module jrx_model_cases_tb;
   endtask
 
   // ==========================================================================
-  // Case: /R/ lost
+  // Case: ILAS sequence errors
   // ==========================================================================
 
-  // The first octet in the code table that is not K28.5 starts the ILAS, and
-  // a missing /R/ is an ILAS sequence error. A lane that waited for /R/ would
-  // write one multiframe late, which at these lane delays is past the upper
-  // end of the window.
-  task automatic lost_r_trial(input int count);
-    logic [31:0] status;
-    logic [31:0] errors;
-    int          reports_before;
-    int          epoch_before;
+  localparam int FAULT_R = 0;
+  localparam int FAULT_A = 1;
 
-    ignore_data[0] = 1'b1;
-    report_allowed[0] = 1'b1;
-    reports_before = reports_seen[0];
-    epoch_before = tx_epoch[0];
-    r_faults_done[0] = 0;
-    r_faults_left[0] = count;
-    restart(0);
-    write_register(link_register(0, LINK_CTRL), LINK_RESYNC);
-    wait_sync(0, 1'b0, 200, "resync request");
-    write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
-
-    // user data at the partition output
-    for (int cycle = 0; cycle < 4000 && !(tx_epoch[0] > epoch_before); cycle++) @(posedge core_ref);
-    for (int attempt = 0; attempt < 60; attempt++) begin
-      wait_core(50);
-      read_register(link_register(0, LINK_STATUS), status);
-      if (status[16]) break;
+  // Waits for a synchronization request, skipping error reports
+  task automatic wait_request(input int link, input int timeout_cycles, input string what, output bit found);
+    found = 1'b1;
+    for (int cycle = 0; cycle < timeout_cycles; cycle++) begin
+      if (sync_n[link] === 1'b0) begin
+        wait_core(8);
+        if (sync_n[link] === 1'b0) return;
+      end
+      @(posedge core_ref);
     end
-    wait_core(100);
-    read_register(link_register(0, LINK_STATUS), status);
-    read_register(link_register(0, LINK_ERRORS), errors);
-    $display("NOTE %0d of %0d /R/ lost on lane 0: LINK_STATUS 0x%08h, LINK_ERRORS 0x%04h, %0d error reports",
-             r_faults_done[0], count, status, errors[15:0], reports_seen[0] - reports_before);
+    found = 1'b0;
+    fail($sformatf("%s: no request on sync_n_%0d within %0d core cycles", what, link, timeout_cycles));
+  endtask
 
-    if (r_faults_done[0] != count) fail($sformatf("%0d of %0d /R/ replaced on the line", r_faults_done[0], count));
-    if (!status[16]) fail($sformatf("%0d /R/ lost: link 0 has no user data (LINK_STATUS 0x%08h)", count, status));
-    if (!status[ILAS_DONE] || !status[STARTED]) fail($sformatf("%0d /R/ lost: lane 0 ILAS not done or not written (LINK_STATUS 0x%08h)", count, status));
-    if (!errors[NOT_IN_TABLE] || !errors[ILAS_SEQUENCE]) fail($sformatf("%0d /R/ lost: lane 0 flags 0x%02h, no not-in-table or no ILAS sequence error", count, errors[7:0]));
-    if (errors[OVERFLOW] || errors[UNDERFLOW]) fail($sformatf("%0d /R/ lost: lane 0 left the window (flags 0x%02h)", count, errors[7:0]));
-    if (errors[15:8] != 8'h00) fail($sformatf("%0d /R/ lost on lane 0: lane 1 flags 0x%02h", count, errors[15:8]));
-    if (reports_seen[0] == reports_before) fail($sformatf("%0d /R/ lost: no error report", count));
+  // A lost /R/ moves the frame boundary by one octet and a broken /A/ is a
+  // misplaced control character. Either is an ILAS sequence error, after
+  // which the lane returns to CS_INIT and the link requests synchronization
+  // without software. Each of the count ILAS that follow loses its first
+  // /R/ or /A/, and the next one brings the link up with correct samples.
+  task automatic ilas_fault_trial(input int lane, input int kind, input int count);
+    counter_set_t earlier;
+    counter_set_t after;
+    logic [31:0]  errors;
+    logic [15:0]  expected;
+    int           increase [2][10];
+    int           done;
+    real          width;
+    bit           found;
+    string        fault;
+    string        what;
 
-    // a resynchronization brings the lane back
-    r_faults_left[0] = 0;
+    fault = (kind == FAULT_R) ? "/R/ lost" : "/A/ replaced by K28.2";
+    what = $sformatf("%0d %s on lane %0d", count, fault, lane);
+    foreach (increase[row, i]) increase[row][i] = 0;
+    increase[lane][5] = count;
+    if (kind == FAULT_R) begin
+      increase[lane][NOT_IN_TABLE] = count;
+      expected = 16'((1 << NOT_IN_TABLE) | (1 << ILAS_SEQUENCE)) << (8 * lane);
+    end else begin
+      increase[lane][UNEXPECTED_CONTROL] = count;
+      expected = 16'((1 << UNEXPECTED_CONTROL) | (1 << ILAS_SEQUENCE)) << (8 * lane);
+    end
+
+    ignore_data[0] = 1'b0;
+    report_allowed[0] = 1'b1;
+    snapshot(0, earlier);
     restart(0);
     write_register(link_register(0, LINK_CTRL), LINK_RESYNC);
-    wait_sync(0, 1'b0, 200, "recovery request");
-    wait_core(40);
-    ignore_data[0] = 1'b0;
-    report_allowed[0] = 1'b0;
+    wait_sync(0, 1'b0, 200, what);
+    wait_tx_cgs(0);
     write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+    r_faults_done[lane] = 0;
+    a_faults_done[lane] = 0;
+    if (kind == FAULT_R) r_faults_left[lane] = count;
+    else a_faults_left[lane] = count;
+
+    for (int attempt = 0; attempt < count; attempt++) begin
+      wait_sync(0, 1'b1, 1500, $sformatf("%s, deassertion %0d", what, attempt));
+      wait_request(0, 400, $sformatf("%s, request after ILAS %0d", what, attempt), found);
+      if (!found) break;
+      wait_sync(0, 1'b1, 1500, $sformatf("%s, end of request %0d", what, attempt));
+      width = (last_rise[0] - last_fall[0]) / t_core;
+      $display("NOTE %s: request %0d by the link, sync_n_0 low for %0.1f core cycles", what, attempt, width);
+      if (width < 24.0) fail($sformatf("%s: request %0d lasted %0.1f core cycles, less than 12 frames", what, attempt, width));
+    end
     wait_up(4'b0001, 3000);
+    wait_core(200);
+
+    done = (kind == FAULT_R) ? r_faults_done[lane] : a_faults_done[lane];
+    if (done != count) fail($sformatf("%s: %0d faults made on the line", what, done));
+    read_register(link_register(0, LINK_ERRORS), errors);
+    $display("NOTE %s: LINK_ERRORS 0x%04h after the link came back", what, errors[15:0]);
+    if (errors[15:0] !== expected) fail($sformatf("%s: LINK_ERRORS 0x%04h, expected 0x%04h", what, errors[15:0], expected));
+    expect_register(link_register(0, LINK_STATUS), LINK_UP_STATUS);
+    snapshot(0, after);
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < 6; i++) begin
+        if (after[l][i] != earlier[l][i] + increase[l][i]) begin
+          fail($sformatf("%s: lane %0d counter %0d rose by %0d, expected %0d", what, l, i, after[l][i] - earlier[l][i],
+                         increase[l][i]));
+        end
+      end
+    end
+    write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+    report_allowed[0] = 1'b0;
     check_links_clean(4'b0001);
   endtask
 
@@ -377,8 +441,43 @@ module jrx_model_cases_tb;
     power_on();
     bring_up();
     check_links_clean();
-    lost_r_trial(1);
-    lost_r_trial(4);
+    ilas_fault_trial(0, FAULT_R, 1);
+    ilas_fault_trial(0, FAULT_R, 4);
+    ilas_fault_trial(1, FAULT_A, 1);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
+  // Case: false comma in leftover user data
+  // ==========================================================================
+
+  // After a request both transmitters send D20.1 and K28.7 until they take
+  // it. A lane back in CS_INIT locks on the false comma, sees a false K28.5
+  // and then a code group that is not in the table. Only CS_DATA counts such
+  // errors, and the lanes must still synchronize on the real /K/.
+  task automatic test_false_comma();
+    counter_set_t earlier;
+    counter_set_t after;
+
+    power_on();
+    bring_up();
+    check_links_clean();
+    snapshot(0, earlier);
+    inject(0, INJECT_FALSE_COMMA);
+    inject(1, INJECT_FALSE_COMMA);
+    restart(0);
+    write_register(link_register(0, LINK_CTRL), LINK_RESYNC);
+    wait_up(4'b0001, 3000);
+    wait_core(200);
+    snapshot(0, after);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 6; i++) begin
+        if (after[lane][i] != earlier[lane][i]) begin
+          fail($sformatf("false comma after a request: lane %0d counter %0d rose by %0d", lane, i,
+                         after[lane][i] - earlier[lane][i]));
+        end
+      end
+    end
     check_links_clean();
   endtask
 
@@ -859,6 +958,7 @@ module jrx_model_cases_tb;
       "short_request":   test_short_request();
       "ilas_in_request": test_ilas_in_request();
       "lost_r":          test_lost_r();
+      "false_comma":     test_false_comma();
       "lap":             test_lap();
       "window_edges":    test_window_edges();
       "window_sweep":    test_window_sweep();
