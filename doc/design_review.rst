@@ -260,12 +260,13 @@ The known weaknesses of the RTL as built are listed below with their status.
      - Covered by
    * - W1
      - After a resynchronization request a K28.7 in leftover user data can
-       form a false comma. The lane may lock on it in CS_INIT and then count
-       the following octets as disparity or not-in-table errors in CS_CHECK,
-       as the interface specification, section 4.4, counts them in any state
-       after CS_INIT.
-     - counting only in CS_DATA would avoid it, not decided
-     - none
+       form a false comma. The lane could lock on it in CS_INIT and then
+       count the following octets as disparity or not-in-table errors in
+       CS_CHECK.
+     - fixed: errors count in CS_DATA only, and a code group other than
+       /K/ in CS_CHECK just ends the check (specification, section 14). The
+       frozen RTL counted 7 not-in-table errors a lane in the new case.
+     - model_cases run false_comma
    * - W2
      - The clock multiplexer had no watchdog. A switch away from a dev_clk_b
        that stopped while it drove core_clk completed only when the clock ran
@@ -326,20 +327,24 @@ The known weaknesses of the RTL as built are listed below with their status.
      - timing of the placed partition
    * - W9
      - The link model decided that an ILAS sequence error requests
-       resynchronization. The design does not: the error is flagged and
-       counted as an optional error (specification, section 6), and the lane
-       takes its frame boundary from the first octet that is not K28.5. After
-       a lost /R/ the link stays up with its error flags set until software
-       writes LINK_CTRL.resync.
-     - open, the model and the design disagree; the model has not been run
-       with that rule off
-     - model_cases run lost_r (boundary and flags only)
+       resynchronization, while the design only flagged and counted it, and
+       after a lost /R/ the link stayed a multiframe off until software
+       wrote LINK_CTRL.resync.
+     - fixed: the JESD204B link-layer overview, section 3.4.2, lets the
+       receiver request resynchronization on an ILAS error, and the lane now
+       returns to CS_INIT, so the link requests it. The error is still
+       flagged and counted.
+     - model_cases run lost_r (one and four lost /R/, and /A/ replaced by
+       K28.2), errors
    * - W10
-     - A link's request holds SYNC~ low for 8 frames, shorter than the 9.5
-       frames (5 frames and 9 octets) that a transmitter may take to
-       recognize a request. The link recovers because its lanes return to
-       CS_INIT and the hold restarts, but a transmitter that takes longer
-       than 8 frames sees a short pulse first.
-     - open
-     - model_cases run short_request (with a transmitter that recognizes a
-       request after 5 frames)
+     - A link's request held SYNC~ low for 8 frames after its last cause,
+       shorter than the 9.5 frames (5 frames and 9 octets) that a
+       transmitter may take to recognize a request. In the runs of the
+       frozen RTL no request was shorter than 31 frames at a transmitter,
+       because each lane's return to CS_INIT restarts the hold, and the 8
+       frames showed only as the hold after the counter turns valid.
+     - fixed: the request is held 12 frames. The bench's transmitter takes
+       a request after 5 frames and 9 octets, and every shorter pulse must
+       be an error report.
+     - model_cases run short_request, the short-pulse count at the end of
+       every run

@@ -343,8 +343,8 @@ The required errors of reference section 5.2 are detected on every lane.
 ===========================  =============================  ================================================
 Error                        Detected                       Action
 ===========================  =============================  ================================================
-Disparity                    any state after CS_INIT        flag, count, SYNC~ error report (if enabled)
-Not-in-table                 any state after CS_INIT        flag, count, SYNC~ error report (if enabled)
+Disparity                    CS_DATA                        flag, count, SYNC~ error report (if enabled)
+Not-in-table                 CS_DATA                        flag, count, SYNC~ error report (if enabled)
 Unexpected control           ILAS and user data             flag, count, SYNC~ error report (if enabled)
 Code group synchronization   CS_DATA returns to CS_INIT     flag, count, resynchronization of the link
 ===========================  =============================  ================================================

@@ -1166,9 +1166,13 @@ Change                      Reason
 ==========================  =====================================================
 SYNC~ request held 12       A transmitter may take 5 frames and 9 octets (9.5
 frames after its last       frames) to recognize a request and may take a
-cause instead of 8          shorter pulse for an error report. The bench's
-(``jrx_link_sync``)         transmitter, made to wait 9.5 frames, missed the
-                            request of the short_request case with 8 frames.
+cause instead of 8          shorter pulse for an error report. In the runs of
+(``jrx_link_sync``)         the frozen RTL no request was shorter than 31
+                            frames at a transmitter, because each lane's
+                            return to CS_INIT restarts the hold. The 8 frames
+                            showed only as the hold after the counter turns
+                            valid, which the short_request case checks at 12
+                            frames.
 An ILAS sequence error      The JESD204B link-layer overview, section 3.4.2,
 returns the lane to         lets a receiver answer an ILAS error by requesting
 CS_INIT (``jrx_lane_rx``)   resynchronization, by reporting it, or by ignoring
