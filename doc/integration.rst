@@ -15,9 +15,8 @@ with its forwarded clock, to the FPGA. The ports and registers are specified
 in the interface specification, and the reasons behind the figures below
 are given in the specification.
 
-Figures marked *current build* come from the layouts of runs link-so-10 and
-top-so-5 and are not final. Section 9 lists the figures that the release run
-fills in.
+The figures of this datasheet come from the release run (runs/release.rst)
+unless a run is named.
 
 1 Views
 =======
@@ -211,8 +210,8 @@ scan_clk     25 MHz         scan shift only
 core_clk is made inside the block by the glitch-free multiplexer from
 dev_clk_a or dev_clk_b, and from scan_clk while test_mode is high. Its tree
 starts at the southwest corner and reaches every core_clk register of the
-block about 4.8 ns after the device clock pin at the slow corner (current
-build, check-clock-targets on the layouts of run top-so-4). The lane clocks
+block at most 4.24 ns after the device clock pin at the slow corner, with
+0.74 ns of skew (check-clock-targets). The lane clocks
 must be frequency-locked and not merely close, because a frequency offset
 walks the write address against the read address until the lane leaves the
 release window.
@@ -304,9 +303,7 @@ changes 0.4 to 3.3 ns after the device clock edge at its pin. Its sample
 register ``u_sysref/sysref_sample`` stays on the balanced core tree, and its
 input is delayed by cells that scale over the corners with the tree, so
 that the register takes SYSREF on the same core edge at every corner and
-the latency stays fixed. The layouts of the current build predate these
-delay cells, and the capture phase of the release run is an open item
-(section 9). An edge is a sample of 1 after a sample of 0, the
+the latency stays fixed (section 9). An edge is a sample of 1 after a sample of 0, the
 high time must be at least two core cycles, and a periodic SYSREF must
 have a period of a whole number of multiframes (64 core cycles, 465.4 ns in
 mode A and 640 ns in mode B).
@@ -316,8 +313,9 @@ mode A and 640 ns in mode B).
 
 The views' setup and hold arcs leave out the 5% on-chip variation of the
 block's own clock and data paths, and a clock-to-output arc holds only the
-latest delay. The differences against the flat netlist of the current build
-with sign-off's derates (run abstract-1) are listed below. A chip that
+latest delay. The differences against the flat netlist with sign-off's
+derates, measured on the layouts of runs link-so-10 and top-so-5 (run
+abstract-1), are listed below. A chip that
 times the block's pins from the views must add them, or time the pin
 interface on the netlist with its parasitics.
 
@@ -390,7 +388,7 @@ are those of the interface specification, section 7.2.
 The block runs from 1.2 V on VDD and VSS. Its supply pins are the TopMetal2
 straps, which run east to west across the whole die and must be joined by
 the chip's core ring at both ends, on the east and the west edge. In the
-current build each net has 21 straps, 6 um wide, every 60 um (VSS at
+release build each net has 21 straps, 6 um wide, every 60 um (VSS at
 y = 28.34 + 60 k um, VDD at y = 58.34 + 60 k um, k = 0 to 20). A further
 VDD strap at y = 15 to 21 um ends short of both edges and is fed through
 the grid. The straps are sized for feeding at both ends, and a strap fed
@@ -399,18 +397,18 @@ from one end only drops four times as much.
 The static drop limit of 3% per rail is shared between the levels, because
 a partition's drop is measured from its TopMetal1 pins, which sit at the
 voltage that the top's grid delivers. The shares and the figures of the
-current build are listed below.
+release run are listed below.
 
 ==========================  ======  ====================  ==========
-Level                       Share   Current build         Run
+Level                       Share   Release run           Run
 ==========================  ======  ====================  ==========
-jrx_top, TopMetal2 to the   1.5%    0.33%                 top-so-5
+jrx_top, TopMetal2 to the   1.5%    0.32%                 top-so-9
 partition pins and cells
-jrx_link, each partition    1.5%    0.14%                 link-so-9
+jrx_link, each partition    1.5%    0.12%                 link-so-14
 Total per rail              3%
 ==========================  ======  ====================  ==========
 
-The workload run of the current build draws 85.7 mW (run top-so-4),
+The workload run of the release build draws 83.4 mW (run top-so-9),
 against an estimate of 84 mW at the typical corner in mode A
 (specification, section 12.2).
 
@@ -419,7 +417,7 @@ against an estimate of 84 mW at the typical corner in mode A
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0]. A chain
 holds one clock domain, or has a lockup latch (``sg13g2_dllrq_1``) where it
-changes domain. The chains and their lengths in the current build are
+changes domain. The chains and their lengths in the release build are
 listed below.
 
 =======  ===========  =============================  =========  ================
@@ -490,23 +488,32 @@ pins ::
 which is 464 with the reset values. A frame reaches out_data_N 12 core
 cycles after its release edge at a sample delay of 0.
 
-9 Open Items
-============
+9 Measurements and Open Items
+=============================
 
-The figures below are taken from the release run, which rebuilds both
-levels from a clean checkout and signs them off.
+The figures below come from the release run (runs/release.rst), which
+rebuilt both levels from a clean checkout and signed them off.
 
-========================================  ======================================  ======================================
+========================================  ======================================  ======================
 Item                                      Value                                   Run
-========================================  ======================================  ======================================
-DDR skew at the pins, data minus clock,   to be filled from the release run       to be filled from the release run
-every link, both modes and corners
-SYSREF capture phase, slow and fast       to be filled from the release run       to be filled from the release run
-corners, both modes
-rx_data pin timing, worst lane, slow and  to be filled from the release run       to be filled from the release run
-fast corners
-Clock switching, shortest core_clk        to be filled from the release run       to be filled from the release run
-phase over 50 switches each way
-Resynchronization count, 20 per mode      to be filled from the release run       to be filled from the release run
-Sign-off verdicts, jrx_link and jrx_top   to be filled from the release run       to be filled from the release run
-========================================  ======================================  ======================================
+========================================  ======================================  ======================
+DDR skew at the pins, data minus clock,   -0.505 to -0.041 ns, at least 0.445 ns  check-ddr-skew
+every link, both modes and corners        inside the window
+SYSREF capture phase, slow and fast       one capture edge and counter phase per  check-sysref-capture
+corners, both modes                       mode for arrivals of 0.4 and 3.3 ns
+rx_data pin timing, worst lane            hold +0.245 ns (slow), +0.415 ns        check-flat-timing
+                                          (fast), setup +7.0 ns at least
+sysref pin timing, mode A                 hold +2.092 / +1.128 ns, setup +0.604   check-flat-timing
+                                          / +2.471 ns (slow / fast)
+Clock switching, shortest core_clk        3.636 ns high and low, without SDF      check-clock-switch
+phase over 50 switches each way           delays
+Resynchronization count, 20 per mode      504 core cycles in both modes           check-resync
+Sign-off verdicts                         SIGNOFF PASS for jrx_link and jrx_top   link-so-14, top-so-9
+========================================  ======================================  ======================
+
+Two of the project's own targets are missed. rx_clk reaches the registers of
+lanes 0, 2, 4 and 6 with 0.514 ns of skew against 0.5 ns, inside the
+partition, and the kit's stricter antenna deck marks two nets at ratios of
+206.5 (an SRAM input inside each partition) and 200.3 (the input of an
+AXI4-Lite output buffer at the top) against 200. Neither affects the
+budgets above.

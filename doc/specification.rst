@@ -1134,7 +1134,15 @@ regmap          all registers, access types, reset values and unmapped addresses
 window          lane delays at and beyond both ends of the window, the multiframe phase of the
                 transmitter varied against SYNC_CFG.offset
 vectors         frame by frame comparison with the reference model
+counters        32 configuration mismatches in a row on link 0, and more than 65,536 user
+                frames a lane on links 1 to 3, read through snapshots across the carry of
+                the split counters
 ==============  ==============================================================================
+
+The transmitter model takes a synchronization request after SYNC~ has been
+low for 5 frames and 9 octets, and every shorter low pulse must be an error
+report of the link: at the end of every run each transmitter's count of
+short pulses must equal the link's count of reports.
 
 The assertion on the load phase of the DDR data registers (section 9.3) is
 active in every run.
@@ -1145,7 +1153,9 @@ multiplexer with 50 switches each way and dev_clk_b both running and stopped
 a scan shift simulation through every chain, a short four-state reset
 simulation in which no control output is unknown after reset, flat timing
 across the hierarchy (with the pin-referenced inputs of section 9.2) at both
-corners, and the targets that sign-off does not measure (insertion, skew,
+corners, the DDR skew at the pins at three corners, a netlist simulation with
+SDF delays of the SYSREF capture edge, the kit's antenna deck made stricter,
+and the targets that sign-off does not measure (insertion, skew,
 utilization and channel widths). Sign-off itself checks the testbench on RTL
 and netlists, equivalence, crossings, timing in all modes and corners, the
 layout, the power grid and the static drop.

@@ -33,6 +33,12 @@ link-so-9     jrx_link  sign-off        +0.430    0         +0.045    0         
 top-so-4      jrx_top   sign-off        +0.358    --        +0.068    0         0      128,741     freeze_pass.rst
 link-so-10    jrx_link  sign-off        +0.430    0         +0.045    0         0      292,864     freeze_pass.rst
 top-so-5      jrx_top   sign-off        +0.358    --        +0.068    0         0      128,741     freeze_pass.rst
+link-so-11    jrx_link  sign-off        +0.442    0         +0.018    0         0      --          closure_pass.rst
+top-so-6      jrx_top   sign-off        +0.483    0         +0.008    0         0      --          closure_pass.rst
+link-so-12    jrx_link  sign-off        +0.004    0         +0.041    0         0      293,260     closure_pass.rst
+top-so-7      jrx_top   sign-off        --        0         --        0         0      --          closure_pass.rst
+link-so-14    jrx_link  sign-off        +0.004    0         +0.041    0         0      293,260     release.rst
+top-so-9      jrx_top   sign-off        +0.354    0         +0.053    0         0      130,170     release.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -50,6 +56,12 @@ folder that the top's levels check reads: SIGNOFF PASS for jrx_link and
 SIGNOFF OPEN for jrx_top, whose only open item is mode B's DDR setup at the
 typical and fast corners.
 
+Runs link-so-11 to top-so-7 belong to the closure pass under the corrected
+limits, and link-so-14 and top-so-9 to the release run, both SIGNOFF PASS
+(link-so-13 and top-so-8 ran the same build with the testbench before its
+update and stopped in coverage and mutants). The partition of the release
+run is the database of link-so-12, rebuilt from a clean checkout.
+
 The layout picture runs/jrx_top_routed.png is written by `make top-picture`
-(flow/jrx_top/picture.py, KLayout) from the GDS of run top-so-4 and reduced
+(flow/jrx_top/picture.py, KLayout) from the GDS of the release run and reduced
 with ImageMagick (`convert -resize 900x -strip -colors 64`).

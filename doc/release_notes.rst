@@ -1,0 +1,80 @@
+.. ============================================================================
+.. release_notes.rst  Release 1.0 of Divot-JRX
+.. ============================================================================
+
+=============================
+Divot-JRX Release 1.0 Notes
+=============================
+
+Release 1.0 delivers Divot-JRX, the eight-lane JESD204B subclass 1 receiver,
+as the hard block ``jrx_top`` of 3,196 x 1,278 um on IHP SG13G2, with four
+copies of the hardened link partition ``jrx_link``. Both levels give SIGNOFF
+PASS in the release run (runs/release.rst). The figures of this release come
+from that run.
+
+1 Views
+=======
+
+`make handoff` builds the views below in build/handoff from a clean
+checkout. Their use is described in the integration datasheet.
+
+=================================  ====================================================
+View                               Files
+=================================  ====================================================
+Layout                             jrx_top.gds (partitions, SRAMs and cells merged),
+                                   jrx_link.gds
+Netlists                           LEVEL.v and LEVEL_power.v (with VDD and VSS)
+Parasitics                         LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef
+Constraints                        LEVEL.mode_a.sdc, LEVEL.mode_b.sdc, LEVEL.shift.sdc
+Abstracts and timing views         jrx_top.lef, jrx_link.lef and their Liberty views
+                                   at slow, typical and fast
+Manifest                           MANIFEST, with the sha256, size and commit of every
+                                   file
+=================================  ====================================================
+
+2 Run Records
+=============
+
+The records of the runs behind this release are listed below.
+
+==========================  ============================================================
+Record                      Contents
+==========================  ============================================================
+runs/release.rst            the release run: verdicts, figures and open items
+runs/closure_pass.rst       the closure pass under the corrected limits
+runs/antenna_lvs.rst        the strict antenna deck and the LVS short of link-so-7
+runs/abstract_check.rst     the top's LEF and Liberty against its GDS and flat timing
+runs/freeze_pass.rst        the pass to RTL freeze
+runs/signoff.csv            sign-off's recorded figures of the release run
+==========================  ============================================================
+
+3 Changes Since the Freeze
+==========================
+
+The RTL took three changes after the freeze (specification, section 14). A
+synchronization request holds SYNC~ low for 12 frames, an ILAS sequence
+error returns its lane to CS_INIT so that the link resynchronizes, and
+disparity and not-in-table errors count in CS_DATA only. The input budgets
+of rx_data and sysref count from their clock pins, sysref is delayed past
+the core tree at every corner, the forwarded clocks sit near the middle of
+the DDR window, and both levels have an ECO stage after routing.
+
+4 Open Items
+============
+
+The open items of this release are listed below. Each also stands in
+signoff/pending with its figure.
+
+==========================  =============================  ===========================================
+Item                        Figure                         Cause
+==========================  =============================  ===========================================
+rx_clk skew, lanes 0, 2,    0.514 ns against 0.5 ns        split buffers of global route add a stage
+4 and 6                                                    ahead of some monitor counter branches
+Strict antenna deck         206.5 (an SRAM input of        the SRAM inputs other than the address
+                            u_buffer_0) and 200.3          pins carry no diode, and a long route into
+                            (output382 at the top),        the AXI4-Lite output buffer
+                            against 200
+Resynchronization skews     lane delays 0 to 149 frames    the bench's rounds spread the delays over
+                            of the 248-frame window        about 60% of the window, one count (504
+                                                           core cycles) over that part
+==========================  =============================  ===========================================

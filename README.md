@@ -10,55 +10,63 @@ and is built as four hardened link partitions (`jrx_link`, three SRAMs each)
 under a top level (`jrx_top`) with SYSREF capture, the multiframe counter,
 the DDR output clusters and an AXI4-Lite register interface.
 
-![Routed top level with its four link partitions](runs/jrx_top_routed.png)
+![Routed top level with its four link partitions, release run](runs/jrx_top_routed.png)
 
 ## Status
 
-Not signed off. RTL freeze is declared (doc/specification.rst, section 14).
-`jrx_link` gives SIGNOFF PASS (runs link-so-9 and link-so-10). `jrx_top`
-gives SIGNOFF OPEN (run top-so-5): every check passes but the DDR setup check
-of mode B at the typical and fast corners. Pin-referenced capture of sysref
-(design review case S2) is open as well. Every miss stands in `signoff/pending` with its figure, and the records
-of the runs are in runs/ (runs/freeze_pass.rst for this pass).
+Release 1.0. `jrx_link` and `jrx_top` both give SIGNOFF PASS in the release
+run (sign-off runs link-so-14 and top-so-9). Two of the project's own
+targets are missed and stand in `signoff/pending` with their figures:
+rx_clk skew on lanes 0, 2, 4 and 6 (0.514 ns against 0.5 ns) and two nets
+that the kit's stricter antenna deck marks at ratios of 206.5 and 200.3
+against 200. `make signoff` therefore ends with those two scripts failed.
 
-- Closed: RTL of every unit at full size (MON_COUNTERS = 10), the
-  specification and interface, the reference model and two Murphi models,
-  the testbench (11 runs, all passing, mutants 27 of 30 and 16 of 20 at the
-  top, coverage 99% of lines), a second bench with the model counterexamples
-  and a sweep of the release window, constraints for both levels in mode_a,
-  mode_b and shift, both levels routed to GDS with DRC and LVS clean, the
-  top's 293 crossings per mode reviewed, and the project's scripts: clock
-  switching, four-state reset, scan shift, flat timing, clock targets,
-  layout targets and the 20-resynchronization count on the netlists.
-- Open: DDR setup in mode B at the typical and fast corners, sysref
-  capture from its pin (and rx_data_3, 0.115 ns short of pin-referenced
-  hold), rx_clk skew on the odd lanes (0.76 ns inside the partition, target
-  0.5 ns) and core_clk skew across the levels (0.840 ns, target 0.8 ns).
+- Closed: RTL at full size (frozen, with three changes after the freeze
+  recorded in doc/specification.rst, section 14), the specification and
+  interface, the reference model and two Murphi models, the testbench (12
+  runs at the top, 11 in the partition, and the model cases), both levels
+  routed to GDS with DRC and LVS clean, every sign-off check of both levels,
+  and the project's scripts for clock switching, four-state reset, scan
+  shift, flat timing, core_clk insertion and skew, layout targets, DDR skew,
+  SYSREF capture and the 20 resynchronizations.
+- Open: rx_clk skew on the even lanes and the two strict-antenna nets
+  (above). The 20 resynchronizations of each mode spread the lane delays
+  over 0 to 149 frames, about 60% of the elastic buffer's 248-frame window,
+  not over the whole range. The hand-off views are built by `make handoff`.
 
-The figures below come from commit 820e06d (RTL, flow and constraints) and
-the runs named in each row.
+The release run built both levels from a clean checkout at commit acfb267 at
+8 threads. The later commits up to the release change only the testbench,
+documents and the output of two check scripts, so every flow stage is
+current by its checksum at the release commit. Sign-off (with `--record`)
+and the resynchronization check ran at commit c943226, every other script
+of `make signoff` at acfb267, on the same build (runs/release.rst).
 
 ## Targets and results
+
+The figures below come from the release run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Samples per link in 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload |
 | Release to pin at zero sample delay | at most 16 core cycles | 12 | testbench, workload |
-| SYSREF-to-first-sample count, 20 resyncs per mode | one count | 504 in mode A and mode B, on the routed netlists | check-resync |
-| jrx_link setup (slow) / hold (fast) | 0 ns | +0.430 / +0.045 ns | link-so-9 |
-| jrx_top setup, mode_a / mode_b, slow | 0 ns | +0.358 / +0.030 ns | top-so-5 |
-| jrx_top DDR setup, mode_b, typ / fast | 0 ns | -0.071 / -0.126 ns | top-so-5 |
-| jrx_top hold, every corner | 0 ns | +0.068 ns (slow) | top-so-5 |
-| Flat timing across both levels, every mode, slow and fast | 0 ns | every run passes but mode B setup at the fast corner, -0.126 ns (DDR) | check-flat-timing |
-| sysref and rx_data from their clock pins | 0 ns | sysref hold -2.586 ns (slow), rx_data_3 hold -0.115 ns (slow), other lanes pass | check-flat-timing |
-| core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.808 ns, 0.840 ns | check-clock-targets |
-| rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.62 ns; 0.452 ns (even lanes), 0.760 ns (odd lanes) | check-clock-targets |
+| SYSREF-to-first-sample count, 20 resyncs per mode | one count | 504 core cycles in mode A and in mode B on the routed netlists, lane delays 0 to 149 frames (of the 248-frame window), spread 0 | check-resync |
+| jrx_link setup (slow) / hold (fast) | 0 ns | +0.004 / +0.041 ns | link-so-14 |
+| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.354 / +0.053 ns | top-so-9 |
+| Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.354 ns, hold +0.027 ns (fast) | check-flat-timing |
+| sysref from its pin, slow / fast | 0 ns | setup +0.604 / +2.471 ns, hold +2.092 / +1.128 ns (mode A) | check-flat-timing |
+| rx_data from its pin, every lane | 0 ns | hold +0.245 ns at least (rx_data_4, slow) | check-flat-timing |
+| SYSREF capture edge, 0.4 and 3.3 ns after the pin edge, slow and fast, both modes | one edge | one capture edge and counter phase per mode, 8 netlist runs with SDF | check-sysref-capture |
+| DDR data-to-clock skew at the pins, every bus, corner and mode | 1.0 ns; window -0.95 to +0.78 ns (A), +0.70 ns (B) | -0.505 to -0.041 ns, 0.445 ns inside the window at least | check-ddr-skew |
+| core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.235 ns, 0.738 ns | check-clock-targets |
+| rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.403 ns; 0.514 ns (even lanes, missed), 0.496 ns (odd lanes) | check-clock-targets |
 | Partition utilization at RTL freeze | 53% | 53.05% | check-layout-targets |
 | Channels between partitions | at most 25 um | 24.96 um | check-layout-targets |
-| Static IR drop, partition / top | 1.5% / 1.5% | 0.14% / 0.33% | link-so-9, top-so-5 |
-| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-9, top-so-5 |
-| Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | 3.636 ns shortest, on the routed netlist | check-clock-switch |
-| Cells, 4 x jrx_link + jrx_top | about 57,000 | 45,281 logic cells; 68,913 placed cells with taps, clock and repair buffers (15,554 per partition, 6,697 at the top) | link-so-9, top-so-5 |
+| Static IR drop, partition / top | 1.5% / 1.5% | 0.12% / 0.32% | link-so-14, top-so-9 |
+| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-14, top-so-9 |
+| Stricter antenna deck, partition / top | ratio 200 | 206.5 / 206.5 and 200.3 (missed) | check-antenna-strict |
+| Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | shortest high 3.636 ns, low 3.636 ns, routed netlist without SDF delays | check-clock-switch |
+| Clock duty cycle through the tree | sign-off's pulse width | passes at every corner | top-so-9 |
+| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | 45,277 logic cells; 69,249 placed cells with taps, clock and repair buffers (15,597 per partition, 6,861 at the top) | link-so-14, top-so-9 |
 
 ## Documents
 
@@ -68,6 +76,7 @@ the runs named in each row.
 | doc/interface.rst | ports, registers and visible behaviour, for verification |
 | doc/design_review.rst | review findings with their fixes and covering tests, known weaknesses |
 | doc/integration.rst | views, pin timing, clock and reset requirements for chip integration |
+| doc/release_notes.rst | release 1.0: views, run records and open items |
 | runs/ | run table and the records of the runs that decided something |
 
 ## Building and testing
@@ -91,21 +100,27 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level to GDS, `signoff run` on both levels, then every script below on the routed netlists |
-| `make handoff` | GDS, netlist, SPEF (slow, fast) and constraints of both levels, LEF and Liberty of jrx_link, in build/handoff |
+| `make signoff` | every level to GDS, `signoff run` on both levels, then every script below on the routed netlists; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make handoff` | GDS, netlists with and without supplies, SPEF (slow, typical, fast), per-mode SDC, LEF and Liberty (slow, typical, fast) of both levels and a manifest, in build/handoff |
+| `make handoff-collect` | collects and checks the hand-off views from an existing build, without rebuilding |
 | `make link-final`, `make link-views` | jrx_link to routed database and GDS; its LEF and Liberty views, one corner per session |
-| `make top-final` | jrx_top to routed database and GDS on the partition views |
+| `make top-final`, `make top-views` | jrx_top to routed database and GDS on the partition views; its LEF and Liberty views |
+| `make link-eco`, `make top-eco` | the ECO stage on the routed database: slew, setup and hold repair on extracted wires and incremental route |
 | `make top-picture` | the layout picture of the routed top |
-| `make check-clock-switch` | netlist simulation, 50 clock switches each way with dev_clk_b running, stopped, and stopped while selected |
+| `make check-clock-switch` | netlist simulation without SDF delays, 50 clock switches each way with dev_clk_b running, stopped, and stopped while selected |
 | `make check-reset-x` | four-state reset simulation of the netlists |
 | `make check-scan-shift` | scan shift simulation through every chain |
 | `make check-flat-timing` | flat timing of both levels from their netlists and extracted parasitics, every mode, slow and fast, with pin-referenced inputs |
 | `make check-clock-targets` | core_clk and rx_clk insertion and skew over every register of both levels |
 | `make check-layout-targets` | partition utilization at RTL freeze and channel widths |
 | `make check-resync` | 20 resynchronizations per mode on the routed netlists |
+| `make check-ddr-skew` | data-to-clock skew at the pins and setup and hold of every DDR bus, slow, typical and fast, both modes |
+| `make check-sysref-capture` | netlist simulation with SDF delays at the slow and fast corners, SYSREF 0.4 and 3.3 ns after the device clock edge at its pin |
+| `make check-antenna-strict` | the kit's antenna deck made stricter (a driver joined only on a higher metal does not count) on the GDS of both levels |
+| `make check-abstracts`, `make check-handoff-gds` | the top's LEF against its GDS and its Liberty against flat timing; the merged GDS against the databases |
 | `make model` | reference model self-test and the Murphi models (outside CI) |
 
 Each check has a `-fault` target that feeds it a bad input and must fail.
-`make signoff` and `make handoff` have not yet been run end to end from a
-clean checkout; the figures above come from their steps run one by one on
-the same build (runs/freeze_pass.rst).
+The clock switch simulation runs without SDF delays, so the duty cycle of
+the clock tree is covered by sign-off's pulse-width check, which passes at
+every corner in top-so-9.
