@@ -32,11 +32,14 @@ against 200. `make signoff` therefore ends with those two scripts failed.
 - Open: rx_clk skew on the even lanes and the two strict-antenna nets
   (above). The 20 resynchronizations of each mode spread the lane delays
   over 0 to 149 frames, about 60% of the elastic buffer's 248-frame window,
-  not over the whole range. The hand-off views are built by `make handoff`.
+  not over the whole range.
+
+`make handoff` in the release build collected 26 views of both levels,
+checked against the databases, with a manifest naming commit c013f69.
 
 The release run built both levels from a clean checkout at commit acfb267 at
-8 threads. The later commits up to the release change only the testbench,
-documents and the output of two check scripts, so every flow stage is
+8 threads. The later commits up to the release change only the testbench and its
+run lists, documents, records and two check scripts, so every flow stage is
 current by its checksum at the release commit. Sign-off (with `--record`)
 and the resynchronization check ran at commit c943226, every other script
 of `make signoff` at acfb267, on the same build (runs/release.rst).
