@@ -9,8 +9,8 @@ Divot-JRX Release 1.0 Notes
 Release 1.0 delivers Divot-JRX, the eight-lane JESD204B subclass 1 receiver,
 as the hard block ``jrx_top`` of 3,196 x 1,278 um on IHP SG13G2, with four
 copies of the hardened link partition ``jrx_link``. Both levels give SIGNOFF
-PASS in the release run (runs/release.rst). The figures of this release come
-from that run.
+PASS in the release run (runs/release.rst), and `signoff run --release`
+passes on both levels. The figures of this release come from that run.
 
 1 Views
 =======

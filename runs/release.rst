@@ -60,6 +60,12 @@ check-antenna-strict   fail                             partition 206.5 (an SRAM
                                                         200.3 (output382), against 200
 =====================  ===============================  ==================================================
 
+`signoff run --release` then ran on both levels at commit c013f69, which adds
+only the records and documents, on the same build: SIGNOFF PASS for jrx_link
+(29 checks) and jrx_top (30 checks), with every figure within its bound of
+runs/signoff.csv. `make handoff` collected 26 views with a manifest naming
+that commit.
+
 3 Open Items
 ============
 

@@ -15,7 +15,9 @@ the DDR output clusters and an AXI4-Lite register interface.
 ## Status
 
 Release 1.0. `jrx_link` and `jrx_top` both give SIGNOFF PASS in the release
-run (sign-off runs link-so-14 and top-so-9). Two of the project's own
+run (sign-off runs link-so-14 and top-so-9), and `signoff run --release`
+passes on both levels at commit c013f69 (runs release-link and release-top,
+with the recorded figures compared). Two of the project's own
 targets are missed and stand in `signoff/pending` with their figures:
 rx_clk skew on lanes 0, 2, 4 and 6 (0.514 ns against 0.5 ns) and two nets
 that the kit's stricter antenna deck marks at ratios of 206.5 and 200.3
