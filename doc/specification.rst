@@ -1003,6 +1003,15 @@ south strip and drives its 20 capture registers and the rx_clk pin of the
 partition. The capture registers are balanced to the lane registers of the
 partition with the latencies of its timing view.
 
+Inside the partition, global routing splits every lane clock net whose far
+pins would pass the slew limit, and the split puts a stage ahead of some
+branches only. The ECO stage therefore runs twice. The first pass upsizes
+the clock drivers that are still near the slew limit, then gives the
+flip-flops of every clock net that reach the lane clock more than 0.42 ns
+before its latest flip-flop a buffer of their own (sixteen nets, most of them
+monitor counter leaves). The second pass repairs hold on the extracted
+wires of those buffers.
+
 SRAM clock pins may take an earlier tap where the read path needs it, while
 the registers on port paths keep the rule of section 9.1. Each out_clk_N is
 made by a core_clk flip-flop in its DDR cluster beside the data flip-flops.

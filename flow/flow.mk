@@ -133,11 +133,18 @@ $(LINK_STAMPS)/5_2_route.sum: $(LINK_RESULTS)/5_1_grt.odb flow/lib/detail_route.
 $(LINK_RESULTS)/5_2_route.odb: $(LINK_STAMPS)/5_2_route.sum
 	$(call openroad_stage,jrx_link,route,flow/lib/detail_route.tcl)
 
-# Setup, hold and limit repair on the extracted wires, rerouted in place
-$(LINK_STAMPS)/5_3_eco.sum: $(LINK_RESULTS)/5_2_route.odb flow/lib/eco.tcl flow/jrx_link/eco.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
+# Setup, hold and limit repair on the extracted wires, rerouted in place.
+# The first pass also delays the early lane clock leaves, and the second
+# repairs again on the wires that the first one routed.
+$(LINK_STAMPS)/5_3_eco_skew.sum: $(LINK_RESULTS)/5_2_route.odb flow/lib/eco.tcl flow/jrx_link/eco.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
+	$(stage_checksum)
+$(LINK_RESULTS)/5_3_eco_skew.odb: $(LINK_STAMPS)/5_3_eco_skew.sum
+	$(call openroad_stage,jrx_link,eco_skew,flow/lib/eco.tcl,FROM_STAGE=5_2_route TO_STAGE=5_3_eco_skew)
+
+$(LINK_STAMPS)/5_3_eco.sum: $(LINK_RESULTS)/5_3_eco_skew.odb flow/lib/eco.tcl flow/jrx_link/eco.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) FORCE
 	$(stage_checksum)
 $(LINK_RESULTS)/5_3_eco.odb: $(LINK_STAMPS)/5_3_eco.sum
-	$(call openroad_stage,jrx_link,eco,flow/lib/eco.tcl)
+	$(call openroad_stage,jrx_link,eco,flow/lib/eco.tcl,FROM_STAGE=5_3_eco_skew TO_STAGE=5_3_eco)
 
 $(LINK_STAMPS)/6_final.sum: $(LINK_RESULTS)/5_3_eco.odb flow/lib/final.tcl $(FLOW_LIB) $(LINK_CONFIG) FORCE
 	$(stage_checksum)

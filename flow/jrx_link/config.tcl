@@ -130,4 +130,9 @@ set route_setup_margin   0.2
 set antenna_cell         sg13g2_antennanp
 set antenna_ratio_margin 30
 set antenna_iterations   5
+# OpenROAD's checker reads up to 11% less than the kit's stricter deck on
+# the same net (185.8 against 206.5 at an SRAM data input), and its ratio
+# margin leaves the cumulative rules alone. The routed antenna rounds
+# therefore hold every metal to 170 in place of 200.
+set antenna_route_ratio  170
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -5,7 +5,7 @@
 # One session holds the slow and the fast corner, since the partition has
 # no generated clock
 set eco_corners      {slow fast}
-set eco_stages       {5_3_eco}
+set eco_stages       {5_3_eco_skew 5_3_eco}
 set eco_repairs      {design setup hold}
 
 # Repair reads the same extraction as the final timing, so the margins
@@ -29,7 +29,26 @@ set eco_padding      [list $place_pad_left $place_pad_right]
 set eco_clock_slew  0.19
 set eco_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# ----------------------------------------------------------------------------
+# Lane clock skew
+# ----------------------------------------------------------------------------
+# The split buffers of global route leave a few monitor counter leaves of
+# each lane clock up to 0.51 ns ahead of the lane's latest flip-flops across
+# the levels (run link-so-14, target 0.5 ns), 0.48 ns in the partition
+# alone. In the first pass, after the upsizing above has sped up some of
+# the branches, the flip-flops of each clock net more than eco_skew_target
+# ahead get one buffer of their own. Their new wires are
+# only timed in the second pass, which repairs hold again.
+set eco_skew_clocks  {rx_clk_0 rx_clk_1}
+set eco_skew_target  0.42
+set eco_skew_reserve 0.30
+set eco_skew_cell    sg13g2_buf_2
+
 proc eco_before_repair {} {
-    global eco_clock_slew eco_clock_sizes
-    set ::eco_note [upsize_clock_drivers $eco_clock_slew $eco_clock_sizes]
+    global to eco_clock_slew eco_clock_sizes eco_skew_clocks eco_skew_target eco_skew_reserve eco_skew_cell
+    set lines [list [upsize_clock_drivers $eco_clock_slew $eco_clock_sizes]]
+    if {$to eq "5_3_eco_skew"} {
+        lappend lines [delay_early_clock_leaves $eco_skew_clocks $eco_skew_target $eco_skew_reserve $eco_skew_cell]
+    }
+    set ::eco_note [join $lines \n]
 }

@@ -17,17 +17,21 @@ set route_options [list -output_drc [file join $report_dir route_drc_5_2.rpt] \
     -output_maze [file join $report_dir route_maze_5_2.log] -verbose 1]
 detailed_route {*}$route_options
 
-# Each antenna round reroutes the nets that got a diode
+# Each antenna round reroutes the nets that got a diode. The rounds judge
+# the wires against the lower target, the record against the kit's rule.
 set round 0
+set_antenna_target 200 $antenna_route_ratio
 while {[check_antennas -report_file [file join $report_dir antenna_5_2_round$round.txt]] > 0
        && $round < $antenna_iterations} {
     incr round
     repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
     detailed_route {*}$route_options
 }
+set near [check_antennas -report_file [file join $report_dir antenna_5_2_target.txt]]
+set_antenna_target $antenna_route_ratio 200
 set_cut_spacing 0.23 0.22
 set violations [check_antennas -report_file [file join $report_dir antenna_5_2.txt]]
-puts "antenna violations after $round repair rounds: $violations"
+puts "antenna violations after $round repair rounds: $violations, above $antenna_route_ratio: $near"
 
 global_connect
 check_supplies

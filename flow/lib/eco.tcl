@@ -35,6 +35,51 @@ proc upsize_clock_drivers {limit sizes {registers_only 0}} {
     }
     return "Clock drivers upsized for slew: [llength $upsized] ([join $upsized {, }])"
 }
+# Puts a buffer of cell ahead of the flip-flops of each clock net that
+# reach the clock more than target (ns, slow corner) before its latest
+# flip-flop. Buffers on the same net keep their branch. A net is left alone
+# where one of those flip-flops lies within reserve of the latest. Returns
+# a line for the record.
+proc delay_early_clock_leaves {clocks target reserve cell} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set delayed {}
+    foreach clock $clocks {
+        if {![dict exists $latencies $clock]} { error "clock $clock reaches no register" }
+
+        # Flip-flop clock pins and arrivals, by clock net
+        set arrivals {}
+        dict for {pin corners} [dict get $latencies $clock] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[[$iterm getMTerm] getName] ne "CLK"} continue
+            set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+            dict lappend arrivals [[$iterm getNet] getName] [list [get_full_name $pin] [expr {[dict get $corners $corner] * 1e9}] $iterm]
+        }
+        set latest [tcl::mathfunc::max {*}[lmap entry [concat {*}[dict values $arrivals]] {lindex $entry 1}]]
+
+        dict for {name entries} $arrivals {
+            set times [lmap entry $entries {lindex $entry 1}]
+            if {[tcl::mathfunc::min {*}$times] >= $latest - $target} continue
+            if {[tcl::mathfunc::max {*}$times] > $latest - $reserve} continue
+            set loads {}
+            set x 0
+            set y 0
+            foreach entry $entries {
+                lappend loads [lindex $entry 0]
+                lassign [[lindex $entry 2] getAvgXY] found load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            set location [list [to_um [expr {$x / [llength $loads]}]] [to_um [expr {$y / [llength $loads]}]]]
+            set index [llength $delayed]
+            insert_buffer -net $name -load_pins $loads -buffer_cell $cell -location $location \
+                -buffer_name clock_delay_$index -net_name clock_delay_net_$index
+            lappend delayed [format "%s %s (%d flip-flops) %.3f to %.3f ns" $clock $name [llength $loads] \
+                [tcl::mathfunc::min {*}$times] $latest]
+        }
+    }
+    return "Early clock leaves delayed: [llength $delayed] ([join $delayed {, }])"
+}
+
 proc eco_after_repair {} {}
 proc eco_before_placement {} {}
 
@@ -328,8 +373,10 @@ set route_options [list -output_drc [file join $report_dir route_drc_$to.rpt] \
 detailed_route {*}$route_options
 set route_violations [drt::detailed_route_num_drvs]
 
-# Each antenna round reroutes the nets that got a diode
+# Each antenna round reroutes the nets that got a diode, against the lower
+# target of the routing stage
 set round 0
+set_antenna_target 200 $antenna_route_ratio
 while {[check_antennas -report_file [file join $report_dir antenna_${to}_round$round.txt]] > 0
        && $round < $antenna_iterations} {
     incr round
@@ -337,6 +384,7 @@ while {[check_antennas -report_file [file join $report_dir antenna_${to}_round$r
     detailed_route {*}$route_options
     set route_violations [drt::detailed_route_num_drvs]
 }
+set_antenna_target $antenna_route_ratio 200
 set_cut_spacing 0.23 0.22
 set antenna_violations [check_antennas -report_file [file join $report_dir antenna_$to.txt]]
 puts "detailed route done after [elapsed]: $route_violations violations, antenna violations after $round repair rounds: $antenna_violations"

@@ -541,6 +541,16 @@ proc place_pin_diodes {cell patterns} {
     return $count
 }
 
+# Cumulative antenna ratio of every metal layer, changed only while the
+# antenna rounds check and repair
+proc set_antenna_target {from to} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {![$layer hasDefaultAntennaRule]} continue
+        set rule [$layer getDefaultAntennaRule]
+        if {[$rule getCAR] == $from} { $rule setCAR $to }
+    }
+}
+
 # Cut spacing of Via1 to Via4 (um), changed only while the router runs
 proc set_cut_spacing {from to} {
     foreach name {Via1 Via2 Via3 Via4} {
