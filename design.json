@@ -133,7 +133,7 @@
       "+test=errors",
       "+test=resets",
       "+test=delay_training",
-      "+test=regmap",
+      "+test=regmap,request_cut",
       "+test=window",
       "+test=vectors",
       "+test=counters"

@@ -8,8 +8,8 @@ Divot-JRX Design Review
 
 The plan was reviewed by engineers who had no part in it, working concrete
 cases through it. Section 1 keeps each case that failed with its fix and the
-test or run that covers it, and section 2 lists the known weaknesses of the
-RTL as built.
+test or run that covers it, section 2 lists the known weaknesses of the RTL
+as built, and section 3 the mutants that the testbench does not kill.
 
 1 Failing Cases of the Plan
 ===========================
@@ -348,3 +348,73 @@ The known weaknesses of the RTL as built are listed below with their status.
        be an error report.
      - model_cases run short_request, the short-pulse count at the end of
        every run
+
+3 Surviving Mutants
+===================
+
+The release runs of sign-off's mutant check left six mutants alive at the
+top and four in the partition. One is now killed by a directed test, and the
+others are listed below with the reason why no bench run can tell them from
+the RTL. The full reasons and the runs are in runs/mutants.rst. The reasons
+were worked out from the RTL and the specification, and none was checked by
+a simulation of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 32 20
+
+   * - Mutant
+     - Change
+     - Status
+     - Covered by
+   * - top 27
+     - request_seen stuck at 1 in the start of a register access
+     - killed: a request dropped by aresetn after one core edge takes effect
+     - run regmap,request_cut
+   * - top 2
+     - read_enable of a release block never reset
+     - equivalent: the first clock edge under reset loads the held phase, and
+       test mode holds the datapath clear
+     - reason only
+   * - top 12
+     - comma search takes 1000000 for 1100000 at one window position
+     - equivalent under the specification: every K28.5 word carries an RD-
+       comma on the same boundary, and a false comma in leftover frames moves
+       CS_DATA by at most one frame, which the specification does not time
+     - reason only
+   * - top 92
+     - frame_data of a sample delay loads on every core edge
+     - equivalent at the pins: the DDR cluster loads only after phase-0 edges,
+       except for an alignment while frames are valid, for which no output is
+       specified
+     - reason only
+   * - top 102
+     - write_first of an elastic buffer stuck at 1
+     - equivalent: the extra start toggles reach the core side only while the
+       lane has started or is held clear by a request
+     - reason only
+   * - top 108
+     - bit 3 of a saturated monitor count stuck at 0
+     - not reached: needs 2^32 configuration mismatches
+     - reason only
+   * - link 94
+     - overflow check not masked by the clear of a request
+     - equivalent under the specification: differs only when a request starts
+       in the cycle of a lane's first check, which is placed to about two
+       frames
+     - reason only
+   * - link 99
+     - test_mode bypass of a lane reset synchronizer stuck off
+     - equivalent for RTL runs: shows only with test_mode at 1, which the
+       netlist cannot run functionally
+     - scan shift simulation on the netlist
+   * - link 103
+     - snapshot high half of a monitor counter copied every cycle
+     - not reached: needs 65,536 ILAS sequence errors on one lane, about
+       0.12 s of traffic
+     - reason only
+   * - link 109
+     - frame count of an ILAS check never reset
+     - equivalent: cleared on every edge while frame_valid is 0, and every use
+       is qualified by frame_valid or user_data
+     - reason only

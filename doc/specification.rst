@@ -1127,9 +1127,11 @@ runs are listed below.
 Run             Covers
 ==============  ==============================================================================
 workload        sustained traffic on all links, throughput and the activity for power
-resync_a        20 resynchronizations in mode A with lane delays across the window, code group
-                synchronization completing in each of the eight slots and one link alone,
-                the count of section 5.6 and the DDR phase at the pins
+resync_a        20 resynchronizations in mode A at RELEASE_DELAY 244, lane delays d over the
+                whole window (within 2 frames of both ends, every 16-frame bin, both lanes
+                of one link at opposite ends), code group synchronization completing in
+                each of the eight slots and one link alone, the count of section 5.6 and
+                the DDR phase at the pins
 resync_b        the same in mode B
 sysref          one-shot SYSREF, periodic SYSREF of 1, 2, 4 and 8 multiframes, an off-phase edge
 mode_switch     switches both ways with the DDR phase checked after each, a stopped dev_clk_b,
@@ -1139,7 +1141,9 @@ errors          each required error injected, with its counter and SYNC~ respons
 resets          each reset alone in traffic with an access in the first cycle after it ends,
                 rst_n while core_clk is stopped
 delay_training  sample delay over its range, training pattern
-regmap          all registers, access types, reset values and unmapped addresses
+regmap          all registers, access types, reset values and unmapped addresses, then
+                (request_cut) twelve register writes cut by aresetn around the core
+                half's two-edge rule of section 3.10
 window          lane delays at and beyond both ends of the window, the multiframe phase of the
                 transmitter varied against SYNC_CFG.offset
 vectors         frame by frame comparison with the reference model

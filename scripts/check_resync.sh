@@ -191,8 +191,8 @@ run_seconds=$(( $(date +%s) - start ))
 # Settings of the bench's resynchronization runs, and the count that the
 # specification derives from them (deterministic latency, resynchronization
 # measurement)
-slot=5
-release_delay=180
+slot=3
+release_delay=244
 sample_delay=0
 first_address=$(( 32 * ((slot + 1) % 8) ))
 expected=$(( (16 + 2 * ((first_address + 128 + release_delay) % 256) + 2 * sample_delay) % 512 ))

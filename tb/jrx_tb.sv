@@ -272,6 +272,14 @@ module jrx_tb;
     endcase
   endtask
 
+  // Lane position in the release window, in frames above its lower end.
+  // Rounds 0 and 1 put the two lanes of one link at opposite ends, and the
+  // later rounds step through the window.
+  function automatic int window_position(input int resync_mode, input int round, input int lane);
+    if (round < 2) return ((lane + round) % 2 == 0) ? 0 : 247;
+    return (101 * round + 37 * lane + 59 * resync_mode) % 248;
+  endfunction
+
   task automatic test_resync(input int resync_mode);
     int          counts_a [$];
     int          counts [$];
@@ -281,8 +289,21 @@ module jrx_tb;
     int          link;
     logic [3:0]  mask;
     int          slot_target;
-    int          phis [4] = '{3, 7, 12, 0};
+    int          phis [4] = '{12, 13, 15, 17};
+    int          offsets [4];
+    int          tx_start [4];
     int          shift;
+    int          release_frames;
+    int          receiver_depth;
+    int          slot;
+    int          ilas_address;
+    int          longest;
+    real         arrival;
+    real         lane_d [2];
+    real         d_low;
+    real         d_high;
+    bit          ends_in_one_link;
+    logic [15:0] reached;
 
     power_on();
     bring_up();
@@ -296,7 +317,29 @@ module jrx_tb;
       check_links_clean();
     end
 
-    // common configuration: slot 5, release delay 180, offset by the rule
+    // A release delay of 244 frames puts the window at -8 to 240 frames, so
+    // the lane delays reach both of its ends. Slot 3 keeps the
+    // SYSREF-to-first-sample count at 504 core cycles.
+    release_frames = 244;
+    slot = 3;
+    ilas_address = 32 * ((slot + 1) % 8);
+
+    // Lane cycles from the transmitter's ILAS edge to the frame at the
+    // buffer's ports with no lane delay (PHY capture and lane receiver)
+    receiver_depth = 6;
+
+    // SYNC~ reaches each transmitter 8 frames before its boundary, not the
+    // rule's 16, so the ILAS starts 15 to 20 frames ahead of its address and
+    // every link reaches the lower end with a lane delay of 0 or more.
+    for (int l = 0; l < 4; l++) begin
+      offsets[l] = wrap(phis[l] - $rtoi($ceil(sync_path_frames)) + 24, 32);
+      arrival = real'(offsets[l]) + sync_path_frames;
+      tx_start[l] = phis[l];
+      while (real'(tx_start[l]) < arrival) tx_start[l] += 32;
+      tx_start[l] -= 32;
+    end
+
+    // common configuration, lanes in the middle of the window
     for (int l = 0; l < 4; l++) begin
       cgs_hold[2 * l] = 1'b1;
       cgs_hold[2 * l + 1] = 1'b1;
@@ -304,24 +347,32 @@ module jrx_tb;
     end
     write_register(SYSREF_CTRL, 32'h1);
     for (int l = 0; l < 4; l++) wait_tx_cgs(l);
+    for (int lane = 0; lane < 8; lane++) lane_delay[lane] = release_frames - 128 - tx_start[lane / 2] - receiver_depth;
     counter_valid = 1'b0;
     armed = 1'b1;
     for (int l = 0; l < 4; l++) begin
       lane_phi[2 * l] = phis[l];
       lane_phi[2 * l + 1] = phis[l];
-      set_sync_config(l, 5, rule_offset(phis[l]));
-      set_release_delay(l, 180);
+      set_sync_config(l, slot, offsets[l]);
+      set_release_delay(l, release_frames);
     end
     sysref_edge();
     for (int l = 0; l < 8; l++) cgs_hold[l] = 1'b0;
     wait_up(4'hF);
     periodic_multiframes = 8;
 
+    d_low = 1.0e9;
+    d_high = -1.0e9;
+    ends_in_one_link = 0;
+    reached = '0;
     for (int round = 0; round < 20; round++) begin
       kind = round % 5;
       link = round % 4;
       mask = (kind == 4) ? 4'hF : 4'(1 << link);
       slot_target = round % 8;
+
+      // flags of the previous alignment, before the trigger clears them
+      check_links_clean(mask);
 
       for (int l = 0; l < 4; l++) begin
         if (mask[l]) begin
@@ -346,12 +397,15 @@ module jrx_tb;
         resync_trigger(kind, link, round % 2);
       end
 
-      // lane delays spread over most of the release window
+      // lane delays that place d at its window position
+      longest = 0;
       for (int l = 0; l < 4; l++) begin
         if (mask[l]) begin
           wait_tx_cgs(l);
-          lane_delay[2 * l] = (round * 37 + 13 * l) % 150;
-          lane_delay[2 * l + 1] = (round * 61 + 75 + 7 * l) % 150;
+          for (int lane = 2 * l; lane <= 2 * l + 1; lane++) begin
+            lane_delay[lane] = release_frames - 252 + window_position(resync_mode, round, lane) - tx_start[l] - receiver_depth;
+            if (lane_delay[lane] > longest) longest = lane_delay[lane];
+          end
         end
       end
 
@@ -360,7 +414,7 @@ module jrx_tb;
       for (int l = 0; l < 4; l++) if (mask[l]) write_register(link_register(l, LINK_ERRORS), 32'h0000_FFFF);
 
       // code group sync completes in slot slot_target of the counter
-      wait_until(time_of(next_frame_edge(32 * slot_target + 2, 8)));
+      wait_until(time_of(next_frame_edge(wrap(32 * slot_target + 2 - longest - receiver_depth, 256), 8)));
       for (int l = 0; l < 4; l++) begin
         if (mask[l]) begin
           cgs_hold[2 * l] = 1'b0;
@@ -374,9 +428,41 @@ module jrx_tb;
       end
       $display("NOTE resync %0d (kind %0d, link mask %b, code group sync in slot %0d): SYSREF to first sample %0d core cycles",
                round, kind, mask, slot_target, counts[counts.size() - 1]);
+
+      // d of each lane, from the start of its ILAS at the transmitter
+      for (int l = 0; l < 4; l++) begin
+        if (mask[l]) begin
+          for (int k = 0; k < 2; k++) begin
+            lane_d[k] = wrap_frames((tx_ilas_start[2 * l + k] - t_zero) / (2.0 * t_core) - real'(ilas_address))
+                      + real'(lane_delay[2 * l + k] + receiver_depth);
+            $display("NOTE round %0d lane %0d: lane delay %0d frames, d %0.2f frames", round, 2 * l + k,
+                     lane_delay[2 * l + k], lane_d[k]);
+            if (lane_d[k] < real'(release_frames - 252) || lane_d[k] > real'(release_frames - 4)) begin
+              fail($sformatf("round %0d lane %0d: d of %0.2f frames outside the window", round, 2 * l + k, lane_d[k]));
+            end else begin
+              reached[$rtoi(lane_d[k] - real'(release_frames - 252)) / 16] = 1'b1;
+            end
+            if (lane_d[k] < d_low) d_low = lane_d[k];
+            if (lane_d[k] > d_high) d_high = lane_d[k];
+          end
+          if ((lane_d[0] <= real'(release_frames - 250) && lane_d[1] >= real'(release_frames - 6))
+              || (lane_d[1] <= real'(release_frames - 250) && lane_d[0] >= real'(release_frames - 6))) begin
+            ends_in_one_link = 1;
+          end
+        end
+      end
     end
     periodic_multiframes = 0;
     check_links_clean();
+
+    // coverage of the window
+    if (d_low > real'(release_frames - 250) || d_high < real'(release_frames - 6)) begin
+      fail($sformatf("d covers %0.2f to %0.2f frames, not both ends of the window", d_low, d_high));
+    end
+    if (reached != 16'hFFFF) fail($sformatf("16-frame bins of the window not reached: %b", ~reached));
+    if (!ends_in_one_link) fail("no link had its lanes at both ends of the window");
+    $display("FIGURE resync_delay_min_frames %0.2f", d_low);
+    $display("FIGURE resync_delay_max_frames %0.2f", d_high);
 
     spread_here = spread(counts);
     if (counts.size() < 20) fail($sformatf("only %0d resynchronizations measured", counts.size()));
@@ -1411,6 +1497,131 @@ module jrx_tb;
   endtask
 
   // ==========================================================================
+  // Test: request cut by aresetn
+  // ==========================================================================
+
+  // The core half takes a request only once it has seen it on two core
+  // edges, so a write whose request aresetn drops after one edge never
+  // takes effect, and one dropped after two always does.
+  localparam int CUT_CYCLES = 6;
+
+  logic cut_recording;
+  real  cut_aclk_edges [$];
+  real  cut_core_edges [$];
+
+  initial cut_recording = 1'b0;
+
+  always @(posedge aclk) if (cut_recording) cut_aclk_edges.push_back($realtime);
+  always @(posedge core_ref) if (cut_recording) cut_core_edges.push_back($realtime);
+
+  function automatic int edges_between(input real times [$], input real start_time, input real end_time);
+    int count = 0;
+    foreach (times[i]) if (times[i] > start_time + 0.001 && times[i] < end_time) count++;
+    return count;
+  endfunction
+
+  // One TRAIN_PATTERN write, cut half a core period after the given core
+  // edge past the given aclk edge of the write
+  task automatic cut_write(input int aclk_cycles, input int core_edges, output bit taken,
+                           output real aclk_edges [CUT_CYCLES], output real core_times [$], output real cut_time);
+    logic [31:0] data;
+    int          response;
+
+    write_register(TRAIN_PATTERN, 32'h35);
+    repeat (8) @(posedge aclk);
+    cut_aclk_edges.delete();
+    cut_core_edges.delete();
+    @(negedge aclk);
+    cut_recording = 1'b1;
+    fork
+      axi.write(TRAIN_PATTERN, 32'hA5, response, 1);
+      begin
+        repeat (aclk_cycles) @(posedge aclk);
+        repeat (core_edges) @(posedge core_ref);
+        #(t_core / 2.0);
+        cut_recording = 1'b0;
+        cut_time = $realtime;
+        aresetn = 1'b0;
+      end
+    join
+    repeat (5) @(posedge aclk);
+    @(negedge aclk);
+    aresetn = 1'b1;
+
+    for (int k = 0; k < CUT_CYCLES; k++) aclk_edges[k] = (k < cut_aclk_edges.size()) ? cut_aclk_edges[k] : cut_time + 1.0;
+    core_times = cut_core_edges;
+    axi.read(TRAIN_PATTERN, data, response, 1);
+    if (response != OKAY) fail($sformatf("TRAIN_PATTERN read after a cut write: response %0d", response));
+    taken = (data[7:0] == 8'hA5);
+  endtask
+
+  task automatic test_request_cut();
+    bit  taken [2 * CUT_CYCLES];
+    real aclk_edges [2 * CUT_CYCLES][CUT_CYCLES];
+    real core_times [2 * CUT_CYCLES][$];
+    real cut_time [2 * CUT_CYCLES];
+    real phase;
+    int  trial;
+    int  edges;
+    int  rise;
+    bit  match;
+    bit  single_seen;
+
+    // cuts in mid-traffic, with the links of an earlier test or brought up here
+    if (!counter_valid) begin
+      power_on();
+      bring_up();
+    end
+
+    // keep core edges clear of aclk edges, which drift 1 ps a cycle
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      @(posedge aclk);
+      phase = $realtime;
+      @(posedge core_ref);
+      phase = $realtime - phase;
+      if (phase > 0.5 && phase < t_core - 0.5) break;
+      repeat (600) @(posedge aclk);
+    end
+
+    // cuts after one and two core edges past each aclk edge
+    for (int cycles = 1; cycles <= CUT_CYCLES; cycles++) begin
+      for (int count = 1; count <= 2; count++) begin
+        trial = 2 * (cycles - 1) + count - 1;
+        cut_write(cycles, count, taken[trial], aclk_edges[trial], core_times[trial], cut_time[trial]);
+      end
+    end
+
+    // The request rises on one aclk edge of the write. Some choice of that
+    // edge must explain every outcome by the two-edge rule.
+    rise = -1;
+    single_seen = 0;
+    for (int candidate = 0; candidate < CUT_CYCLES && rise < 0; candidate++) begin
+      match = 1;
+      for (int i = 0; i < 2 * CUT_CYCLES; i++) begin
+        edges = edges_between(core_times[i], aclk_edges[i][candidate], cut_time[i]);
+        if ((edges >= 2) != taken[i]) match = 0;
+      end
+      if (match) rise = candidate;
+    end
+    if (rise < 0) begin
+      for (int i = 0; i < 2 * CUT_CYCLES; i++) begin
+        $display("NOTE cut %0d ns after aclk edge %0d: write %0s", $rtoi(cut_time[i] - aclk_edges[i][0]), i / 2 + 1,
+                 taken[i] ? "taken" : "lost");
+      end
+      fail("cut writes: no request edge explains the outcomes by the two-edge rule");
+    end else begin
+      for (int i = 0; i < 2 * CUT_CYCLES; i++) begin
+        if (edges_between(core_times[i], aclk_edges[i][rise], cut_time[i]) == 1) single_seen = 1;
+      end
+      if (!single_seen) fail("cut writes: no cut fell between the first and second core edge of the request");
+      $display("NOTE cut writes: request on aclk edge %0d of the write, phase %0.2f ns", rise + 1, phase);
+    end
+
+    write_register(TRAIN_PATTERN, 32'h35);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
   // Test: model vectors
   // ==========================================================================
 
@@ -1448,20 +1659,21 @@ module jrx_tb;
   // Run
   // ==========================================================================
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    // about three times the simulated time of a passing run
-    case (test_name)
-      "resync_a":    watchdog_ns = 8.0e5;
-      "resync_b":    watchdog_ns = 1.1e6;
-      "resets":      watchdog_ns = 6.0e5;
-      "window":      watchdog_ns = 6.0e5;
-      "counters":    watchdog_ns = 3.0e6;
-      "errors":      watchdog_ns = 1.0e6;
-      default:       watchdog_ns = 3.0e5;
+  // about three times the simulated time of a passing run
+  function automatic real watchdog_for(input string name);
+    case (name)
+      "resync_a":    return 8.0e5;
+      "resync_b":    return 1.1e6;
+      "resets":      return 6.0e5;
+      "window":      return 6.0e5;
+      "counters":    return 3.0e6;
+      "errors":      return 1.0e6;
+      default:       return 3.0e5;
     endcase
-    start_run();
-    case (test_name)
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":       test_workload();
       "resync_a":       test_resync(0);
       "resync_b":       test_resync(1);
@@ -1474,8 +1686,29 @@ module jrx_tb;
       "window":         test_window();
       "vectors":        test_vectors();
       "counters":       test_counters();
-      default:          fail($sformatf("unknown test %s", test_name));
+      "request_cut":    test_request_cut();
+      default:          fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Tests joined by commas run in order in one run, because the bench is
+  // allowed twelve runs
+  string test_list [$];
+
+  initial begin
+    int start;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (test_list[i]) watchdog_ns += watchdog_for(test_list[i]);
+    start_run();
+    foreach (test_list[i]) run_test(test_list[i]);
     end_run();
   end
 
