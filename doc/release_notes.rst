@@ -1,10 +1,36 @@
 .. ============================================================================
-.. release_notes.rst  Release 1.0 of Divot-JRX
+.. release_notes.rst  Releases 1.0 and 1.1 of Divot-JRX
 .. ============================================================================
 
-=============================
-Divot-JRX Release 1.0 Notes
-=============================
+=========================
+Divot-JRX Release Notes
+=========================
+
+Release 1.1 (run release-2, runs/closure_pass2.rst) closes two of the three
+open items of release 1.0 and adds one new miss. Both levels give SIGNOFF
+PASS in run release-2 (link-so-15, top-so-10).
+
+===================================  ===========================================
+Change                               Result
+===================================  ===========================================
+Routed antenna rounds hold every     the stricter antenna deck finds no
+                                     marker on either level
+metal to a ratio of 170
+Link ECO in two passes, with the     rx_clk skew 0.451 ns (even lanes, was
+early lane clock flip-flops          0.514 ns) and 0.387 ns (odd lanes)
+delayed in the first
+Resynchronization runs across the    d from -7.9 to 239.9 frames of the -8 to
+whole release window                 240 frame window, one count of 504 cycles
+Test request_cut and written         one mutant more killed at the top, the
+reasons for the other survivors      other nine argued
+===================================  ===========================================
+
+The new miss is flat hold in shift mode at the fast corner: the DDR
+registers of link 2 now arrive 0.156 ns before the mean core_clk arrival
+of the whole design, and out_data_2 reads -0.020 ns against its shift-mode
+budget (signoff/pending). Release 1.1 has no hand-off views of its own, and
+`make handoff` was last run for release 1.0. The sections below describe
+release 1.0.
 
 Release 1.0 delivers Divot-JRX, the eight-lane JESD204B subclass 1 receiver,
 as the hard block ``jrx_top`` of 3,196 x 1,278 um on IHP SG13G2, with four

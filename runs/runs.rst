@@ -39,6 +39,8 @@ link-so-12    jrx_link  sign-off        +0.004    0         +0.041    0         
 top-so-7      jrx_top   sign-off        --        0         --        0         0      --          closure_pass.rst
 link-so-14    jrx_link  sign-off        +0.004    0         +0.041    0         0      293,260     release.rst
 top-so-9      jrx_top   sign-off        +0.354    0         +0.053    0         0      130,170     release.rst
+link-so-15    jrx_link  sign-off        +0.017    0         +0.041    0         0      293,472     closure_pass2.rst
+top-so-10     jrx_top   sign-off        +0.189    0         +0.075    0         0      128,356     closure_pass2.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -63,5 +65,9 @@ update and stopped in coverage and mutants). The partition of the release
 run is the database of link-so-12, rebuilt from a clean checkout.
 
 The layout picture runs/jrx_top_routed.png is written by `make top-picture`
-(flow/jrx_top/picture.py, KLayout) from the GDS of the release run and reduced
+(flow/jrx_top/picture.py, KLayout) from the GDS of run release-2 and reduced
 with ImageMagick (`convert -resize 900x -strip -colors 64`).
+
+Runs link-so-15 and top-so-10 belong to run release-2, the second closure
+pass, both SIGNOFF PASS. Their sign-off ran with --record at commit 004fe03
+on levels built from a clean checkout at commit fd0583a.

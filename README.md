@@ -10,18 +10,22 @@ and is built as four hardened link partitions (`jrx_link`, three SRAMs each)
 under a top level (`jrx_top`) with SYSREF capture, the multiframe counter,
 the DDR output clusters and an AXI4-Lite register interface.
 
-![Routed top level with its four link partitions, release run](runs/jrx_top_routed.png)
+![Routed top level with its four link partitions, run release-2](runs/jrx_top_routed.png)
 
 ## Status
 
-Release 1.0. `jrx_link` and `jrx_top` both give SIGNOFF PASS in the release
-run (sign-off runs link-so-14 and top-so-9), and `signoff run --release`
-passes on both levels at commit c013f69 (runs release-link and release-top,
-with the recorded figures compared). Two of the project's own
-targets are missed and stand in `signoff/pending` with their figures:
-rx_clk skew on lanes 0, 2, 4 and 6 (0.514 ns against 0.5 ns) and two nets
-that the kit's stricter antenna deck marks at ratios of 206.5 and 200.3
-against 200. `make signoff` therefore ends with those two scripts failed.
+Release 1.0 was signed off at commit c013f69 (runs/release.rst). The second
+closure pass after it (runs/closure_pass2.rst) built both levels again from a
+clean checkout at commit fd0583a and ran `make signoff` at commit 004fe03,
+which changes only the testbench, documents and the resynchronization check's
+settings, so every flow stage stayed current by its checksum (run release-2,
+release 1.1). `jrx_link` and `jrx_top` both give SIGNOFF PASS in it (sign-off
+runs link-so-15 and top-so-10). The rx_clk skew of the even lanes and the two
+nets of the stricter antenna deck, open in release 1.0, now pass. One of the
+project's own targets is missed and stands in `signoff/pending`: flat hold of
+out_data_2 in shift mode at the fast corner (-0.020 ns), so `make signoff`
+ends with check-flat-timing failed. `signoff run --release`
+has not been run on this build yet.
 
 - Closed: RTL at full size (frozen, with three changes after the freeze
   recorded in doc/specification.rst, section 14), the specification and
@@ -29,49 +33,41 @@ against 200. `make signoff` therefore ends with those two scripts failed.
   runs at the top, 11 in the partition, and the model cases), both levels
   routed to GDS with DRC and LVS clean, every sign-off check of both levels,
   and the project's scripts for clock switching, four-state reset, scan
-  shift, flat timing, core_clk insertion and skew, layout targets, DDR skew,
-  SYSREF capture and the 20 resynchronizations.
-- Open: rx_clk skew on the even lanes and the two strict-antenna nets
-  (above). The 20 resynchronizations of each mode spread the lane delays
-  over 0 to 149 frames, about 60% of the elastic buffer's 248-frame window,
-  not over the whole range.
+  shift, core_clk and rx_clk insertion and skew, layout targets, DDR skew,
+  SYSREF capture, the stricter antenna deck and the 20 resynchronizations
+  per mode across the whole release window.
+- Open: flat hold in shift mode at the fast corner (above). Nine mutants
+  survive the bench, each argued in doc/design_review.rst, section 3.
 
-`make handoff` in the release build collected 26 views of both levels,
-checked against the databases, with a manifest naming commit c013f69.
-
-The release run built both levels from a clean checkout at commit acfb267 at
-8 threads. The later commits up to the release change only the testbench and its
-run lists, documents, records and two check scripts, so every flow stage is
-current by its checksum at the release commit. Sign-off (with `--record`)
-and the resynchronization check ran at commit c943226, every other script
-of `make signoff` at acfb267, on the same build (runs/release.rst).
+The figures below come from run release-2 unless a row names another run.
+`make handoff` was not run on the release-2 build, so the hand-off views of
+release 1.0 (commit c013f69) are the last ones collected.
 
 ## Targets and results
-
-The figures below come from the release run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Samples per link in 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload |
 | Release to pin at zero sample delay | at most 16 core cycles | 12 | testbench, workload |
-| SYSREF-to-first-sample count, 20 resyncs per mode | one count | 504 core cycles in mode A and in mode B on the routed netlists, lane delays 0 to 149 frames (of the 248-frame window), spread 0 | check-resync |
-| jrx_link setup (slow) / hold (fast) | 0 ns | +0.004 / +0.041 ns | link-so-14 |
-| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.354 / +0.053 ns | top-so-9 |
-| Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.354 ns, hold +0.027 ns (fast) | check-flat-timing |
-| sysref from its pin, slow / fast | 0 ns | setup +0.604 / +2.471 ns, hold +2.092 / +1.128 ns (mode A) | check-flat-timing |
-| rx_data from its pin, every lane | 0 ns | hold +0.245 ns at least (rx_data_4, slow) | check-flat-timing |
+| SYSREF-to-first-sample count, 20 resyncs per mode | one count | 504 core cycles in mode A and in mode B on the routed netlists, lane delays over the whole window (d from -7.9 to 239.9 frames of -8 to 240), spread 0 | check-resync |
+| jrx_link setup (slow) / hold (fast) | 0 ns | +0.017 / +0.041 ns | link-so-15 |
+| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.189 / +0.075 ns | top-so-10 |
+| Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.189 ns; hold +0.021 ns (modes A and B, fast), -0.020 ns (shift, fast, out_data_2, missed) | check-flat-timing |
+| sysref from its pin, slow / fast | 0 ns | setup +0.439 / +2.417 ns, hold +2.266 / +1.180 ns (mode A) | check-flat-timing |
+| rx_data from its pin, every lane | 0 ns | hold +0.495 ns at least (rx_data_3, slow) | check-flat-timing |
 | SYSREF capture edge, 0.4 and 3.3 ns after the pin edge, slow and fast, both modes | one edge | one capture edge and counter phase per mode, 8 netlist runs with SDF | check-sysref-capture |
-| DDR data-to-clock skew at the pins, every bus, corner and mode | 1.0 ns; window -0.95 to +0.78 ns (A), +0.70 ns (B) | -0.505 to -0.041 ns, 0.445 ns inside the window at least | check-ddr-skew |
-| core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.235 ns, 0.738 ns | check-clock-targets |
-| rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.403 ns; 0.514 ns (even lanes, missed), 0.496 ns (odd lanes) | check-clock-targets |
-| Partition utilization at RTL freeze | 53% | 53.05% | check-layout-targets |
+| DDR data-to-clock skew at the pins, every bus, corner and mode | 1.0 ns; window -0.95 to +0.78 ns (A), +0.70 ns (B) | -0.394 to -0.032 ns, 0.556 ns inside the window at least | check-ddr-skew |
+| core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.235 ns, 0.625 ns | check-clock-targets |
+| rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.380 ns; 0.451 ns (even lanes), 0.387 ns (odd lanes) | check-clock-targets |
+| Partition utilization at RTL freeze | 53% | 53.07% | check-layout-targets |
 | Channels between partitions | at most 25 um | 24.96 um | check-layout-targets |
-| Static IR drop, partition / top | 1.5% / 1.5% | 0.12% / 0.32% | link-so-14, top-so-9 |
-| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-14, top-so-9 |
-| Stricter antenna deck, partition / top | ratio 200 | 206.5 / 206.5 and 200.3 (missed) | check-antenna-strict |
+| Static IR drop, partition / top | 1.5% / 1.5% | 0.12% / 0.32% | link-so-15, top-so-10 |
+| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-15, top-so-10 |
+| Stricter antenna deck, partition / top | ratio 200 | 0 markers on both levels | check-antenna-strict |
 | Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | shortest high 3.636 ns, low 3.636 ns, routed netlist without SDF delays | check-clock-switch |
-| Clock duty cycle through the tree | sign-off's pulse width | passes at every corner | top-so-9 |
-| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | 45,277 logic cells; 69,249 placed cells with taps, clock and repair buffers (15,597 per partition, 6,861 at the top) | link-so-14, top-so-9 |
+| Clock duty cycle through the tree | sign-off's pulse width | passes at every corner | top-so-10 |
+| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20, the rest argued in runs/mutants.rst | top-so-10, link-so-15 |
+| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | 45,277 logic cells; 69,275 placed cells with taps, clock and repair buffers (15,627 per partition, 6,767 at the top) | link-so-15, top-so-10 |
 
 ## Documents
 
@@ -81,7 +77,7 @@ The figures below come from the release run.
 | doc/interface.rst | ports, registers and visible behaviour, for verification |
 | doc/design_review.rst | review findings with their fixes and covering tests, known weaknesses |
 | doc/integration.rst | views, pin timing, clock and reset requirements for chip integration |
-| doc/release_notes.rst | release 1.0: views, run records and open items |
+| doc/release_notes.rst | releases 1.0 and 1.1: views, run records, changes and open items |
 | runs/ | run table and the records of the runs that decided something |
 
 ## Building and testing
