@@ -28,9 +28,11 @@ reasons for the other survivors      other nine argued
 The new miss is flat hold in shift mode at the fast corner: the DDR
 registers of link 2 now arrive 0.156 ns before the mean core_clk arrival
 of the whole design, and out_data_2 reads -0.020 ns against its shift-mode
-budget (signoff/pending). Release 1.1 has no hand-off views of its own, and
-`make handoff` was last run for release 1.0. The sections below describe
-release 1.0.
+budget (signoff/pending). `signoff run --release` passes on both levels at
+commit f0eff14, and `make handoff` collected the 26 views of section 1 from
+the release-2 build with a manifest naming that commit. The sections below
+were written for release 1.0 and hold for release 1.1 where they give no
+figure.
 
 Release 1.0 delivers Divot-JRX, the eight-lane JESD204B subclass 1 receiver,
 as the hard block ``jrx_top`` of 3,196 x 1,278 um on IHP SG13G2, with four

@@ -1008,7 +1008,7 @@ pins would pass the slew limit, and the split puts a stage ahead of some
 branches only. The ECO stage therefore runs twice. The first pass upsizes
 the clock drivers that are still near the slew limit, then gives the
 flip-flops of every clock net that reach the lane clock more than 0.42 ns
-before its latest flip-flop a buffer of their own (sixteen nets, most of them
+before its latest flip-flop a buffer of their own (sixteen nets, half of them
 monitor counter leaves). The second pass repairs hold on the extracted
 wires of those buffers.
 

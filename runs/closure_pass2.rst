@@ -207,4 +207,12 @@ check-sysref-capture   pass                             one capture edge and cou
 check-antenna-strict   pass                             0 markers on both levels (3.9 and 7.1 min)
 =====================  ===============================  ==================================================
 
-`make handoff` and `signoff run --release` were not run on this build.
+`signoff run --release` then ran on both levels at commit f0eff14, which
+adds only the records and documents, on the same build: SIGNOFF PASS for
+jrx_link (29 checks) and jrx_top (30 checks), with every figure within its
+bound of runs/signoff.csv. `make handoff` collected 26 views with a manifest
+naming that commit, and its GDS and pin checks passed. Before it, a make run
+at 4 threads started to rebuild the partition, because the thread count is
+part of every stage's checksum, and was stopped after synthesis, floorplan
+and power grid. The hand-off run at 8 threads rebuilt those stages and global
+placement, each byte for byte the earlier database, and no later stage.

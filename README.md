@@ -24,8 +24,10 @@ runs link-so-15 and top-so-10). The rx_clk skew of the even lanes and the two
 nets of the stricter antenna deck, open in release 1.0, now pass. One of the
 project's own targets is missed and stands in `signoff/pending`: flat hold of
 out_data_2 in shift mode at the fast corner (-0.020 ns), so `make signoff`
-ends with check-flat-timing failed. `signoff run --release`
-has not been run on this build yet.
+ends with check-flat-timing failed. `signoff run --release` passes on both
+levels at commit f0eff14, which adds only the records and documents, with the
+recorded figures compared (runs release-link and release-top of run
+release-2).
 
 - Closed: RTL at full size (frozen, with three changes after the freeze
   recorded in doc/specification.rst, section 14), the specification and
@@ -40,8 +42,8 @@ has not been run on this build yet.
   survive the bench, each argued in doc/design_review.rst, section 3.
 
 The figures below come from run release-2 unless a row names another run.
-`make handoff` was not run on the release-2 build, so the hand-off views of
-release 1.0 (commit c013f69) are the last ones collected.
+`make handoff` in the release-2 build collected 26 views of both levels,
+checked against the databases, with a manifest naming commit f0eff14.
 
 ## Targets and results
 
@@ -124,4 +126,4 @@ Other targets:
 Each check has a `-fault` target that feeds it a bad input and must fail.
 The clock switch simulation runs without SDF delays, so the duty cycle of
 the clock tree is covered by sign-off's pulse-width check, which passes at
-every corner in top-so-9.
+every corner in top-so-10.
