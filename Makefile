@@ -8,17 +8,29 @@ export TMPDIR := /tmp
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 SIGNOFF_J  ?= 4
 
-.PHONY: ci check-function check-early model signoff handoff clean
+.PHONY: ci check-function check-function-top check-function-link check-early model signoff handoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-function link-gpl floorplan-check check-early
+# The two levels' function runs go side by side with CI_J jobs each, and
+# the partition's placement beside them, so that CI takes about 15 minutes
+# on an idle 15-core machine (31 minutes one level after the other at 4
+# jobs, run release-2).
+CI_J ?= 6
 
-check-function:
-	signoff run signoff/jrx_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
-	signoff run signoff/jrx_link.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_link
+ci:
+	$(MAKE) -j 3 --output-sync=target check-function-top check-function-link link-gpl
+	$(MAKE) floorplan-check check-early
+
+check-function: check-function-top check-function-link
+
+check-function-top:
+	signoff run signoff/jrx_top.toml -j $(CI_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
+
+check-function-link:
+	signoff run signoff/jrx_link.toml -j $(CI_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_link
 
 # The top's early run reads the partition's views from its placed database,
 # so that CI does not wait for the routed partition.

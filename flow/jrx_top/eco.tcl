@@ -40,8 +40,76 @@ set eco_unheld_ports {test_mode}
 
 set kept_objects {}
 
+# ----------------------------------------------------------------------------
+# DDR clusters on the core clock tree
+# ----------------------------------------------------------------------------
+# The H-tree reaches the top's registers cts_main_lead ahead of the
+# partitions' at the slow corner, but the lead grows at the fast corner,
+# where the top's buffered branches speed up more than the partitions'
+# trees: in run release-2 the DDR registers arrived 0.07 ns ahead of the
+# partitions' mean at the slow corner and 0.17 ns at the fast corner. In
+# shift their outputs are timed from the flat design's mean arrival, and
+# out_data_2 missed hold by 0.020 ns at the fast corner. The slow session
+# therefore puts one buffer of eco_ddr_delay_cell ahead of the DDR
+# registers on every clock net, by cluster (the cell alone takes about
+# 0.20 ns slow and 0.10 ns fast; the leaf drivers lose those loads, so the
+# registers move less). All registers of a cluster, out_clk_N's with its
+# data, move together, so the data-to-clock skew at the pins stays as it
+# was, and at the slow corner the latest DDR register stays ahead of the
+# latest core_clk register, so insertion and skew keep their figures. In a
+# trial on the release-2 databases the DDR registers came 0.06 ns later at
+# the fast corner, and the shift hold of out_data_2 went from -0.020 to
+# +0.029 ns.
+set eco_ddr_clusters   {u_ddr_out_0 u_ddr_out_1 u_ddr_out_2 u_ddr_out_3}
+set eco_ddr_delay_cell sg13g2_buf_2
+
+# Puts a buffer of cell ahead of the registers of each cluster on each
+# clock net, at their mean location, so that a leaf shared by two clusters
+# gets a buffer near each, and returns a line for the record.
+proc delay_ddr_clock_leaves {clusters cell} {
+    set loads [dict create]
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        # Registers behind a cluster's clock gate are delayed on their own
+        # leaves, and the gate itself is left as it is
+        if {[$inst findITerm GCLK] ne "NULL"} continue
+        set cluster [lindex [split [$inst getName] /] 0]
+        if {$cluster ni $clusters} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DDR register [$inst getName] has no clock net" }
+        dict lappend loads [list [[$iterm getNet] getName] $cluster] $iterm
+    }
+    if {[dict size $loads] == 0} { error "no registers found in $clusters" }
+    set count 0
+    set index 0
+    dict for {key iterms} $loads {
+        set name [lindex $key 0]
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found load_x load_y
+            incr x $load_x
+            incr y $load_y
+            lappend pins [get_full_name [get_pins "[[$iterm getInst] getName]/CLK"]]
+        }
+        set location [list [to_um [expr {$x / [llength $iterms]}]] [to_um [expr {$y / [llength $iterms]}]]]
+        insert_buffer -net $name -load_pins $pins -buffer_cell $cell -location $location \
+            -buffer_name ddr_clock_delay_$index -net_name ddr_clock_delay_net_$index
+        incr index
+        incr count [llength $iterms]
+    }
+    return "DDR clock leaves delayed: $index buffers of $cell ahead of $count registers"
+}
+
 proc eco_before_repair {} {
     global kept_objects
+    # Clock changes first, while the DDR registers are free
+    set clock_lines {}
+    if {$::env(CORNER) eq "slow"} {
+        lappend clock_lines [upsize_clock_drivers $::eco_clock_slew $::eco_clock_sizes 1]
+        lappend clock_lines [delay_ddr_clock_leaves $::eco_ddr_clusters $::eco_ddr_delay_cell]
+    }
     foreach bterm [[block] getBTerms] {
         if {![string match out_data_* [$bterm getName]] && ![string match out_clk_* [$bterm getName]]} continue
         set net [$bterm getNet]
@@ -66,10 +134,7 @@ proc eco_before_repair {} {
         set object
     }]
     foreach object $kept_objects { $object setDoNotTouch 1 }
-    set ::eco_note "Kept from repair: [llength $kept_objects] cells and nets of the DDR outputs"
-    if {$::env(CORNER) eq "slow"} {
-        append ::eco_note "\n" [upsize_clock_drivers $::eco_clock_slew $::eco_clock_sizes 1]
-    }
+    set ::eco_note [join [list "Kept from repair: [llength $kept_objects] cells and nets of the DDR outputs" {*}$clock_lines] \n]
     puts $::eco_note
 }
 
