@@ -54,12 +54,14 @@ set kept_objects {}
 # registers on every clock net, by cluster (the cell alone takes about
 # 0.20 ns slow and 0.10 ns fast; the leaf drivers lose those loads, so the
 # registers move less). All registers of a cluster, out_clk_N's with its
-# data, move together, so the data-to-clock skew at the pins stays as it
-# was, and at the slow corner the latest DDR register stays ahead of the
-# latest core_clk register, so insertion and skew keep their figures. In a
-# trial on the release-2 databases the DDR registers came 0.06 ns later at
-# the fast corner, and the shift hold of out_data_2 went from -0.020 to
-# +0.029 ns.
+# data, are delayed alike, and at the slow corner the latest DDR register
+# stays ahead of the latest core_clk register, so insertion and skew keep
+# their figures. In a trial on the release-2 databases the DDR registers
+# came 0.06 ns later at the fast corner, and the shift hold of out_data_2
+# went from -0.020 to +0.029 ns. The buffers carry one to eight registers
+# each, so their delays differ a little: data minus clock at the pins moved
+# by up to 0.08 ns at the slow corner (-0.470 to +0.031 ns against -0.394 to
+# -0.032 ns), still 0.48 ns inside the window at least.
 set eco_ddr_clusters   {u_ddr_out_0 u_ddr_out_1 u_ddr_out_2 u_ddr_out_3}
 set eco_ddr_delay_cell sg13g2_buf_2
 
