@@ -491,29 +491,29 @@ cycles after its release edge at a sample delay of 0.
 9 Measurements and Open Items
 =============================
 
-The figures below come from run release-2 (runs/closure_pass2.rst), which
-rebuilt both levels from a clean checkout and signed them off.
+The figures below come from run release-3 (runs/closure_pass3.rst), which
+rebuilt the top on the partition of a clean checkout and signed both levels
+off.
 
 ========================================  ======================================  ======================
 Item                                      Value                                   Run
 ========================================  ======================================  ======================
-DDR skew at the pins, data minus clock,   -0.394 to -0.032 ns, at least 0.556 ns  check-ddr-skew
+DDR skew at the pins, data minus clock,   -0.470 to +0.031 ns, at least 0.480 ns  check-ddr-skew
 every link, both modes and corners        inside the window
 SYSREF capture phase, slow and fast       one capture edge and counter phase per  check-sysref-capture
 corners, both modes                       mode for arrivals of 0.4 and 3.3 ns
 rx_data pin timing, worst lane            hold +0.495 ns (slow), +0.550 ns        check-flat-timing
                                           (fast), setup +7.0 ns at least
-sysref pin timing, mode A                 hold +2.266 / +1.180 ns, setup +0.439   check-flat-timing
-                                          / +2.417 ns (slow / fast)
+sysref pin timing, mode A                 hold +2.263 / +1.179 ns, setup +0.441   check-flat-timing
+                                          / +2.418 ns (slow / fast)
 Clock switching, shortest core_clk        3.636 ns high and low, without SDF      check-clock-switch
 phase over 50 switches each way           delays
 Resynchronization count, 20 per mode      504 core cycles in both modes, lane     check-resync
                                           delays across the whole window
-Sign-off verdicts                         SIGNOFF PASS for jrx_link and jrx_top   link-so-15, top-so-10
+Sign-off verdicts                         SIGNOFF PASS for jrx_link and jrx_top   link-so-16, top-so-11
 ========================================  ======================================  ======================
 
-One of the project's own targets is missed. In shift mode at the fast
-corner, out_data_2 reads -0.020 ns of hold in the flat timing against its
-budget, which counts from the core_clk register nearest the mean arrival of
-the whole design. It concerns the output budget of scan shift only, and the
-functional budgets above are met.
+None of the project's own targets is missed. In shift mode out_data_N is
+timed against the core_clk register nearest the mean arrival of the whole
+design, and its hold at the fast corner is +0.029 ns (out_data_2), since the
+DDR clusters' clock leaves are delayed by one buffer each.

@@ -1,10 +1,32 @@
 .. ============================================================================
-.. release_notes.rst  Releases 1.0 and 1.1 of Divot-JRX
+.. release_notes.rst  Releases 1.0 to 1.2 of Divot-JRX
 .. ============================================================================
 
 =========================
 Divot-JRX Release Notes
 =========================
+
+Release 1.2 (run release-3, runs/closure_pass3.rst) closes the one miss of
+release 1.1. Both levels give SIGNOFF PASS in run release-3 (link-so-16,
+top-so-11), and every project script passes in the same `make signoff`.
+
+===================================  ===========================================
+Change                               Result
+===================================  ===========================================
+The top's ECO delays the DDR         flat hold of out_data_2 in shift mode at
+clusters' clock leaves by one        the fast corner from -0.020 to +0.029 ns;
+buf_2 in its first pass              core_clk insertion and skew unchanged
+                                     (4.237 and 0.625 ns)
+CI runs both levels' function        13.6 minutes with a sign-off run beside
+checks side by side at 6 jobs        it, against 31 minutes idle before
+===================================  ===========================================
+
+The partition is byte for byte that of release 1.1. At the top the delay
+buffers cost margin elsewhere, all inside the limits: the DDR skew at the
+pins moved by up to 0.08 ns (0.480 ns inside the window at least, was
+0.556 ns), the top's hold fell from +0.075 to +0.053 ns (fast) and its
+clock pin slew rose from 105 to 144 ps (limit 150 ps) at a DDR register
+behind one of the new buffers.
 
 Release 1.1 (run release-2, runs/closure_pass2.rst) closes two of the three
 open items of release 1.0 and adds one new miss. Both levels give SIGNOFF
@@ -14,8 +36,7 @@ PASS in run release-2 (link-so-15, top-so-10).
 Change                               Result
 ===================================  ===========================================
 Routed antenna rounds hold every     the stricter antenna deck finds no
-                                     marker on either level
-metal to a ratio of 170
+metal to a ratio of 170              marker on either level
 Link ECO in two passes, with the     rx_clk skew 0.451 ns (even lanes, was
 early lane clock flip-flops          0.514 ns) and 0.387 ns (odd lanes)
 delayed in the first

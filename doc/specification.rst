@@ -1017,6 +1017,16 @@ the registers on port paths keep the rule of section 9.1. Each out_clk_N is
 made by a core_clk flip-flop in its DDR cluster beside the data flip-flops.
 The skew at the pins is then set within the cluster and not by the tree.
 
+The top's H-tree is balanced at the slow corner, and at the fast corner its
+buffered branches reach the top's registers further ahead of the
+partitions' registers (0.08 ns at the slow corner, 0.18 ns at the fast
+corner for the DDR clusters). In shift the DDR outputs are timed from the
+register nearest the mean arrival of the whole design, so the first pass of
+the top's ECO stage puts one buffer ahead of the DDR registers of each
+clock net. Every register of a cluster is delayed alike, and the latest
+DDR register stays ahead of the latest core_clk register at the slow
+corner.
+
 12 Power Grid
 =============
 

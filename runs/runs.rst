@@ -41,6 +41,8 @@ link-so-14    jrx_link  sign-off        +0.004    0         +0.041    0         
 top-so-9      jrx_top   sign-off        +0.354    0         +0.053    0         0      130,170     release.rst
 link-so-15    jrx_link  sign-off        +0.017    0         +0.041    0         0      293,472     closure_pass2.rst
 top-so-10     jrx_top   sign-off        +0.189    0         +0.075    0         0      128,356     closure_pass2.rst
+link-so-16    jrx_link  sign-off        +0.017    0         +0.041    0         0      293,472     closure_pass3.rst
+top-so-11     jrx_top   sign-off        +0.192    0         +0.053    0         0      128,982     closure_pass3.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -65,9 +67,15 @@ update and stopped in coverage and mutants). The partition of the release
 run is the database of link-so-12, rebuilt from a clean checkout.
 
 The layout picture runs/jrx_top_routed.png is written by `make top-picture`
-(flow/jrx_top/picture.py, KLayout) from the GDS of run release-2 and reduced
+(flow/jrx_top/picture.py, KLayout) from the GDS of run release-3 and reduced
 with ImageMagick (`convert -resize 900x -strip -colors 64`).
 
 Runs link-so-15 and top-so-10 belong to run release-2, the second closure
 pass, both SIGNOFF PASS. Their sign-off ran with --record at commit 004fe03
 on levels built from a clean checkout at commit fd0583a.
+
+Runs link-so-16 and top-so-11 belong to run release-3, both SIGNOFF PASS.
+The partition of run release-3 was built from a clean checkout at commit
+53b2c25 and is byte for byte that of run release-2; the top was built from
+synthesis, and sign-off ran with --record, in `make signoff` at commit
+86a6790 (runs/closure_pass3.rst, section 3).

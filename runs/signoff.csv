@@ -22,17 +22,17 @@ jrx_top,bench_release_to_pin_cycles,12
 jrx_top,bench_resync_delay_max_frames,239.89
 jrx_top,bench_resync_delay_min_frames,-7.87
 jrx_top,bench_resync_spread_cycles,0
-jrx_top,cell_area_um2,128356
+jrx_top,cell_area_um2,128982
 jrx_top,core_area_um2,3.98535e+06
 jrx_top,die_area_um2,4.08449e+06
 jrx_top,excepted_endpoints,1824
 jrx_top,exceptions,31
-jrx_top,hold_slack_ns,0.075484
+jrx_top,hold_slack_ns,0.0533
 jrx_top,max_delays_ns,57.272
 jrx_top,multicycles,1
 jrx_top,period_ns,7.272
-jrx_top,power_mw,83.4256
-jrx_top,setup_slack_ns,0.18941
+jrx_top,power_mw,83.6661
+jrx_top,setup_slack_ns,0.191753
 jrx_top,synth_cells,2363
 jrx_top,timed_endpoints,9981
-jrx_top,wire_length_um,834975
+jrx_top,wire_length_um,837337

@@ -10,24 +10,20 @@ and is built as four hardened link partitions (`jrx_link`, three SRAMs each)
 under a top level (`jrx_top`) with SYSREF capture, the multiframe counter,
 the DDR output clusters and an AXI4-Lite register interface.
 
-![Routed top level with its four link partitions, run release-2](runs/jrx_top_routed.png)
+![Routed top level with its four link partitions, run release-3](runs/jrx_top_routed.png)
 
 ## Status
 
-Release 1.0 was signed off at commit c013f69 (runs/release.rst). The second
-closure pass after it (runs/closure_pass2.rst) built both levels again from a
-clean checkout at commit fd0583a and ran `make signoff` at commit 004fe03,
-which changes only the testbench, documents and the resynchronization check's
-settings, so every flow stage stayed current by its checksum (run release-2,
-release 1.1). `jrx_link` and `jrx_top` both give SIGNOFF PASS in it (sign-off
-runs link-so-15 and top-so-10). The rx_clk skew of the even lanes and the two
-nets of the stricter antenna deck, open in release 1.0, now pass. One of the
-project's own targets is missed and stands in `signoff/pending`: flat hold of
-out_data_2 in shift mode at the fast corner (-0.020 ns), so `make signoff`
-ends with check-flat-timing failed. `signoff run --release` passes on both
-levels at commit f0eff14, which adds only the records and documents, with the
-recorded figures compared (runs release-link and release-top of run
-release-2).
+Release 1.0 was signed off at commit c013f69 (runs/release.rst) and release
+1.1 in run release-2 (runs/closure_pass2.rst). The third closure pass
+(runs/closure_pass3.rst, run release-3) fixed the one target that release-2
+missed, flat hold of out_data_2 in shift mode at the fast corner (-0.020 ns,
+now +0.029 ns): the top's ECO now delays the DDR clusters' clock leaves by
+one buffer. In run release-3 the partition was built from a clean checkout
+(byte for byte that of release-2), and `make signoff` at commit 86a6790
+built the top from synthesis, gave SIGNOFF PASS on `jrx_link` and `jrx_top`
+(sign-off runs link-so-16 and top-so-11) and passed every project script.
+No item is pending, so `signoff/pending` is removed.
 
 - Closed: RTL at full size (frozen, with three changes after the freeze
   recorded in doc/specification.rst, section 14), the specification and
@@ -35,15 +31,16 @@ release-2).
   runs at the top, 11 in the partition, and the model cases), both levels
   routed to GDS with DRC and LVS clean, every sign-off check of both levels,
   and the project's scripts for clock switching, four-state reset, scan
-  shift, core_clk and rx_clk insertion and skew, layout targets, DDR skew,
-  SYSREF capture, the stricter antenna deck and the 20 resynchronizations
-  per mode across the whole release window.
-- Open: flat hold in shift mode at the fast corner (above). Nine mutants
-  survive the bench, each argued in doc/design_review.rst, section 3.
+  shift, flat timing across the levels, core_clk and rx_clk insertion and
+  skew, layout targets, DDR skew, SYSREF capture, the stricter antenna deck
+  and the 20 resynchronizations per mode across the whole release window.
+- Open: nine mutants survive the bench, each argued in
+  doc/design_review.rst, section 3. Thin margins, all passing: the top's
+  clock pin slew is 144 ps against 150 ps (a DDR register behind one of the
+  new delay buffers), flat hold is +0.019 ns inside link 3 and +0.029 ns on
+  out_data_2 in shift.
 
-The figures below come from run release-2 unless a row names another run.
-`make handoff` in the release-2 build collected 26 views of both levels,
-checked against the databases, with a manifest naming commit f0eff14.
+The figures below come from run release-3 unless a row names another run.
 
 ## Targets and results
 
@@ -52,24 +49,24 @@ checked against the databases, with a manifest naming commit f0eff14.
 | Samples per link in 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload |
 | Release to pin at zero sample delay | at most 16 core cycles | 12 | testbench, workload |
 | SYSREF-to-first-sample count, 20 resyncs per mode | one count | 504 core cycles in mode A and in mode B on the routed netlists, lane delays over the whole window (d from -7.9 to 239.9 frames of -8 to 240), spread 0 | check-resync |
-| jrx_link setup (slow) / hold (fast) | 0 ns | +0.017 / +0.041 ns | link-so-15 |
-| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.189 / +0.075 ns | top-so-10 |
-| Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.189 ns; hold +0.021 ns (modes A and B, fast), -0.020 ns (shift, fast, out_data_2, missed) | check-flat-timing |
-| sysref from its pin, slow / fast | 0 ns | setup +0.439 / +2.417 ns, hold +2.266 / +1.180 ns (mode A) | check-flat-timing |
+| jrx_link setup (slow) / hold (fast) | 0 ns | +0.017 / +0.041 ns | link-so-16 |
+| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.192 / +0.053 ns | top-so-11 |
+| Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.192 ns; hold +0.019 ns (every mode, fast, inside link 3); out_data_2 in shift +0.029 ns (fast) | check-flat-timing |
+| sysref from its pin, slow / fast | 0 ns | setup +0.441 / +2.418 ns, hold +2.263 / +1.179 ns (mode A) | check-flat-timing |
 | rx_data from its pin, every lane | 0 ns | hold +0.495 ns at least (rx_data_3, slow) | check-flat-timing |
 | SYSREF capture edge, 0.4 and 3.3 ns after the pin edge, slow and fast, both modes | one edge | one capture edge and counter phase per mode, 8 netlist runs with SDF | check-sysref-capture |
-| DDR data-to-clock skew at the pins, every bus, corner and mode | 1.0 ns; window -0.95 to +0.78 ns (A), +0.70 ns (B) | -0.394 to -0.032 ns, 0.556 ns inside the window at least | check-ddr-skew |
-| core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.235 ns, 0.625 ns | check-clock-targets |
+| DDR data-to-clock skew at the pins, every bus, corner and mode | 1.0 ns; window -0.95 to +0.78 ns (A), +0.70 ns (B) | -0.470 to +0.031 ns, 0.480 ns inside the window at least | check-ddr-skew |
+| core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.237 ns, 0.625 ns | check-clock-targets |
 | rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.380 ns; 0.451 ns (even lanes), 0.387 ns (odd lanes) | check-clock-targets |
 | Partition utilization at RTL freeze | 53% | 53.07% | check-layout-targets |
 | Channels between partitions | at most 25 um | 24.96 um | check-layout-targets |
-| Static IR drop, partition / top | 1.5% / 1.5% | 0.12% / 0.32% | link-so-15, top-so-10 |
-| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-15, top-so-10 |
+| Static IR drop, partition / top | 1.5% / 1.5% | 0.12% / 0.32% | link-so-16, top-so-11 |
+| DRC markers and LVS, partition / top | 0, clean | 0 and clean at both levels | link-so-16, top-so-11 |
 | Stricter antenna deck, partition / top | ratio 200 | 0 markers on both levels | check-antenna-strict |
 | Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | shortest high 3.636 ns, low 3.636 ns, routed netlist without SDF delays | check-clock-switch |
-| Clock duty cycle through the tree | sign-off's pulse width | passes at every corner | top-so-10 |
-| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20, the rest argued in runs/mutants.rst | top-so-10, link-so-15 |
-| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | 45,277 logic cells; 69,275 placed cells with taps, clock and repair buffers (15,627 per partition, 6,767 at the top) | link-so-15, top-so-10 |
+| Clock duty cycle through the tree | sign-off's pulse width | passes at every corner | top-so-11 |
+| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20, the rest argued in runs/mutants.rst | top-so-11, link-so-16 |
+| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | 45,277 logic cells; 69,344 placed cells with taps, clock and repair buffers (15,627 per partition, 6,836 at the top) | link-so-16, top-so-11 |
 
 ## Documents
 
@@ -79,7 +76,7 @@ checked against the databases, with a manifest naming commit f0eff14.
 | doc/interface.rst | ports, registers and visible behaviour, for verification |
 | doc/design_review.rst | review findings with their fixes and covering tests, known weaknesses |
 | doc/integration.rst | views, pin timing, clock and reset requirements for chip integration |
-| doc/release_notes.rst | releases 1.0 and 1.1: views, run records, changes and open items |
+| doc/release_notes.rst | releases 1.0 to 1.2: views, run records, changes and open items |
 | runs/ | run table and the records of the runs that decided something |
 
 ## Building and testing
@@ -94,7 +91,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, the flow of `jrx_link` through global placement (stopping on an
+levels side by side (6 jobs each, `CI_J`), the flow of `jrx_link` through
+global placement beside them (stopping on an
 unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 an unconnected supply), the floorplan check, and `signoff run --early` on
 both levels.
@@ -126,4 +124,4 @@ Other targets:
 Each check has a `-fault` target that feeds it a bad input and must fail.
 The clock switch simulation runs without SDF delays, so the duty cycle of
 the clock tree is covered by sign-off's pulse-width check, which passes at
-every corner in top-so-10.
+every corner in top-so-11.
