@@ -26,7 +26,12 @@ buffers cost margin elsewhere, all inside the limits: the DDR skew at the
 pins moved by up to 0.08 ns (0.480 ns inside the window at least, was
 0.556 ns), the top's hold fell from +0.075 to +0.053 ns (fast) and its
 clock pin slew rose from 105 to 144 ps (limit 150 ps) at a DDR register
-behind one of the new buffers.
+behind one of the new buffers. `signoff run --release` passes on both
+levels at commit 519b069, which adds only the records and documents (29
+checks for jrx_link, 30 for jrx_top, every figure within its bound of
+runs/signoff.csv), and `make handoff` in the release-3 build collected the
+26 views of section 1, rebuilding no flow stage, with a manifest naming
+that commit; its GDS and pin checks passed.
 
 Release 1.1 (run release-2, runs/closure_pass2.rst) closes two of the three
 open items of release 1.0 and adds one new miss. Both levels give SIGNOFF

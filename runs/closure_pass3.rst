@@ -159,3 +159,9 @@ u_ddr_out_1/_326_ at the typical corner, one of seven registers behind one
 of the new buffers; the ECO's slew check of clock drivers runs before the
 buffers are inserted, so it does not see them. Both are inside their limits
 and were left as they are.
+
+`signoff run --release` then ran on both levels at commit 519b069, which
+adds only the records and documents, on the same build: SIGNOFF PASS for
+jrx_link (29 checks) and jrx_top (30 checks), with every figure within its
+bound of runs/signoff.csv. `make handoff` collected 26 views with a manifest
+naming that commit, rebuilt no flow stage, and its GDS and pin checks passed.

@@ -23,7 +23,11 @@ one buffer. In run release-3 the partition was built from a clean checkout
 (byte for byte that of release-2), and `make signoff` at commit 86a6790
 built the top from synthesis, gave SIGNOFF PASS on `jrx_link` and `jrx_top`
 (sign-off runs link-so-16 and top-so-11) and passed every project script.
-No item is pending, so `signoff/pending` is removed.
+No item is pending, so `signoff/pending` is removed. `signoff run
+--release` passes on both levels at commit 519b069, which adds only the
+records and documents, and `make handoff` in the release-3 build collected
+26 views of both levels, checked against the databases, with a manifest
+naming that commit (release 1.2).
 
 - Closed: RTL at full size (frozen, with three changes after the freeze
   recorded in doc/specification.rst, section 14), the specification and
