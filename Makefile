@@ -15,9 +15,9 @@ SIGNOFF_J  ?= 4
 # ----------------------------------------------------------------------------
 
 # The two levels' function runs go side by side with CI_J jobs each, and
-# the partition's placement beside them, so that CI takes about 15 minutes
-# on an idle 15-core machine (31 minutes one level after the other at 4
-# jobs, run release-2).
+# the partition's placement beside them: 11.2 minutes on an idle 15-core
+# machine (run release-3), against 31 minutes one level after the other at
+# 4 jobs (run release-2).
 CI_J ?= 6
 
 ci:

@@ -17,8 +17,8 @@ The top's ECO delays the DDR         flat hold of out_data_2 in shift mode at
 clusters' clock leaves by one        the fast corner from -0.020 to +0.029 ns;
 buf_2 in its first pass              core_clk insertion and skew unchanged
                                      (4.237 and 0.625 ns)
-CI runs both levels' function        13.6 minutes with a sign-off run beside
-checks side by side at 6 jobs        it, against 31 minutes idle before
+CI runs both levels' function        11.2 minutes idle (13.6 with a sign-off
+checks side by side at 6 jobs        run beside it), against 31 minutes before
 ===================================  ===========================================
 
 The partition is byte for byte that of release 1.1. At the top the delay

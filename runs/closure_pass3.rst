@@ -106,7 +106,8 @@ minutes on an idle machine at the release-2 commit. `make ci` now runs them
 side by side at 6 jobs each, with the partition's placement beside them,
 and then the floorplan check and the early sign-off runs. On a clean clone
 with an empty HOME at commit 86a6790 it took 13.6 minutes (exit 0) while the
-partition's sign-off of this run was loading the machine.
+partition's sign-off of this run was loading the machine, and 11.2 minutes
+(exit 0) at commit 392bb65 on an otherwise idle machine.
 
 3 Build and Sign-off
 ====================
