@@ -83,6 +83,7 @@ signoff:
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Project netlist checks

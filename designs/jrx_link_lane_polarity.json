@@ -1,0 +1,114 @@
+{
+  "top": "jrx_link",
+  "files": [
+    "build/lane_polarity/src/rtl/jrx_cgs.sv",
+    "build/lane_polarity/src/rtl/jrx_comma_align.sv",
+    "build/lane_polarity/src/rtl/jrx_dec8b10b.sv",
+    "build/lane_polarity/src/rtl/jrx_descrambler.sv",
+    "build/lane_polarity/src/rtl/jrx_elastic_buffer.sv",
+    "build/lane_polarity/src/rtl/jrx_frame_align.sv",
+    "build/lane_polarity/src/rtl/jrx_ilas_check.sv",
+    "build/lane_polarity/src/rtl/jrx_lane_monitor.sv",
+    "build/lane_polarity/src/rtl/jrx_lane_rx.sv",
+    "build/lane_polarity/src/rtl/jrx_link.sv",
+    "build/lane_polarity/src/rtl/jrx_link_regs.sv",
+    "build/lane_polarity/src/rtl/jrx_link_sync.sv",
+    "build/lane_polarity/src/rtl/jrx_monitor_counter.sv",
+    "build/lane_polarity/src/rtl/jrx_release.sv",
+    "build/lane_polarity/src/rtl/jrx_reset_sync.sv",
+    "build/lane_polarity/src/rtl/jrx_sample_delay.sv",
+    "build/lane_polarity/src/rtl/jrx_sram_1p256x32.sv",
+    "build/lane_polarity/src/rtl/jrx_sram_2p256x16.sv",
+    "build/lane_polarity/src/rtl/jrx_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 14.545,
+      "target_ns": 14.545
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 14.545,
+      "target_ns": 14.545
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "jrx_tb",
+    "files": [
+      "build/lane_polarity/src/rtl/jrx_axi_slave.sv",
+      "build/lane_polarity/src/rtl/jrx_clock_merge.sv",
+      "build/lane_polarity/src/rtl/jrx_clock_monitor.sv",
+      "build/lane_polarity/src/rtl/jrx_clock_mux.sv",
+      "build/lane_polarity/src/rtl/jrx_clock_reset.sv",
+      "build/lane_polarity/src/rtl/jrx_clock_switch.sv",
+      "build/lane_polarity/src/rtl/jrx_core_regs.sv",
+      "build/lane_polarity/src/rtl/jrx_counter_pipe.sv",
+      "build/lane_polarity/src/rtl/jrx_ddr_out.sv",
+      "build/lane_polarity/src/rtl/jrx_phy_capture.sv",
+      "build/lane_polarity/src/rtl/jrx_reg_request.sv",
+      "build/lane_polarity/src/rtl/jrx_reg_response.sv",
+      "build/lane_polarity/src/rtl/jrx_regif.sv",
+      "build/lane_polarity/src/rtl/jrx_sysref.sv",
+      "build/lane_polarity/src/rtl/jrx_top.sv",
+      "build/lane_polarity/src/tb/jrx_axi_master.sv",
+      "build/lane_polarity/src/tb/jrx_ddr_checker.sv",
+      "build/lane_polarity/src/tb/jrx_tx_lane.sv",
+      "build/lane_polarity/src/tb/jrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_link_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=resync_a",
+      "+test=resync_b",
+      "+test=sysref",
+      "+test=mode_switch",
+      "+test=errors",
+      "+test=resets",
+      "+test=delay_training",
+      "+test=regmap",
+      "+test=window",
+      "+test=vectors",
+      "+test=counters"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/jrx_link_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/jrx_link/config.tcl",
+    "sdc": [
+      "constraints/jrx_link.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "JESD204B link-layer overview"
+    ]
+  }
+}
