@@ -423,6 +423,77 @@ release edge. This count is fixed by construction (specification, section
 core edge that drives the frame onto out_data_N. It is the same for every
 link, in both modes and after every resynchronization.
 
+4.8 Lane Polarity
+-----------------
+
+From release 1.3 (ECO 1) a lane can take its PHY words inverted, for a
+board that swaps the P and N wires of that lane. LINK_CTRL[8] inverts every
+bit of rx_data_0 of the link and LINK_CTRL[9] every bit of rx_data_1. Both
+bits reset to 0 and read back as written. LINK_CTRL is written whole, so
+software changes a polarity bit by read-modify-write of LINK_CTRL.
+
+Each bit passes a two-flop synchronizer on its lane clock, which the lane's
+reset clears (rst_n or the lane soft reset). From the lane clock edge at
+which the synchronized bit changes, every word is inverted ahead of the
+comma search. The inversion adds no register, so the lane delay and the
+release-to-pin latency are unchanged.
+
+An inverted K28.5 is K28.5 of the other disparity, and the same holds for
+K28.0, K28.3, K28.4 and K28.7. A lane whose wires are swapped and whose bit
+is 0 therefore reaches CS_DATA and passes the ILAS structure, but its data
+octets decode to other values or fail the code table. The configuration
+check then fails (config mismatch flag, counted once per ILAS), every
+invalid code group in CS_DATA is counted as a disparity or not-in-table
+error, and the samples of that lane are wrong. Where errors come faster
+than four valid octets remove them, the lane loses code group sync and the
+link resynchronizes.
+
+A change of the synchronized bit is a restart of the lane. The lane is held
+in CS_INIT for the three lane clock cycles in which the word that joins the
+old and the new polarity passes the comma window and the decoders, so that
+word is never decoded in CS_DATA, counts no error and never reaches the
+elastic buffer. The lane then searches for commas of the new polarity. A
+lane that was in CS_DATA has left it, and the link requests synchronization
+as after a lane soft reset (section 4.1). The outcome of a polarity write in
+each case is given below.
+
+===============================================  ===============================================================
+Case                                             Outcome
+===============================================  ===============================================================
+bit written before LINK_CTRL.enable, lane on     the lane restarts and finds K28.5 of the new polarity; no error is
+K28.5 (in CS_DATA or not)                        counted, and bring-up proceeds as usual once the link is enabled
+bit written while the lane soft reset is 1       the synchronizer is held clear and takes the bit 2 to 3 lane clock
+                                                 edges after the reset ends; that change restarts the lane, which
+                                                 then comes up with no error counted
+bit written in the first cycles after the lane   as above: the bit arrives after the reset, restarts the lane, and
+soft reset ends                                  the lane comes up with no error counted
+bit changed in user data                         the lane leaves CS_DATA within one lane clock cycle of the
+                                                 synchronized change and counts no error; sync_req rises, frame_valid
+                                                 falls, SYNC~ is held low for at least 12 frames and the link
+                                                 resynchronizes. Frames read out before frame_valid falls were
+                                                 written before the change, and the samples after the
+                                                 resynchronization are correct
+bit changed and LINK_CTRL.resync written in the  one resynchronization, with the lane on the new polarity
+same write
+lane soft reset with the bit at 1                the lane comes out of reset on plain words for 2 to 3 lane clock
+                                                 cycles, then the bit arrives and restarts it; the link
+                                                 resynchronizes as after any lane soft reset, with no error counted
+datapath soft reset (LINK_CTRL[4]) with the bit  the bit is kept and the lane is not restarted; the link
+at 1                                             resynchronizes as after any datapath soft reset
+rst_n                                            LINK_CTRL[9:8] return to 0, so the lanes take plain words until
+                                                 software writes the bits again
+aresetn                                          the bits are kept, since LINK_CTRL is a core register
+clock switch (CLOCK_SELECT)                      the bits are kept and do not restart the lanes; the links
+                                                 resynchronize as after any clock switch
+write while the lane clock is stopped            the synchronizer takes the bit when the lane clock runs again, and
+                                                 that change restarts the lane
+===============================================  ===============================================================
+
+A polarity bit is not a lane reset. LINK_ERRORS, the counters and the ILAS
+registers keep their values through a restart, so software clears them
+(LINK_ERRORS by W1C, the counters by COUNT_CLEAR) after a bring-up that
+started with the wrong polarity.
+
 5 Multiframe Counter
 ====================
 
@@ -556,7 +627,9 @@ Offset  Name            Access  Reset       Fields
 ======  ==============  ======  ==========  ==================================================
 0x00    LINK_CTRL       RW/W1   0x04        [0] enable, [1] resync (W1), [2] error report
                                             enable, [4] datapath soft reset, [5] lane 0 soft
-                                            reset, [6] lane 1 soft reset
+                                            reset, [6] lane 1 soft reset, [8] lane 0 polarity
+                                            inversion, [9] lane 1 polarity inversion (from
+                                            release 1.3, section 4.8)
 0x04    SYNC_CFG        RW      0x00000800  [2:0] slot, [12:8] offset (frames)
 0x08    RELEASE_DELAY   RW      0x40        [7:0] release delay (frames)
 0x0C    SAMPLE_DELAY    RW      0           [7:0] sample delay (frames)
