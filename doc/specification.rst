@@ -1227,3 +1227,89 @@ The figures marked as estimates are those of the plan and the kit data.
 The first synthesis has given the cell counts of section 1.2, before
 buffering and scan. The placed partition and the testbench replace the
 other estimates with measured values.
+
+15 ECO 1: Lane Polarity Inversion
+==================================
+
+15.1 Function
+-------------
+
+A board may route a lane with its P and N wires swapped, and the PHY passes
+the line bits as received. Release 1.3 adds a polarity inversion per lane,
+LINK_CTRL[8] for lane 0 and LINK_CTRL[9] for lane 1 of each link. What is
+seen at the ports and registers is given in the interface specification,
+section 4.8.
+
+The complement of a valid 8b/10b stream is mostly valid code groups that
+carry other octets, and K28.0, K28.3, K28.4, K28.5 and K28.7 are their own
+complements as disparity pairs. A change of polarity in traffic could
+therefore leave a lane in CS_DATA with a wrong octet stream and too few
+errors to lose sync. Each lane therefore treats a change of its
+synchronized bit as a restart, as below.
+
+==========================  ==========================================================
+Part                        Design
+==========================  ==========================================================
+LINK_CTRL[9:8]              core_clk register bits in ``jrx_link_regs``, reset 0,
+                            written with the rest of LINK_CTRL and read back
+Synchronizer                ``jrx_sync`` per lane on rx_clk, cleared by the lane's
+                            reset, so that a bit written during a lane soft reset
+                            arrives as a change after the reset ends
+Inversion                   20 XOR gates on the PHY word ahead of the comma window,
+                            driven by the synchronizer's output; no register is added
+Restart                     a change of the synchronized bit loads a two-bit count
+                            with 3, and while the count is not zero the code group
+                            sync is forced to CS_INIT, with the existing restart
+                            of a synchronization request
+==========================  ==========================================================
+
+The word of the change joins old and new bits in the comma window. It is
+taken into the window register one cycle after the change, aligned one
+cycle later and decoded into the pair registers in the third, so the sync
+state must be CS_INIT from the second cycle to the fourth. The count holds
+the restart in cycles 1 to 3 after the change, and the state is CS_INIT in
+cycles 2 to 4. The word is therefore neither counted nor written to the
+elastic buffer, and the lane's return to CS_INIT makes the link request
+synchronization as after a lane soft reset (section 6).
+
+15.2 Method
+-----------
+
+The change is an ECO on the routed databases of release 1.2, so rtl/ and
+tb/ stay as released and make still builds and signs off release 1.2. The
+RTL and testbench changes are patches under eco/lane_polarity/, applied to a
+copy of the sources. The copy is synthesized as the reference of the
+equivalence check, but its changed cones are not imported: the comma search
+and the read multiplexer alone would add about 300 cells and move cells in
+the lane area. The routed partition is patched at the cut instead
+(flow/jrx_link/eco_lane_polarity.tcl, run by the flow library's ECO
+stage):
+
+- one XOR2 behind each rx_data input buffer, driving that buffer's former
+  net and its loads, and four buffers of the synchronized bit per lane;
+- the synchronizer, the previous-value register, the change gate and the
+  two-bit count per lane, and an OR2 between the sync's restart gate and
+  its loads;
+- two LINK_CTRL register bits with their write multiplexers, an address
+  decode of LINK_CTRL from the registered bus, and one AND2 and OR2 per bit
+  ahead of the D input of reg_rdata bits 8 and 9, which the released logic
+  holds at 0 for LINK_CTRL.
+
+The new flip-flops are scan cells. Each domain's new flip-flops join that
+domain's chain as one run after the nearest released register, so that one
+scan connection of the release is cut per chain. The new cells are
+legalized among the locked released cells, with only the fill cells around
+them taken out, their nets are routed incrementally, and the flow library's
+repair runs with a setup margin of zero so that released cells keep their
+sizes. The partition's views are written again, one corner per session.
+The top's routed database is not rebuilt. Its GDS is streamed again with
+the patched partition.
+
+15.3 Targets of the ECO
+-----------------------
+
+Every target of the release stands. In addition, each partition takes at
+most 200 new cells, no released logic cell is removed, the placement, clock
+tree, pins and outline of the partition are those of release 1.2 except for
+the new cells and the fill around them, the top is unchanged in every layer,
+and the resynchronization count stays at 504 core cycles in both modes.
