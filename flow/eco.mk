@@ -76,13 +76,19 @@ $(ECO_LINK_RESULTS)/5_3_released.odb: $(LINK_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_LINK_STAMPS)/5_3_eco.sum: $(ECO_LINK_RESULTS)/5_3_released.odb $(ECO_LINK_RESULTS)/1_synth.v $(ECO_SCRIPT) \
+$(ECO_LINK_STAMPS)/5_3_patch.sum: $(ECO_LINK_RESULTS)/5_3_released.odb $(ECO_LINK_RESULTS)/1_synth.v $(ECO_SCRIPT) \
         flow/lib/eco.tcl flow/jrx_link/eco.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(LINK_CONFIG) $(LINK_SDC) \
         $(LINK_DIR)/reports/scan_chains.txt FORCE
 	$(stage_checksum)
+$(ECO_LINK_RESULTS)/5_3_patch.odb: $(ECO_LINK_STAMPS)/5_3_patch.sum
+	$(call eco_stage,patch,flow/lib/eco.tcl,FROM_STAGE=5_3_released TO_STAGE=5_3_patch \
+	    ECO_CHAINS=$(LINK_DIR)/reports/scan_chains.txt)
+
+# Cells that repair added take ECO names
+$(ECO_LINK_STAMPS)/5_3_eco.sum: $(ECO_LINK_RESULTS)/5_3_patch.odb flow/jrx_link/eco_$(ECO_NAME)_names.tcl $(FLOW_LIB) FORCE
+	$(stage_checksum)
 $(ECO_LINK_RESULTS)/5_3_eco.odb: $(ECO_LINK_STAMPS)/5_3_eco.sum
-	$(call eco_stage,eco,flow/lib/eco.tcl,FROM_STAGE=5_3_released TO_STAGE=5_3_eco \
-	    ECO_SYNTH=$(ECO_LINK_RESULTS)/1_synth.v ECO_CHAINS=$(LINK_DIR)/reports/scan_chains.txt)
+	$(call eco_stage,names,flow/jrx_link/eco_$(ECO_NAME)_names.tcl)
 
 $(ECO_LINK_STAMPS)/6_final.sum: $(ECO_LINK_RESULTS)/5_3_eco.odb flow/lib/final.tcl $(FLOW_LIB) $(LINK_CONFIG) FORCE
 	$(stage_checksum)

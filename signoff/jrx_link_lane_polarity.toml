@@ -10,6 +10,20 @@ synth = "build/jrx_link_lane_polarity/results/1_synth.v"
 odb = "build/jrx_link_lane_polarity/results/6_final.odb"
 gds = "build/jrx_link_lane_polarity/results/6_final.gds"
 
+# The released routed partition is the start. Only the ECO's own cells,
+# named eco_* and u_sync_polarity, and the fill cells taken out around
+# them may differ in placement and clock tree.
+[frozen]
+start = "build/jrx_link/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["*eco_*", "*u_sync_polarity*"]
+reason = "the lane polarity ECO adds its cells in free sites next to their loads, and its new flip-flops join existing clock leaves"
+
+# At most 200 new cells, and no released cell removed
+[[goal]]
+figure = "cells_added"
+max = 200
+
 # Timing modes
 [[mode]]
 name = "mode_a"

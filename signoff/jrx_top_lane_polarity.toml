@@ -11,6 +11,15 @@ synth = "build/jrx_top/results/1_synth.v"
 odb = "build/jrx_top/results/6_final.odb"
 gds = "build/jrx_top_lane_polarity/6_final.gds"
 
+# The top is not rebuilt: its released routed database stands, and only the
+# partition's views and layout are those of the ECO
+[frozen]
+start = "build/jrx_top/results/6_final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the lane polarity ECO changes only the link partition, which the top takes as a hardened block"
+
 # Timing modes
 [[mode]]
 name = "mode_a"

@@ -7,7 +7,7 @@
 # which then repairs, legalizes the new cells and reroutes their nets.
 
 set eco_corners      {slow fast}
-set eco_stages       {5_3_eco}
+set eco_stages       {5_3_patch}
 set eco_repairs      {design setup hold}
 
 # Only new misses are repaired, so that the released cells keep their
@@ -17,7 +17,7 @@ set eco_hold_margin  0.04
 
 # Fill cells within this distance (um) of a new cell are taken out before
 # legalization, and those that the new cells leave free are put back
-set eco_fill_window  6.0
+set eco_fill_window  40.0
 
 # ----------------------------------------------------------------------------
 # Netlist queries
@@ -97,8 +97,10 @@ proc eco_cell {master name point} {
 }
 
 proc eco_new_net {name} {
-    set net [odb::dbNet_create [block] $name]
-    if {$net eq "NULL"} { error "ECO: net $name exists" }
+    # A net that shares its instance's name makes the parasitics reader take
+    # the net's nodes for that instance's pins
+    set net [odb::dbNet_create [block] ${name}_net]
+    if {$net eq "NULL"} { error "ECO: net ${name}_net exists" }
     eco_net bus_request
     dict set ::eco_net_index [string map {\\ {}} $name] $net
     return $net
@@ -118,7 +120,7 @@ proc eco_connect {inst pin net} {
 proc eco_insert {pin master name other_pin other_net} {
     set net [$pin getNet]
     set side [expr {[$pin isOutputSignal] ? "inner" : "outer"}]
-    set new [eco_new_net "[$net getName]_eco"]
+    set new [eco_new_net "${name}_input"]
     $pin disconnect
     lassign [eco_center [$pin getInst]] x y
     set cell [eco_cell $master $name [list $x $y]]
@@ -175,11 +177,47 @@ proc eco_clock_leaf {registers point} {
     return $best
 }
 
+# First driver behind a net that is not a buffer, or the port
+proc eco_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set inst [[eco_driver $net] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[eco_pin $inst A] getNet]
+    }
+    error "ECO: no root behind [$net getName]"
+}
+
+# A net of the same tree as reference (reset or scan enable) that still
+# takes a load under the fanout limit, nearest to point. The released
+# nets keep their buffers, so that repair does not split them.
+proc eco_spare_net {reference registers pin point} {
+    lassign $point x y
+    set root [eco_root $reference]
+    set best NULL
+    foreach inst $registers {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [eco_loads $net]] >= 8} continue
+        if {![dict exists $::eco_roots [$net getName]]} { dict set ::eco_roots [$net getName] [eco_root $net] }
+        if {[dict get $::eco_roots [$net getName]] ne $root} continue
+        lassign [eco_center [[eco_driver $net] getInst]] dx dy
+        set cost [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "NULL" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq "NULL"} { error "ECO: no $pin net of [$reference getName] with room near $point" }
+    return $best
+}
+
 # A scan flip-flop with reset, clocked from a leaf of its domain
 proc eco_register {name point registers reset d q} {
     set flop [eco_cell sg13g2_sdfrbpq_1 $name $point]
     eco_connect $flop CLK [eco_clock_leaf $registers $point]
-    eco_connect $flop RESET_B $reset
+    eco_connect $flop RESET_B [eco_spare_net $reset $registers RESET_B $point]
     eco_connect $flop D $d
     eco_connect $flop Q $q
     return $flop
@@ -216,7 +254,7 @@ proc eco_join_chain {chain flops registers} {
     set previous [[eco_pin $best Q] getNet]
     $best_next disconnect
     foreach flop $flops {
-        eco_connect $flop SCE $enable
+        eco_connect $flop SCE [eco_spare_net $enable $registers SCE [eco_center $flop]]
         eco_connect $flop SCD $previous
         set previous [[eco_pin $flop Q] getNet]
     }
@@ -271,26 +309,26 @@ proc eco_patch_registers {} {
     set point [eco_center $reference]
 
     # Address 0x00 with a request, for writes and for reads
-    set low [eco_cell sg13g2_nor4_1 u_regs/eco_address_low $point]
+    set low [eco_cell sg13g2_nor4_1 eco_regs_address_low $point]
     foreach pin {A B C D} net [lrange $address 0 3] { eco_connect $low $pin $net }
-    eco_connect $low Y [eco_new_net u_regs/eco_address_low]
-    set high [eco_cell sg13g2_nor2_1 u_regs/eco_address_high $point]
+    eco_connect $low Y [eco_new_net eco_regs_address_low]
+    set high [eco_cell sg13g2_nor2_1 eco_regs_address_high $point]
     eco_connect $high A [lindex $address 4]
     eco_connect $high B [lindex $address 5]
-    eco_connect $high Y [eco_new_net u_regs/eco_address_high]
-    set select [eco_cell sg13g2_and3_1 u_regs/eco_link_ctrl_select $point]
-    eco_connect $select A [eco_net u_regs/eco_address_low]
-    eco_connect $select B [eco_net u_regs/eco_address_high]
+    eco_connect $high Y [eco_new_net eco_regs_address_high]
+    set select [eco_cell sg13g2_and3_1 eco_regs_link_ctrl_select $point]
+    eco_connect $select A [eco_net eco_regs_address_low]
+    eco_connect $select B [eco_net eco_regs_address_high]
     eco_connect $select C $request
-    eco_connect $select X [eco_new_net u_regs/eco_link_ctrl_select]
-    set store [eco_cell sg13g2_and2_1 u_regs/eco_link_ctrl_write $point]
-    eco_connect $store A [eco_net u_regs/eco_link_ctrl_select]
+    eco_connect $select X [eco_new_net eco_regs_link_ctrl_select]
+    set store [eco_cell sg13g2_and2_1 eco_regs_link_ctrl_write $point]
+    eco_connect $store A [eco_net eco_regs_link_ctrl_select]
     eco_connect $store B $write
-    eco_connect $store X [eco_new_net u_regs/eco_link_ctrl_write]
-    set load [eco_cell sg13g2_nor2b_1 u_regs/eco_link_ctrl_read $point]
+    eco_connect $store X [eco_new_net eco_regs_link_ctrl_write]
+    set load [eco_cell sg13g2_nor2b_1 eco_regs_link_ctrl_read $point]
     eco_connect $load A $write
-    eco_connect $load B_N [eco_net u_regs/eco_link_ctrl_select]
-    eco_connect $load Y [eco_new_net u_regs/eco_link_ctrl_read]
+    eco_connect $load B_N [eco_net eco_regs_link_ctrl_select]
+    eco_connect $load Y [eco_new_net eco_regs_link_ctrl_read]
 
     set flops {}
     foreach lane {0 1} {
@@ -300,25 +338,25 @@ proc eco_patch_registers {} {
         set data [eco_net "bus_write_data\[$bit\]"]
 
         # LINK_CTRL bit with its write multiplexer
-        set polarity [eco_new_net "lane_polarity\[$lane\]"]
-        set next [eco_cell sg13g2_mux2_1 u_regs/eco_lane_polarity_next_$lane $point]
+        set polarity [eco_new_net eco_lane_polarity_$lane]
+        set next [eco_cell sg13g2_mux2_1 eco_regs_lane_polarity_next_$lane $point]
         eco_connect $next A0 $polarity
         eco_connect $next A1 $data
-        eco_connect $next S [eco_net u_regs/eco_link_ctrl_write]
-        eco_connect $next X [eco_new_net u_regs/eco_lane_polarity_next_$lane]
-        lappend flops [eco_register u_regs/eco_lane_polarity_$lane $point $clock_registers $reset \
-            [eco_net u_regs/eco_lane_polarity_next_$lane] $polarity]
+        eco_connect $next S [eco_net eco_regs_link_ctrl_write]
+        eco_connect $next X [eco_new_net eco_regs_lane_polarity_next_$lane]
+        lappend flops [eco_register eco_regs_lane_polarity_$lane $point $clock_registers $reset \
+            [eco_net eco_regs_lane_polarity_next_$lane] $polarity]
 
         # Read-back term into the read data register, which the released
         # logic holds at 0 for this bit of LINK_CTRL
-        set term [eco_cell sg13g2_and2_1 u_regs/eco_read_polarity_$lane $point]
-        eco_connect $term A [eco_net u_regs/eco_link_ctrl_read]
+        set term [eco_cell sg13g2_and2_1 eco_regs_read_polarity_$lane $point]
+        eco_connect $term A [eco_net eco_regs_link_ctrl_read]
         eco_connect $term B $polarity
-        eco_connect $term X [eco_new_net u_regs/eco_read_polarity_$lane]
+        eco_connect $term X [eco_new_net eco_regs_read_polarity_$lane]
         set port [[block] findBTerm "reg_rdata\[$bit\]"]
         if {$port eq "NULL"} { error "ECO: no port reg_rdata\[$bit\]" }
         set rdata [eco_register_behind [$port getNet]]
-        eco_insert [eco_pin $rdata D] sg13g2_or2_1 u_regs/eco_rdata_$bit B [eco_net u_regs/eco_read_polarity_$lane]
+        eco_insert [eco_pin $rdata D] sg13g2_or2_1 eco_regs_rdata_$bit B [eco_net eco_regs_read_polarity_$lane]
         lappend lines "reg_rdata\[$bit\] register [$rdata getName], LINK_CTRL write like [$reference getName]"
     }
     set ::eco_core_flops $flops
@@ -327,6 +365,7 @@ proc eco_patch_registers {} {
 
 proc eco_patch_lane {lane} {
     set prefix u_lane_$lane
+    set tag lane$lane
     set lines {}
 
     # Lane clock leaves, reset and the place of the request synchronizer
@@ -343,42 +382,42 @@ proc eco_patch_lane {lane} {
     set point [eco_center $reference]
 
     # Synchronizer, change detect and the three-cycle hold
-    set stage1 [eco_new_net $prefix/u_sync_polarity/stage1]
-    set level [eco_new_net $prefix/polarity_level]
-    set previous [eco_new_net $prefix/polarity_previous]
-    set hold0 [eco_new_net "$prefix/polarity_hold\[0\]"]
-    set hold1 [eco_new_net "$prefix/polarity_hold\[1\]"]
+    set stage1 [eco_new_net eco_${tag}_polarity_stage1]
+    set level [eco_new_net eco_${tag}_polarity_level]
+    set previous [eco_new_net eco_${tag}_polarity_previous]
+    set hold0 [eco_new_net eco_${tag}_polarity_hold_0]
+    set hold1 [eco_new_net eco_${tag}_polarity_hold_1]
     set flops {}
-    lappend flops [eco_register $prefix/u_sync_polarity/_0_ $point $registers $reset \
-        [eco_net "lane_polarity\[$lane\]"] $stage1]
-    lappend flops [eco_register $prefix/u_sync_polarity/_1_ $point $registers $reset $stage1 $level]
-    lappend flops [eco_register $prefix/eco_polarity_previous $point $registers $reset $level $previous]
+    lappend flops [eco_register eco_${tag}_polarity_sync_0 $point $registers $reset \
+        [eco_net eco_lane_polarity_$lane] $stage1]
+    lappend flops [eco_register eco_${tag}_polarity_sync_1 $point $registers $reset $stage1 $level]
+    lappend flops [eco_register eco_${tag}_polarity_previous $point $registers $reset $level $previous]
 
-    set change [eco_cell sg13g2_xor2_1 $prefix/eco_polarity_change $point]
+    set change [eco_cell sg13g2_xor2_1 eco_${tag}_polarity_change $point]
     eco_connect $change A $level
     eco_connect $change B $previous
-    eco_connect $change X [eco_new_net $prefix/polarity_change]
-    set next1 [eco_cell sg13g2_a21o_1 $prefix/eco_polarity_hold_next_1 $point]
+    eco_connect $change X [eco_new_net eco_${tag}_polarity_change]
+    set next1 [eco_cell sg13g2_a21o_1 eco_${tag}_polarity_hold_next_1 $point]
     eco_connect $next1 A1 $hold1
     eco_connect $next1 A2 $hold0
-    eco_connect $next1 B1 [eco_net $prefix/polarity_change]
-    eco_connect $next1 X [eco_new_net $prefix/polarity_hold_next_1]
-    set count [eco_cell sg13g2_nor2b_1 $prefix/eco_polarity_count $point]
+    eco_connect $next1 B1 [eco_net eco_${tag}_polarity_change]
+    eco_connect $next1 X [eco_new_net eco_${tag}_polarity_hold_next_1]
+    set count [eco_cell sg13g2_nor2b_1 eco_${tag}_polarity_count $point]
     eco_connect $count A $hold0
     eco_connect $count B_N $hold1
-    eco_connect $count Y [eco_new_net $prefix/polarity_count]
-    set next0 [eco_cell sg13g2_or2_1 $prefix/eco_polarity_hold_next_0 $point]
-    eco_connect $next0 A [eco_net $prefix/polarity_change]
-    eco_connect $next0 B [eco_net $prefix/polarity_count]
-    eco_connect $next0 X [eco_new_net $prefix/polarity_hold_next_0]
-    lappend flops [eco_register $prefix/eco_polarity_hold_1 $point $registers $reset \
-        [eco_net $prefix/polarity_hold_next_1] $hold1]
-    lappend flops [eco_register $prefix/eco_polarity_hold_0 $point $registers $reset \
-        [eco_net $prefix/polarity_hold_next_0] $hold0]
-    set restart [eco_cell sg13g2_or2_1 $prefix/eco_polarity_restart $point]
+    eco_connect $count Y [eco_new_net eco_${tag}_polarity_count]
+    set next0 [eco_cell sg13g2_or2_1 eco_${tag}_polarity_hold_next_0 $point]
+    eco_connect $next0 A [eco_net eco_${tag}_polarity_change]
+    eco_connect $next0 B [eco_net eco_${tag}_polarity_count]
+    eco_connect $next0 X [eco_new_net eco_${tag}_polarity_hold_next_0]
+    lappend flops [eco_register eco_${tag}_polarity_hold_1 $point $registers $reset \
+        [eco_net eco_${tag}_polarity_hold_next_1] $hold1]
+    lappend flops [eco_register eco_${tag}_polarity_hold_0 $point $registers $reset \
+        [eco_net eco_${tag}_polarity_hold_next_0] $hold0]
+    set restart [eco_cell sg13g2_or2_1 eco_${tag}_polarity_restart $point]
     eco_connect $restart A $hold0
     eco_connect $restart B $hold1
-    eco_connect $restart X [eco_new_net $prefix/polarity_restart]
+    eco_connect $restart X [eco_new_net eco_${tag}_polarity_restart]
 
     # Restart of the code group sync: the one cell that takes the ILAS
     # sequence errors outside the monitor drives the sync's restart net
@@ -396,16 +435,16 @@ proc eco_patch_lane {lane} {
     }
     if {$sync_loads == 0} { error "ECO: [$gate getName] does not drive the code group sync" }
     set restart_net [[$driver getNet] getName]
-    eco_insert $driver sg13g2_or2_1 $prefix/eco_cgs_restart B [eco_net $prefix/polarity_restart]
-    lappend lines "$prefix restart: [$gate getName] ([[$gate getMaster] getName]) drives $restart_net with $sync_loads code group sync loads, now through $prefix/eco_cgs_restart"
+    eco_insert $driver sg13g2_or2_1 eco_${tag}_cgs_restart B [eco_net eco_${tag}_polarity_restart]
+    lappend lines "$prefix restart: [$gate getName] ([[$gate getMaster] getName]) drives $restart_net with $sync_loads code group sync loads, now through eco_${tag}_cgs_restart"
 
     # Line inversion behind each input buffer, fed by four buffers of the
     # synchronized bit
     set buffers {}
     foreach group {0 1 2 3} {
-        set buffer [eco_cell sg13g2_buf_2 $prefix/eco_polarity_buffer_$group $point]
+        set buffer [eco_cell sg13g2_buf_2 eco_${tag}_polarity_buffer_$group $point]
         eco_connect $buffer A $level
-        eco_connect $buffer X [eco_new_net $prefix/polarity_level_$group]
+        eco_connect $buffer X [eco_new_net eco_${tag}_polarity_level_$group]
         lappend buffers $buffer
     }
     set sums_x {0 0 0 0}
@@ -413,13 +452,31 @@ proc eco_patch_lane {lane} {
     for {set bit 0} {$bit < 20} {incr bit} {
         set port [[block] findBTerm "rx_data_$lane\[$bit\]"]
         if {$port eq "NULL"} { error "ECO: no port rx_data_$lane\[$bit\]" }
-        set loads [eco_loads [$port getNet]]
+        # Antenna diodes beside the pin are no loads here
+        set loads {}
+        foreach iterm [eco_loads [$port getNet]] {
+            if {[[[$iterm getInst] getMaster] getName] ne $::antenna_cell} { lappend loads $iterm }
+        }
         if {[llength $loads] != 1} { error "ECO: rx_data_$lane\[$bit\] has [llength $loads] loads, not its input buffer" }
         set input [[lindex $loads 0] getInst]
         set group [expr {$bit / 5}]
-        set cell [eco_insert [eco_pin $input X] sg13g2_xor2_1 $prefix/eco_line_data_$bit \
-            B [eco_net $prefix/polarity_level_$group]]
-        lassign [eco_center $input] x y
+
+        # The gate stands among the word's loads, so that the input buffer
+        # keeps driving the long wire from the pin as released
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [eco_loads [[eco_pin $input X] getNet]] {
+            lassign [eco_center [$iterm getInst]] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr count
+        }
+        set cell [eco_insert [eco_pin $input X] sg13g2_xor2_1 eco_${tag}_line_data_$bit \
+            B [eco_net eco_${tag}_polarity_level_$group]]
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        $cell setLocation $x $y
         lset sums_x $group [expr {[lindex $sums_x $group] + $x}]
         lset sums_y $group [expr {[lindex $sums_y $group] + $y}]
     }
@@ -437,8 +494,14 @@ proc eco_patch_lane {lane} {
 # ----------------------------------------------------------------------------
 
 proc eco_before_repair {} {
+    global report_dir
+    set handle [open [file join $report_dir eco_start_cells.txt] w]
+    foreach inst [[block] getInsts] { puts $handle [$inst getName] }
+    close $handle
+
     set ::eco_cells {}
     set ::eco_leaf_ungated [dict create]
+    set ::eco_roots [dict create]
     set ::eco_chain_added [dict create]
     set lines [list "Lane polarity ECO, patched at the cut"]
     lappend lines {*}[eco_patch_registers]
