@@ -15,8 +15,9 @@ as built, and section 3 the mutants that the testbench does not kill.
 ===========================
 
 The failing cases are listed below. Rows R1 to R12 come from the first review,
-rows S1 to S5 from the second, and rows F1 to F3 from a review of the built
-design.
+rows S1 to S5 from the second, rows F1 to F3 from a review of the built
+design, and rows E1 to E3 from the review of the lane polarity ECO
+(specification, section 15).
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +232,52 @@ design.
        inputs. The planned size is corrected to the measured figures
        (specification, section 1.2).
      - cell counts of each sign-off run (runs/)
+   * - E1
+     - A lane runs user data inverted with its bit set, and software writes
+       LINK_CTRL to turn error reports off, which clears the polarity bit as
+       well. One comma window joins the old tail and the new word, so one
+       code group is invalid and the running disparity takes the wrong sign.
+       The complemented stream is valid 8b/10b, two errors do not end
+       CS_DATA, and K28.5, K28.3 and K28.7 are their own complements, so the
+       lane stays in CS_DATA and delivers wrong octets until the next
+       resynchronization.
+     - serious
+     - Each lane restarts on every change of its synchronized bit: the code
+       group sync is held in CS_INIT for the three cycles in which the
+       joined word passes, so the link requests synchronization as after a
+       lane soft reset. LINK_CTRL is written by read-modify-write (interface,
+       section 4.8).
+     - run delay_training,polarity (bit changed in user data on each lane,
+       resynchronization and samples after it)
+   * - E2
+     - A bit written before the link is enabled meets an inverted lane that
+       is already in CS_DATA on K28.5. A bit written while the lane is held
+       in soft reset is lost by a synchronizer that the reset clears, and a
+       comma-aligned word can bring the lane to CS_DATA one cycle before the
+       first inverted word. In both cases LINK_ERRORS and counter 0 read 1
+       after a correct bring-up.
+     - minor
+     - The restart of E1 covers both, because the joined words then meet
+       the code group sync in CS_INIT. The synchronizer is cleared by the
+       lane reset, so a bit written during the reset arrives as a change
+       after it.
+     - runs delay_training,polarity (every combination of inverted lanes,
+       bits written before enable and during a lane soft reset, zero errors
+       after sync) and resets,polarity_resets
+   * - E3
+     - Taking the changed cones whole from the synthesized copy imports the
+       20-position comma search and the read multiplexer of bits 8 and 9,
+       about 300 cells per partition against the 200 allowed, and removes
+       start cells in the lane area next to the south pins, which the frozen
+       comparison forbids.
+     - serious
+     - The routed partition is patched at the cut (one XOR2 behind each
+       rx_data input buffer, one term into the D inputs of reg_rdata bits 8
+       and 9 and one into the sync's restart), only the new flip-flops are
+       added, and the whole ECO netlist is proved equivalent to the
+       synthesized patched RTL.
+     - the ECO sign-off's frozen and equiv checks and its cells_added goal
+       (runs/eco_lane_polarity.rst)
 
 The reviews also made these lesser observations, which the plan already
 covered:
