@@ -372,9 +372,14 @@ are those of the interface specification, section 7.2.
    then dev_clk_a.
 3. Read ID (0x000, 0x4A525801). For mode B, write 1 to CLOCK_SELECT and
    wait for the switch to complete (section 3.2).
-4. Program each link as section 8 gives.
+4. Program each link as section 8 gives. From release 1.3, set the
+   polarity bit of every lane whose P and N wires the board swaps
+   (LINK_CTRL[8] for lane 0, [9] for lane 1) in this step, before the link
+   is enabled.
 5. Enable the links by LINK_CTRL.enable, with the error report enabled as
-   wanted. The links hold SYNC~ low until the counter is aligned.
+   wanted, and the polarity bits of step 4 written again with it, since
+   LINK_CTRL is written whole. The links hold SYNC~ low until the counter
+   is aligned.
 6. Write 1 to SYSREF_CTRL.arm and send SYSREF to the block and the
    transmitters. SYSREF_STATUS.captured shows the alignment.
 7. Wait until LINK_STATUS shows frame_valid on every link, then write
@@ -469,8 +474,15 @@ RELEASE_DELAY     0x08    64          frames [7:0], at least the largest lane de
                                       link whose samples leave together
 SAMPLE_DELAY      0x0C    0           frames [7:0], 0 to 255, adds 2 core cycles per frame
 EXPECT_ID         0x10    0x01000000  DID, BID and the LID of each lane for the ILAS check
-LINK_CTRL         0x00    0x04        [0] enable, [1] resync, [2] error report enable
+LINK_CTRL         0x00    0x04        [0] enable, [1] resync, [2] error report enable, and from
+                                      release 1.3 [8] and [9], the polarity of lanes 0 and 1
 ================  ======  ==========  ===========================================================
+
+Every write of LINK_CTRL is a read-modify-write, so that a change of one
+field keeps the polarity bits. A polarity bit may also be changed in user
+data: the lane restarts on the change, counts no error, and the link
+resynchronizes alone (interface specification, section 4.8). The bits are
+cleared by rst_n only, and a lane soft reset or a clock switch keeps them.
 
 Here phi is the delay in frames from the counter's multiframe boundary to
 the transmitter's, and p the delay of the SYNC~ deassertion from the
