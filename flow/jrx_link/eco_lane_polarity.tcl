@@ -15,6 +15,14 @@ set eco_repairs      {design setup hold}
 set eco_setup_margin 0.0
 set eco_hold_margin  0.04
 
+# The flow library's antenna rounds are not run here. With this database,
+# diodes that repair_antennas inserts leave the fill step of the final
+# stage writing a database that OpenROAD can't read back (an assertion on
+# an instance's pin index while the block is read). The two long nets
+# from LINK_CTRL to the lanes, the only nets that needed diodes in a run
+# with the rounds, get diodes of the patch's own at their gates instead.
+set antenna_iterations 0
+
 # Fill cells within this distance (um) of a new cell are taken out before
 # legalization, and those that the new cells leave free are put back
 set eco_fill_window  40.0
@@ -347,6 +355,12 @@ proc eco_patch_registers {} {
         lappend flops [eco_register eco_regs_lane_polarity_$lane $point $clock_registers $reset \
             [eco_net eco_regs_lane_polarity_next_$lane] $polarity]
 
+        # Diodes at the register end of the net that runs to the lane
+        foreach index {0 1} {
+            set diode [eco_cell $::antenna_cell eco_regs_polarity_diode_${lane}_$index $point]
+            eco_connect $diode A $polarity
+        }
+
         # Read-back term into the read data register, which the released
         # logic holds at 0 for this bit of LINK_CTRL
         set term [eco_cell sg13g2_and2_1 eco_regs_read_polarity_$lane $point]
@@ -390,6 +404,8 @@ proc eco_patch_lane {lane} {
     set flops {}
     lappend flops [eco_register eco_${tag}_polarity_sync_0 $point $registers $reset \
         [eco_net eco_lane_polarity_$lane] $stage1]
+    set diode [eco_cell $::antenna_cell eco_${tag}_polarity_diode $point]
+    eco_connect $diode A [eco_net eco_lane_polarity_$lane]
     lappend flops [eco_register eco_${tag}_polarity_sync_1 $point $registers $reset $stage1 $level]
     lappend flops [eco_register eco_${tag}_polarity_previous $point $registers $reset $level $previous]
 
@@ -547,6 +563,12 @@ proc eco_before_placement {} {
             lassign $area x0 y0 x1 y1
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
                 lappend taken [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+                # The name is freed before the cell goes, because the module's
+                # name table of this hierarchical database keeps a destroyed
+                # instance's name, and a fill cell created later under that
+                # name (by the final fill step) then takes over another
+                # instance of the block
+                $inst rename eco_removed_fill_[llength $taken]
                 odb::dbInst_destroy $inst
                 break
             }
