@@ -84,16 +84,12 @@ $(ECO_LINK_RESULTS)/5_3_patch.odb: $(ECO_LINK_STAMPS)/5_3_patch.sum
 	$(call eco_stage,patch,flow/lib/eco.tcl,FROM_STAGE=5_3_released TO_STAGE=5_3_patch \
 	    ECO_CHAINS=$(LINK_DIR)/reports/scan_chains.txt)
 
-# Cells that repair added take ECO names
-$(ECO_LINK_STAMPS)/5_3_eco.sum: $(ECO_LINK_RESULTS)/5_3_patch.odb flow/jrx_link/eco_$(ECO_NAME)_names.tcl $(FLOW_LIB) FORCE
-	$(stage_checksum)
-$(ECO_LINK_RESULTS)/5_3_eco.odb: $(ECO_LINK_STAMPS)/5_3_eco.sum
-	$(call eco_stage,names,flow/jrx_link/eco_$(ECO_NAME)_names.tcl)
-
-$(ECO_LINK_STAMPS)/6_final.sum: $(ECO_LINK_RESULTS)/5_3_eco.odb flow/lib/final.tcl $(FLOW_LIB) $(LINK_CONFIG) FORCE
+# Repair cells take ECO names, and the final database is written without
+# the flow library's fill step, whose fill the patch stage has made
+$(ECO_LINK_STAMPS)/6_final.sum: $(ECO_LINK_RESULTS)/5_3_patch.odb flow/jrx_link/eco_$(ECO_NAME)_final.tcl $(FLOW_LIB) $(LINK_CONFIG) FORCE
 	$(stage_checksum)
 $(ECO_LINK_RESULTS)/6_final.odb: $(ECO_LINK_STAMPS)/6_final.sum
-	$(call eco_stage,final,flow/lib/final.tcl)
+	$(call eco_stage,final,flow/jrx_link/eco_$(ECO_NAME)_final.tcl)
 
 $(ECO_LINK_RESULTS)/6_final.gds: $(ECO_LINK_RESULTS)/6_final.odb flow/lib/stream.py
 	@echo "$(ECO_LINK): stream"

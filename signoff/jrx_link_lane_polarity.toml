@@ -11,12 +11,11 @@ odb = "build/jrx_link_lane_polarity/results/6_final.odb"
 gds = "build/jrx_link_lane_polarity/results/6_final.gds"
 
 # The released routed partition is the start. Only the ECO's own cells,
-# named eco_* and u_sync_polarity, and the fill cells taken out around
-# them may differ in placement and clock tree.
+# all named eco_*, may differ in placement and clock tree.
 [frozen]
 start = "build/jrx_link/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["*eco_*", "*u_sync_polarity*"]
+except = ["eco_*"]
 reason = "the lane polarity ECO adds its cells in free sites next to their loads, and its new flip-flops join existing clock leaves"
 
 # At most 200 new cells, and no released cell removed
@@ -171,11 +170,17 @@ load_ff = 20
 [[crossing]]
 scheme = "synchroniser"
 from = ["count_clear_toggle", "error_clear_toggle", "snapshot_toggle", "sync_request",
-        "lane_config_match", "lane_cs_data", "lane_polarity", "lane_error_flags", "lane_frame_aligned",
+        "lane_config_match", "lane_cs_data", "lane_error_flags", "lane_frame_aligned",
         "lane_ilas_done", "lane_levels",
         "u_buffer_0.start_toggle", "u_buffer_0.write_pointer",
         "u_buffer_1.start_toggle", "u_buffer_1.write_pointer"]
-reason = "toggles and levels between core_clk and the lane clocks, the lane polarity bits among them, pass two-flop synchronizers, and the buffer write pointers cross in Gray code (specification, sections 3.1 and 3.2)"
+reason = "toggles and levels between core_clk and the lane clocks pass two-flop synchronizers, and the buffer write pointers cross in Gray code (specification, sections 3.1 and 3.2)"
+
+# LINK_CTRL polarity bits of the ECO, named as the patch names them
+[[crossing]]
+scheme = "synchroniser"
+from = ["eco_regs_lane_polarity_0", "eco_regs_lane_polarity_1"]
+reason = "each lane polarity bit of LINK_CTRL passes a two-flop synchronizer on its lane clock, and a change of the synchronized bit restarts the lane (interface, section 4.8)"
 
 [[crossing]]
 scheme = "reset"

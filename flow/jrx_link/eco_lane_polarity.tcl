@@ -563,12 +563,6 @@ proc eco_before_placement {} {
             lassign $area x0 y0 x1 y1
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
                 lappend taken [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-                # The name is freed before the cell goes, because the module's
-                # name table of this hierarchical database keeps a destroyed
-                # instance's name, and a fill cell created later under that
-                # name (by the final fill step) then takes over another
-                # instance of the block
-                $inst rename eco_removed_fill_[llength $taken]
                 odb::dbInst_destroy $inst
                 break
             }
@@ -576,38 +570,63 @@ proc eco_before_placement {} {
     }
     detailed_placement
 
-    # Fill goes back where no cell now stands, clear of the new cells'
-    # placement padding
-    set site [[[lindex [[block] getRows] 0] getSite] getWidth]
-    lassign $::eco_padding pad_left pad_right
-    set occupied {}
-    foreach inst $fresh {
-        set box [$inst getBBox]
-        lappend occupied [list [expr {[$box xMin] - $pad_left * $site}] [$box yMin] \
-            [expr {[$box xMax] + $pad_right * $site}] [$box yMax]]
+    # Each fill slot goes back under its own name where it is free, and the
+    # free parts of the others get new fill cells. The final stage then
+    # finds no gap, because the flow library's fill step breaks the name
+    # table of this database once cells have been created here (about 800
+    # instances were then not found by name, and before the diodes moved
+    # out of the antenna rounds the database could not be read back).
+    set widths {}
+    foreach name $::fill_cells {
+        set master [[ord::get_db] findMaster $name]
+        lappend widths [list [$master getWidth] $master]
     }
+    set widths [lsort -integer -decreasing -index 0 $widths]
     set restored 0
+    set added 0
     foreach entry $taken {
         lassign $entry name master x y orient status
         set cell [[ord::get_db] findMaster $master]
         set x1 [expr {$x + [$cell getWidth]}]
         set y1 [expr {$y + [$cell getHeight]}]
-        set free 1
-        foreach box $occupied {
-            lassign $box bx0 by0 bx1 by1
-            if {$x1 > $bx0 && $x < $bx1 && $y1 > $by0 && $y < $by1} {
-                set free 0
-                break
+        set used {}
+        foreach inst $fresh {
+            set box [$inst getBBox]
+            if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
+                lappend used [list [expr {max([$box xMin], $x)}] [expr {min([$box xMax], $x1)}]]
             }
         }
-        if {!$free} continue
-        set inst [odb::dbInst_create [block] $cell $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus $status
-        incr restored
+        if {![llength $used]} {
+            set inst [odb::dbInst_create [block] $cell $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus LOCKED
+            incr restored
+            continue
+        }
+        set start $x
+        foreach span [concat [lsort -integer -index 0 $used] [list [list $x1 $x1]]] {
+            lassign $span from to
+            while {$start < $from} {
+                foreach choice $widths {
+                    lassign $choice width master
+                    if {$start + $width <= $from} break
+                }
+                if {$start + $width > $from} { error "ECO: a gap of [expr {$from - $start}] units at $start $y fits no fill cell" }
+                set inst [odb::dbInst_create [block] $master eco_fill_[incr added]]
+                $inst setOrient $orient
+                $inst setLocation $start $y
+                $inst setPlacementStatus LOCKED
+                incr start $width
+            }
+            set start [expr {max($start, $to)}]
+        }
     }
-    set note "Fill cells taken out near [llength $fresh] new cells: [llength $taken], put back: $restored"
+
+    # The new cells and the fill stay where they are through the library's
+    # own legalization, and the final stage frees them again
+    foreach inst $fresh { $inst setPlacementStatus LOCKED }
+    set note "Fill cells taken out near [llength $fresh] new cells: [llength $taken], put back: $restored, new fill cells in the gaps: $added"
     append ::eco_note \n $note
     puts $note
 }
