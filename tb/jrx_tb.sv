@@ -1438,13 +1438,19 @@ module jrx_tb;
   // links 1 to 3 carry user data until each lane has counted more than
   // 65,536 frames. Both halves of the split counters and the carry between
   // them are then read back through snapshots.
+  // Frames from the carry at which the held snapshot is taken and read
+  // back. Three snapshots take about 700 frames.
+  localparam int CARRY_MARGIN = 1500;
+
   task automatic test_counters();
     counter_set_t first [4];
+    counter_set_t below [4];
     counter_set_t second [4];
     int           frames_sent [4][2];
     int           counted;
     int           sent;
     int           fewest;
+    int           most;
 
     power_on();
     bring_up();
@@ -1474,6 +1480,33 @@ module jrx_tb;
     end
     expect_register(link_register(0, LINK_ERRORS), 32'h0000_1010, 32'h0000_FFFF);
     write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+
+    // A snapshot taken just below the carry into the high half must read
+    // back unchanged once every live count has passed it, because the high
+    // half is copied only in the cycle after the low half.
+    do begin
+      wait_core(200);
+      most = 0;
+      for (int lane = 2; lane < 8; lane++) begin
+        if (tx_user_frames[lane] - frames_sent[lane / 2][lane % 2] > most) most = tx_user_frames[lane] - frames_sent[lane / 2][lane % 2];
+      end
+    end while (most < 65_536 - CARRY_MARGIN);
+    for (int link = 1; link < 4; link++) begin
+      snapshot(link, below[link]);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (below[link][lane][7] - first[link][lane][7] >= 65_536) begin
+          fail($sformatf("link %0d lane %0d had passed 65,536 user frames before its snapshot", link, lane));
+        end
+      end
+    end
+    do begin
+      wait_core(200);
+      fewest = 1 << 30;
+      for (int lane = 2; lane < 8; lane++) begin
+        if (tx_user_frames[lane] - frames_sent[lane / 2][lane % 2] < fewest) fewest = tx_user_frames[lane] - frames_sent[lane / 2][lane % 2];
+      end
+    end while (fewest < 65_536 + CARRY_MARGIN);
+    for (int link = 1; link < 4; link++) expect_snapshot_held(link, below[link], "carry into the high half");
 
     // user data on links 1 to 3 past 65,536 frames a lane
     do begin
