@@ -80,8 +80,8 @@
       "+test=sysref",
       "+test=mode_switch",
       "+test=errors",
-      "+test=resets",
-      "+test=delay_training",
+      "+test=resets,polarity_resets",
+      "+test=delay_training,polarity",
       "+test=regmap",
       "+test=window",
       "+test=vectors",
