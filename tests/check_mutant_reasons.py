@@ -362,11 +362,11 @@ def main():
 
     jobs = sorted({(bench, plusargs, 0) for mutant in chosen for bench, plusargs in mutant["runs"]}
                   | {(bench, plusargs, mutant["number"]) for mutant in chosen for bench, plusargs in mutant["runs"]})
-    with ThreadPoolExecutor(max_workers=max(1, min(6, arguments.jobs * 2))) as pool:
+    with ThreadPoolExecutor(max_workers=max(1, min(6, arguments.jobs))) as pool:
         results = dict(zip(jobs, pool.map(lambda job: run(work, *job), jobs)))
 
     failed = False
-    print(f"{'Mutant':8}{'Run':34}{'Reference':12}{'Mutant run':12}{'Pins':8}{'Partitions':12}Condition")
+    print(f"{'Mutant':8}{'Run':44}{'Reference':12}{'Mutant run':12}{'Pins':8}{'Partitions':12}Condition")
     for mutant in chosen:
         for bench, plusargs in mutant["runs"]:
             reference_ports, _, reference_verdict = results[(bench, plusargs, 0)]
@@ -386,7 +386,7 @@ def main():
                     else:
                         differences.append(f"{group}: {len(before)} against {len(after)} changes")
             run_name = f"{bench} {plusargs}"
-            print(f"{mutant['number']:<8}{run_name:34}{reference_verdict:12}{verdict:12}{verdicts['pins']:8}"
+            print(f"{mutant['number']:<8}{run_name:44}{reference_verdict:12}{verdict:12}{verdicts['pins']:8}"
                   f"{verdicts['partitions']:12}{'reached' if reached else 'not reached'}: {mutant['condition']}")
             for note in reached + differences:
                 print(f"        {note}")
