@@ -403,8 +403,15 @@ The release runs of sign-off's mutant check left six mutants alive at the
 top and four in the partition. One is now killed by a directed test, and the
 others are listed below with the reason why no bench run can tell them from
 the RTL. The full reasons and the runs are in runs/mutants.rst. The reasons
-were worked out from the RTL and the specification, and none was checked by
-a simulation of its own.
+were worked out from the RTL and the specification. tests/check_mutant_reasons.py
+then plants each argued mutant in a copy of the RTL and runs the directed
+case of its reason beside the unchanged RTL, comparing every change of the
+pins and of the four partitions' ports. Its results are in the last column.
+The two counter mutants (top 108, link 103) stay out of reach of any bench
+run: 2^32 configuration mismatches need about 31 s of simulated traffic at
+one event per lane cycle, and 65,536 ILAS sequence errors at least 121 ms,
+against 40 s of wall time for all runs. The counters run checks the same
+snapshot copy on counter 7, whose high half a run does reach.
 
 .. list-table::
    :header-rows: 1
@@ -422,46 +429,67 @@ a simulation of its own.
      - read_enable of a release block never reset
      - equivalent: the first clock edge under reset loads the held phase, and
        test mode holds the datapath clear
-     - reason only
+     - reason run (resets): condition reached for one cycle, pins and
+       partition ports unchanged
    * - top 12
      - comma search takes 1000000 for 1100000 at one window position
      - equivalent under the specification: every K28.5 word carries an RD-
        comma on the same boundary, and a false comma in leftover frames moves
        CS_DATA by at most one frame, which the specification does not time
-     - reason only
+     - reasoning only: the false_comma case does not put a comma at window
+       position 18
    * - top 92
      - frame_data of a sample delay loads on every core edge
      - equivalent at the pins: the DDR cluster loads only after phase-0 edges,
        except for an alignment while frames are valid, for which no output is
        specified
-     - reason only
+     - reason run (sysref, mode_switch): pins unchanged, the partition's
+       frame_data differs; the alignment while frames are valid was not
+       shown to occur
    * - top 102
      - write_first of an elastic buffer stuck at 1
      - equivalent: the extra start toggles reach the core side only while the
        lane has started or is held clear by a request
-     - reason only
+     - reason run (resync_a): condition reached, pins and partition ports
+       unchanged
    * - top 108
      - bit 3 of a saturated monitor count stuck at 0
      - not reached: needs 2^32 configuration mismatches
-     - reason only
+     - out of reach of a bench run (see above)
    * - link 94
      - overflow check not masked by the clear of a request
      - equivalent under the specification: differs only when a request starts
        in the cycle of a lane's first check, which is placed to about two
        frames
-     - reason only
+     - reason run (window, window_edges): condition reached for one cycle
+       each, pins and partition ports unchanged
    * - link 99
      - test_mode bypass of a lane reset synchronizer stuck off
      - equivalent for RTL runs: shows only with test_mode at 1, which the
        netlist cannot run functionally
-     - scan shift simulation on the netlist
+     - scan shift simulation on the netlist; the reason run does not reach
+       test_mode at 1
    * - link 103
      - snapshot high half of a monitor counter copied every cycle
      - not reached: needs 65,536 ILAS sequence errors on one lane, about
        0.12 s of traffic
-     - reason only
+     - out of reach of a bench run (see above)
    * - link 109
      - frame count of an ILAS check never reset
      - equivalent: cleared on every edge while frame_valid is 0, and every use
        is qualified by frame_valid or user_data
-     - reason only
+     - reason run (resets): condition reached for two cycles after each lane
+       reset, never while frame_valid is 1; pins and partition ports
+       unchanged
+
+The lane polarity ECO's logic was also mutated by hand in a copy of the
+patched RTL, beside the sign-off draw (which took one mutant there, top 110,
+killed by run delay_training,polarity). Of 13 such mutants, 8 are killed.
+Five survive and rest on reasoning: the restart hold loaded with 2 or 1 in
+place of 3 (a hold of one or two cycles already keeps the joined word out
+of CS_DATA, specification section 15.1), and a previous-value register, hold
+count or synchronizer that the lane reset does not clear (these differ only
+in the two or three cycles after a lane reset, when the lane is in CS_INIT
+in any case). Two outcomes of the interface's polarity table have no test
+of their own: a polarity change written together with LINK_CTRL.resync, and
+a write while the lane clock is stopped.

@@ -439,14 +439,14 @@ comma search. The inversion adds no register, so the lane delay and the
 release-to-pin latency are unchanged.
 
 An inverted K28.5 is K28.5 of the other disparity, and the same holds for
-K28.0, K28.3, K28.4 and K28.7. A lane whose wires are swapped and whose bit
-is 0 therefore reaches CS_DATA and passes the ILAS structure, but its data
-octets decode to other values or fail the code table. The configuration
-check then fails (config mismatch flag, counted once per ILAS), every
-invalid code group in CS_DATA is counted as a disparity or not-in-table
-error, and the samples of that lane are wrong. Where errors come faster
-than four valid octets remove them, the lane loses code group sync and the
-link resynchronizes.
+K28.0, K28.3, K28.4 and K28.7. The code set of the decoder is closed under
+complement, so a valid stream taken with the wrong polarity still decodes
+without disparity or not-in-table errors, but its data octets are other
+octets. A lane whose wires are swapped and whose bit is 0 therefore reaches
+CS_DATA, passes the ILAS structure and reaches user data, the configuration
+check fails (config mismatch flag, counted once per ILAS), and the samples
+of that lane are wrong. The link stays in data. The configuration mismatch
+is the only sign of the wrong polarity.
 
 A change of the synchronized bit is a restart of the lane. The lane is held
 in CS_INIT for the three lane clock cycles in which the word that joins the

@@ -1240,11 +1240,12 @@ LINK_CTRL[8] for lane 0 and LINK_CTRL[9] for lane 1 of each link. What is
 seen at the ports and registers is given in the interface specification,
 section 4.8.
 
-The complement of a valid 8b/10b stream is mostly valid code groups that
-carry other octets, and K28.0, K28.3, K28.4, K28.5 and K28.7 are their own
+The complement of a valid 8b/10b stream is valid code groups that carry
+other octets, and K28.0, K28.3, K28.4, K28.5 and K28.7 are their own
 complements as disparity pairs. A change of polarity in traffic could
 therefore leave a lane in CS_DATA with a wrong octet stream and too few
-errors to lose sync. Each lane therefore treats a change of its
+errors to lose sync (one from the word of the change and one from the
+running disparity). Each lane therefore treats a change of its
 synchronized bit as a restart, as below.
 
 ==========================  ==========================================================
@@ -1265,12 +1266,13 @@ Restart                     a change of the synchronized bit loads a two-bit cou
 
 The word of the change joins old and new bits in the comma window. It is
 taken into the window register one cycle after the change, aligned one
-cycle later and decoded into the pair registers in the third, so the sync
-state must be CS_INIT from the second cycle to the fourth. The count holds
-the restart in cycles 1 to 3 after the change, and the state is CS_INIT in
-cycles 2 to 4. The word is therefore neither counted nor written to the
-elastic buffer, and the lane's return to CS_INIT makes the link request
-synchronization as after a lane soft reset (section 6).
+cycle later and decoded into the pair registers in the third. The count
+holds the restart in cycles 1 to 3 after the change, so the sync state is
+CS_INIT in cycles 2 to 4 and the joined word is neither counted nor written
+to the elastic buffer. A hold of one or two cycles would already keep it out
+of CS_DATA, because CS_DATA takes at least two words of commas from
+CS_INIT, so the third cycle is margin. The lane's return to CS_INIT makes
+the link request synchronization as after a lane soft reset (section 6).
 
 15.2 Method
 -----------
