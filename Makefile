@@ -8,29 +8,40 @@ export TMPDIR := /tmp
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 SIGNOFF_J  ?= 4
 
-.PHONY: ci check-function check-function-top check-function-link check-early model signoff handoff clean
+.PHONY: ci check-function check-function-top check-function-link check-function-eco-top check-function-eco-link check-early model signoff handoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The two levels' function runs go side by side with CI_J jobs each, and
-# the partition's placement beside them: 11.2 minutes on an idle 15-core
-# machine (run release-3), against 31 minutes one level after the other at
-# 4 jobs (run release-2).
-CI_J ?= 6
+# The function runs of both levels and of the lane polarity ECO go side by
+# side with CI_J jobs each, and the partition's placement beside them. The
+# two levels alone took 11.2 minutes at 6 jobs each on an idle 15-core
+# machine (run release-3).
+CI_J ?= 3
 
 ci:
-	$(MAKE) -j 3 --output-sync=target check-function-top check-function-link link-gpl
+	$(MAKE) eco-sources
+	$(MAKE) -j 5 --output-sync=target check-function-top check-function-link \
+	    check-function-eco-top check-function-eco-link link-gpl
 	$(MAKE) floorplan-check check-early
 
-check-function: check-function-top check-function-link
+check-function: check-function-top check-function-link check-function-eco-top check-function-eco-link
 
 check-function-top:
 	signoff run signoff/jrx_top.toml -j $(CI_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
 check-function-link:
 	signoff run signoff/jrx_link.toml -j $(CI_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_link
+
+# The ECO's runs read the patched copy of the sources
+check-function-eco-top: eco-sources
+	signoff run signoff/jrx_top_lane_polarity.toml -j $(CI_J) --only lock,design,bench,mutants,coverage \
+	    --out build/signoff/ci_eco_top
+
+check-function-eco-link: eco-sources
+	signoff run signoff/jrx_link_lane_polarity.toml -j $(CI_J) --only lock,design,bench,mutants,coverage \
+	    --out build/signoff/ci_eco_link
 
 # The top's early run reads the partition's views from its placed database,
 # so that CI does not wait for the routed partition.

@@ -17,7 +17,7 @@ ECO_PATCHES  := $(wildcard $(ECO_DIR)/*.patch)
 ECO_SCRIPT   := flow/jrx_link/eco_$(ECO_NAME).tcl
 ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco-sources eco-link-synth eco-link eco-link-views eco-top eco-link-final-timing
+.PHONY: eco-sources eco-link-synth eco-link eco-link-views eco-top eco-link-final-timing eco-picture
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -138,3 +138,15 @@ $(ECO_TOP_DIR)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ECO_LINK_RESULTS)/6_fin
 	    -rd out_file=$@ -r flow/lib/stream.py > $(ECO_TOP_DIR)/logs/stream.log 2>&1 \
 	    || { tail -20 $(ECO_TOP_DIR)/logs/stream.log; echo "$(ECO_TOP): stream failed"; exit 1; }
 	@tail -1 $(ECO_TOP_DIR)/logs/stream.log
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The patched partition in grey with the ECO's cells in red (runs/)
+
+eco-picture: $(ECO_LINK_DIR)/jrx_link_eco.png
+
+$(ECO_LINK_DIR)/jrx_link_eco.png: $(ECO_LINK_RESULTS)/6_final.gds flow/jrx_link/eco_picture.py
+	@klayout -zz -rd gds_file=$< -rd def_file=$(ECO_LINK_RESULTS)/6_final.def \
+	    -rd lef_file=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef -rd lyp_file=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd out_file=$@ -r flow/jrx_link/eco_picture.py
