@@ -24,10 +24,14 @@ unless a run is named.
 1.1 Files
 ---------
 
-`make handoff` builds every view from the routed databases of both levels
-and collects them in build/handoff, the folder named by ``HANDOFF_DIR``. One
-`make handoff` from a clean checkout runs the whole flow first, and it fails
-on any missing file. `make handoff-collect` collects and checks what the
+`make handoff` builds every view of release 1.3 from the routed databases
+of both levels and collects them in build/handoff, the folder named by
+``HANDOFF_DIR``. Release 1.3 is the lane polarity ECO partition (built by
+`make eco-link eco-link-views`) under the released top, whose GDS `make
+eco-top` streams again around the new partition. `make handoff-1.2` builds
+the same views of release 1.2 in build/handoff_1.2. One `make handoff` from
+a clean checkout runs the whole flow and the ECO first, and it fails on any
+missing file. `make handoff-collect` collects and checks what the
 build folder already holds, without rebuilding, and its MANIFEST says so.
 The files are listed below, with LEVEL standing for ``jrx_top`` or
 ``jrx_link``.
@@ -505,7 +509,10 @@ cycles after its release edge at a sample delay of 0.
 
 The figures below come from run release-3 (runs/closure_pass3.rst), which
 rebuilt the top on the partition of a clean checkout and signed both levels
-off.
+off. Run release-4 rebuilt release 1.2 with the same figures and measured
+release 1.3 (runs/eco_lane_polarity.rst): the ECO moves none of the figures
+below except the worst flat setup, which falls from +0.192 to +0.043 ns
+inside a partition, and rx_clk skew, which rises from 0.451 to 0.464 ns.
 
 ========================================  ======================================  ======================
 Item                                      Value                                   Run
