@@ -17,6 +17,24 @@ jrx_link,setup_slack_ns,0.017455
 jrx_link,synth_cells,11223
 jrx_link,timed_endpoints,22962
 jrx_link,wire_length_um,911397
+jrx_link_lane_polarity,bench_link_samples_per_kcycle,1000
+jrx_link_lane_polarity,bench_release_to_pin_cycles,12
+jrx_link_lane_polarity,bench_resync_delay_max_frames,239.89
+jrx_link_lane_polarity,bench_resync_delay_min_frames,-7.87
+jrx_link_lane_polarity,bench_resync_spread_cycles,0
+jrx_link_lane_polarity,cell_area_um2,295185
+jrx_link_lane_polarity,core_area_um2,749325
+jrx_link_lane_polarity,die_area_um2,786600
+jrx_link_lane_polarity,excepted_endpoints,5676
+jrx_link_lane_polarity,exceptions,12
+jrx_link_lane_polarity,hold_slack_ns,0.04079
+jrx_link_lane_polarity,max_delays_ns,57.272
+jrx_link_lane_polarity,period_ns,7.272
+jrx_link_lane_polarity,power_mw,18.7548
+jrx_link_lane_polarity,setup_slack_ns,0.023245
+jrx_link_lane_polarity,synth_cells,11123
+jrx_link_lane_polarity,timed_endpoints,23070
+jrx_link_lane_polarity,wire_length_um,921103
 jrx_top,bench_link_samples_per_kcycle,1000
 jrx_top,bench_release_to_pin_cycles,12
 jrx_top,bench_resync_delay_max_frames,239.89
