@@ -1315,3 +1315,29 @@ most 200 new cells, no released logic cell is removed, the placement, clock
 tree, pins and outline of the partition are those of release 1.2 except for
 the new cells and the fill around them, the top is unchanged in every layer,
 and the resynchronization count stays at 504 core cycles in both modes.
+
+15.4 Verification of the ECO
+----------------------------
+
+The bench patch (eco/lane_polarity/tb.patch) gives the transmitter model a
+line inversion per lane and makes every LINK_CTRL write carry the polarity
+bits. Its tests join existing runs, so that each ECO configuration keeps
+twelve runs. The runs of the ECO are listed below.
+
+=========================  ==============================================================
+Run                        Covers
+=========================  ==============================================================
+workload                   sustained traffic with lanes 1, 2, 5 and 6 inverted and their
+                           bits set
+delay_training,polarity    bring-up with every combination of inverted lanes on every
+                           link and the bits written before enable, the wiring changed
+                           inside a lane soft reset with the bits written during it or in
+                           the first cycle after it, each lane inverted without its bit,
+                           and the bit changed in user data on each lane, with the
+                           resynchronization and the samples after it
+resets,polarity_resets     each reset alone in traffic with the bits set (aresetn, each
+                           lane soft reset, each datapath soft reset, rst_n) and a clock
+                           switch both ways, with a LINK_CTRL access in the first cycle
+                           after each reset ends
+regmap                     LINK_CTRL bits 8 and 9 written and read back
+=========================  ==============================================================
