@@ -93,7 +93,8 @@ ECO_FINAL := TOP_NETLIST=build/jrx_top/results/6_final.v \
              ANTENNA_TOP_GDS=build/jrx_top_lane_polarity/6_final.gds
 
 ECO_SCRIPTS := check-clock-switch check-reset-x check-scan-shift check-flat-timing \
-               check-clock-targets check-resync check-ddr-skew check-sysref-capture check-antenna-strict
+               check-clock-targets check-resync check-ddr-skew check-sysref-capture check-antenna-strict \
+               check-eco-top-frozen
 
 signoff:
 	@failed=""; \

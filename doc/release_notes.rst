@@ -1,10 +1,62 @@
 .. ============================================================================
-.. release_notes.rst  Releases 1.0 to 1.2 of Divot-JRX
+.. release_notes.rst  Releases 1.0 to 1.3 of Divot-JRX
 .. ============================================================================
 
 =========================
 Divot-JRX Release Notes
 =========================
+
+Release 1.3 (run release-4, runs/eco_lane_polarity.rst) adds ECO 1, a
+polarity inversion per lane, for boards that swap the P and N wires of a
+lane. LINK_CTRL[8] and [9] invert the words of lanes 0 and 1 of each link,
+and a change of either bit restarts its lane (interface specification,
+section 4.8). The change is an ECO on the routed databases of release 1.2:
+rtl/, tb/ and the released flow scripts are unchanged, the RTL and bench
+changes are patches under eco/lane_polarity/, the partition is patched at
+the cut, and the top's routed database is the released one.
+
+===================================  ===========================================
+Change                               Result
+===================================  ===========================================
+Lane polarity inversion, patched     90 cells added per partition (limit 200),
+into the routed partition            no released cell removed, resized or
+                                     moved, 160 nets rerouted; equivalent to
+                                     the synthesized patched RTL
+Top level                            routed database unchanged in every layer;
+                                     GDS streamed again with the new partition
+ECO bench (patch of tb/)             every combination of inverted lanes, bits
+                                     written before enable, during and after
+                                     a lane soft reset, changed in user data,
+                                     each reset with the bits set
+Counters run (tb/)                   a snapshot taken below the carry into the
+                                     high half must read back unchanged
+===================================  ===========================================
+
+Run release-4 started from an empty build folder. It rebuilt release 1.2,
+whose sign-off (link-so-17, top-so-12) and scripts gave the figures of run
+release-3, then made the ECO from the same checkout. The ECO gives SIGNOFF
+PASS on signoff/jrx_link_lane_polarity.toml (eco-link-so-1: setup +0.023
+ns, hold +0.041 ns, 84 cells added by sign-off's count, none removed,
+resized or moved, the netlist equivalent to the synthesized patched RTL) and
+judges the top on signoff/jrx_top_lane_polarity.toml in eco-top-so-1, where
+30 checks pass (setup +0.192 ns, hold +0.053 ns, as released) and the
+frozen check cannot run on a top that is byte for byte the released one;
+that item stands in signoff/pending as a tool row, and check-eco-top-frozen
+holds the database to the released one by checksum. Every project script passes on the ECO's netlists and layouts:
+flat timing (setup +0.043 ns inside a partition, hold +0.019 ns), clock
+targets (core_clk 4.237 / 0.624 ns, rx_clk skew 0.464 ns), 504 core cycles
+in both modes, DDR skew and SYSREF capture as in release 1.2, scan shift
+through every chain with the 12 new scan flip-flops, four-state reset, clock
+switch and 0 markers of the strict antenna deck. `signoff run --release` was not run to the end on the ECO configurations.
+
+`make handoff` builds the 26 views of release 1.3 (section 1) in
+build/handoff: the ECO partition and its abstracts, the released top with
+its GDS streamed again and its timing views written on the ECO partition,
+SPEF, SDC and netlists of both levels, and the manifest. `make
+handoff-1.2` builds those of release 1.2 in build/handoff_1.2. The new
+records are runs/eco_lane_polarity.rst, its rows in runs/runs.rst and
+runs/signoff.csv, and runs/jrx_link_eco.png. Open items of release 1.3 are
+listed in runs/eco_lane_polarity.rst, section 5.
 
 Release 1.2 (run release-3, runs/closure_pass3.rst) closes the one miss of
 release 1.1. Both levels give SIGNOFF PASS in run release-3 (link-so-16,

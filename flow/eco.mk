@@ -17,7 +17,7 @@ ECO_PATCHES  := $(wildcard $(ECO_DIR)/*.patch)
 ECO_SCRIPT   := flow/jrx_link/eco_$(ECO_NAME).tcl
 ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco-sources eco-link-synth eco-link eco-link-views eco-top eco-link-final-timing eco-picture
+.PHONY: eco-sources eco-link-synth eco-link eco-link-views eco-top eco-link-final-timing eco-picture check-eco-top-frozen check-eco-top-frozen-fault
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -126,7 +126,13 @@ $(FLOW_RECORD_DIR)/$(ECO_LINK)_6_final_%.txt: $(ECO_LINK_RESULTS)/6_final.odb fl
 # The top's routed database stays as released. Only its GDS is streamed
 # again, with the patched partition's layout merged in.
 
-eco-top: $(ECO_TOP_DIR)/6_final.gds
+eco-top: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.odb
+
+# The ECO's top database is a copy of the released one, so that the frozen
+# comparison has a final layout of its own to hold against its start
+$(ECO_TOP_DIR)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(ECO_TOP_DIR)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ECO_LINK_RESULTS)/6_final.gds flow/lib/stream.py
 	@mkdir -p $(ECO_TOP_DIR)/logs
@@ -150,3 +156,30 @@ $(ECO_LINK_DIR)/jrx_link_eco.png: $(ECO_LINK_RESULTS)/6_final.gds flow/jrx_link/
 	@klayout -zz -rd gds_file=$< -rd def_file=$(ECO_LINK_RESULTS)/6_final.def \
 	    -rd lef_file=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef -rd lyp_file=$(PLATFORM_DIR)/sg13g2.lyp \
 	    -rd out_file=$@ -r flow/jrx_link/eco_picture.py
+
+# ----------------------------------------------------------------------------
+# The top kept as released
+# ----------------------------------------------------------------------------
+# Sign-off's frozen check does not run on a final layout equal to its start
+# (signoff/pending), so the ECO top's database is held to the released one
+# by checksum here
+
+# eco_same RELEASED, ECO
+define eco_same
+	@released=$$(sha256sum < $(1) | cut -d' ' -f1); eco=$$(sha256sum < $(2) | cut -d' ' -f1); \
+	if [ "$$released" = "$$eco" ]; then \
+	    echo "check-eco-top-frozen: PASS, $(2) is $(1) byte for byte (sha256 $$eco)"; \
+	else \
+	    echo "check-eco-top-frozen: FAIL, $(2) (sha256 $$eco) differs from $(1) ($$released)"; exit 1; \
+	fi
+endef
+
+check-eco-top-frozen: $(TOP_RESULTS)/6_final.odb $(ECO_TOP_DIR)/6_final.odb
+	$(call eco_same,$(TOP_RESULTS)/6_final.odb,$(ECO_TOP_DIR)/6_final.odb)
+
+# Must fail: the ECO top's database with its last byte changed
+check-eco-top-frozen-fault: $(TOP_RESULTS)/6_final.odb $(ECO_TOP_DIR)/6_final.odb
+	@mkdir -p $(ECO_TOP_DIR)/fault
+	@python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[-1] ^= 1; open(sys.argv[2], "wb").write(data)' \
+	    $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/fault/6_final.odb
+	$(call eco_same,$(TOP_RESULTS)/6_final.odb,$(ECO_TOP_DIR)/fault/6_final.odb)

@@ -54,3 +54,22 @@ jrx_top,setup_slack_ns,0.191753
 jrx_top,synth_cells,2363
 jrx_top,timed_endpoints,9981
 jrx_top,wire_length_um,837337
+jrx_top_lane_polarity,bench_link_samples_per_kcycle,1000
+jrx_top_lane_polarity,bench_release_to_pin_cycles,12
+jrx_top_lane_polarity,bench_resync_delay_max_frames,239.89
+jrx_top_lane_polarity,bench_resync_delay_min_frames,-7.87
+jrx_top_lane_polarity,bench_resync_spread_cycles,0
+jrx_top_lane_polarity,cell_area_um2,128982
+jrx_top_lane_polarity,core_area_um2,3.98535e+06
+jrx_top_lane_polarity,die_area_um2,4.08449e+06
+jrx_top_lane_polarity,excepted_endpoints,1824
+jrx_top_lane_polarity,exceptions,31
+jrx_top_lane_polarity,hold_slack_ns,0.0533
+jrx_top_lane_polarity,max_delays_ns,57.272
+jrx_top_lane_polarity,multicycles,1
+jrx_top_lane_polarity,period_ns,7.272
+jrx_top_lane_polarity,power_mw,83.9918
+jrx_top_lane_polarity,setup_slack_ns,0.191753
+jrx_top_lane_polarity,synth_cells,2363
+jrx_top_lane_polarity,timed_endpoints,9981
+jrx_top_lane_polarity,wire_length_um,837337

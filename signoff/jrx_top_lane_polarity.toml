@@ -8,7 +8,7 @@ patience = 4
 
 [files]
 synth = "build/jrx_top/results/1_synth.v"
-odb = "build/jrx_top/results/6_final.odb"
+odb = "build/jrx_top_lane_polarity/6_final.odb"
 gds = "build/jrx_top_lane_polarity/6_final.gds"
 
 # The top is not rebuilt: its released routed database stands, and only the

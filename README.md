@@ -14,54 +14,72 @@ the DDR output clusters and an AXI4-Lite register interface.
 
 ## Status
 
-Release 1.0 was signed off at commit c013f69 (runs/release.rst) and release
-1.1 in run release-2 (runs/closure_pass2.rst). The third closure pass
-(runs/closure_pass3.rst, run release-3) fixed the one target that release-2
-missed, flat hold of out_data_2 in shift mode at the fast corner (-0.020 ns,
-now +0.029 ns): the top's ECO now delays the DDR clusters' clock leaves by
-one buffer. In run release-3 the partition was built from a clean checkout
-(byte for byte that of release-2), and `make signoff` at commit 86a6790
-built the top from synthesis, gave SIGNOFF PASS on `jrx_link` and `jrx_top`
-(sign-off runs link-so-16 and top-so-11) and passed every project script.
-No item is pending, so `signoff/pending` is removed. `signoff run
---release` passes on both levels at commit 519b069, which adds only the
-records and documents, and `make handoff` in the release-3 build collected
-26 views of both levels, checked against the databases, with a manifest
-naming that commit (release 1.2).
+Release 1.3 (run release-4) adds ECO 1, a polarity inversion per lane
+(LINK_CTRL bits 8 and 9, doc/interface.rst, section 4.8), as a functional
+ECO on the signed-off release 1.2. rtl/, tb/ and the released flow scripts
+still build and sign off release 1.2; the RTL and bench changes are patches
+under eco/lane_polarity/, and `make eco-link` patches the routed partition
+at the cut (90 cells, runs/eco_lane_polarity.rst, drawn in red in
+runs/jrx_link_eco.png) while the top's routed
+database stays as released. Run release-4 started from an empty build
+folder: release 1.2 was rebuilt and gave SIGNOFF PASS on `jrx_link` and
+`jrx_top` with the figures of run release-3, then the ECO gave SIGNOFF PASS
+on `jrx_link_lane_polarity` (eco-link-so-1). On `jrx_top_lane_polarity`
+(eco-top-so-1) 30 checks passed and the frozen check could not run,
+because sign-off refuses a final layout that equals its start and the
+ECO leaves the top byte for byte as released. That item stands in
+signoff/pending as a tool row, and `make check-eco-top-frozen` holds the
+ECO top's database to the released one by checksum in its place, so
+`jrx_top_lane_polarity` is not signed off (SIGNOFF OPEN). Every project
+script passed on the netlists of both releases. `signoff run --release`
+was not run to the end on the ECO configurations. The ECO's databases
+were built by the scripts of commit 688d599; the later commits add
+records, documents, CI targets and the checksum check, and point the ECO
+top's configuration at a copy of the released database.
 
-- Closed: RTL at full size (frozen, with three changes after the freeze
-  recorded in doc/specification.rst, section 14), the specification and
-  interface, the reference model and two Murphi models, the testbench (12
-  runs at the top, 11 in the partition, and the model cases), both levels
-  routed to GDS with DRC and LVS clean, every sign-off check of both levels,
-  and the project's scripts for clock switching, four-state reset, scan
-  shift, flat timing across the levels, core_clk and rx_clk insertion and
-  skew, layout targets, DDR skew, SYSREF capture, the stricter antenna deck
-  and the 20 resynchronizations per mode across the whole release window.
-- Open: nine mutants survive the bench, each argued in
-  doc/design_review.rst, section 3. Thin margins, all passing: the top's
-  clock pin slew is 144 ps against 150 ps (a DDR register behind one of the
-  new delay buffers), flat hold is +0.019 ns inside link 3 and +0.029 ns on
-  out_data_2 in shift.
+- Closed: RTL at full size (frozen, with three changes after the freeze,
+  doc/specification.rst, section 14, and ECO 1, section 15), the
+  specification and interface, the reference model and two Murphi models,
+  the testbench and its ECO patch (12 runs per configuration and the model
+  cases), both levels routed to GDS with DRC and LVS clean in both
+  releases, every sign-off check of three configurations and all but the
+  frozen check of the ECO top, the partition's frozen, equivalence and
+  cell-count targets, and the project's scripts for
+  clock switching, four-state reset, scan shift through every chain (the
+  ECO's 12 new scan flip-flops included), flat timing across the levels,
+  core_clk and rx_clk insertion and skew, layout targets, DDR skew, SYSREF
+  capture, the stricter antenna deck and the 20 resynchronizations per mode.
+- Open: the tool row of `jrx_top_lane_polarity` (frozen) and the ECO's
+  release runs (runs/eco_lane_polarity.rst, section 5). Nine mutants survive the released bench, and each is
+  argued in doc/design_review.rst, section 3, five of them with a run of
+  their own. Five mutants planted by hand in the ECO's logic survive with
+  written reasons, and two outcomes of the polarity table have no test of
+  their own (design review, section 3). Thin margins, all passing: the
+  top's clock pin slew is 144 ps against 150 ps, flat hold is +0.019 ns
+  inside link 3, and flat setup with the ECO partition is +0.043 ns inside
+  a partition.
 
-The figures below come from run release-3 unless a row names another run.
+The figures below come from run release-4 for release 1.3, the same as run
+release-3 for release 1.2 unless a row gives both.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
+| ECO cells added per partition | at most 200, no start cell removed | 84 by sign-off's count (90 with the 6 diodes), 0 removed, resized or moved | eco-link-so-1 |
+| ECO frozen tables and equivalence | as configured | partition: ports, pins, pin order, outline, placement and clock tree kept but for the ECO's cells; top: its database byte for byte the released one (sign-off's frozen check open as a tool row); the ECO netlist equivalent to the synthesized patched RTL | eco-link-so-1, check-eco-top-frozen |
 | Samples per link in 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload |
 | Release to pin at zero sample delay | at most 16 core cycles | 12 | testbench, workload |
-| SYSREF-to-first-sample count, 20 resyncs per mode | one count | 504 core cycles in mode A and in mode B on the routed netlists, lane delays over the whole window (d from -7.9 to 239.9 frames of -8 to 240), spread 0 | check-resync |
-| jrx_link setup (slow) / hold (fast) | 0 ns | +0.017 / +0.041 ns | link-so-16 |
-| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.192 / +0.053 ns | top-so-11 |
-| Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.192 ns; hold +0.019 ns (every mode, fast, inside link 3); out_data_2 in shift +0.029 ns (fast) | check-flat-timing |
+| SYSREF-to-first-sample count, 20 resyncs per mode | one count, 504 as released | 504 core cycles in mode A and in mode B on the routed netlists of both releases, lane delays over the whole window (d from -7.9 to 239.9 frames of -8 to 240), spread 0 | check-resync |
+| jrx_link setup (slow) / hold (fast) | 0 ns | +0.017 / +0.041 ns (1.2); +0.023 / +0.041 ns (1.3) | link-so-17, eco-link-so-1 |
+| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.192 / +0.053 ns (1.2); +0.192 / +0.053 ns (1.3, frozen open as a tool row) | top-so-12, eco-top-so-1 |
+| Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.192 ns (1.2), +0.043 ns (1.3, inside a partition); hold +0.019 ns (every mode, fast, inside link 3, both releases); out_data_2 in shift +0.029 ns (fast) | check-flat-timing |
 | sysref from its pin, slow / fast | 0 ns | setup +0.441 / +2.418 ns, hold +2.263 / +1.179 ns (mode A) | check-flat-timing |
 | rx_data from its pin, every lane | 0 ns | hold +0.495 ns at least (rx_data_3, slow) | check-flat-timing |
 | SYSREF capture edge, 0.4 and 3.3 ns after the pin edge, slow and fast, both modes | one edge | one capture edge and counter phase per mode, 8 netlist runs with SDF | check-sysref-capture |
 | DDR data-to-clock skew at the pins, every bus, corner and mode | 1.0 ns; window -0.95 to +0.78 ns (A), +0.70 ns (B) | -0.470 to +0.031 ns, 0.480 ns inside the window at least | check-ddr-skew |
 | core_clk insertion and skew across all partitions | 5.1 ns, 0.8 ns | 4.237 ns, 0.625 ns | check-clock-targets |
-| rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.380 ns; 0.451 ns (even lanes), 0.387 ns (odd lanes) | check-clock-targets |
+| rx_clk insertion and skew | 2.7 ns, 0.5 ns | 2.380 ns; 0.451 ns (even lanes, 1.2), 0.464 ns (even lanes, 1.3), 0.387 ns (odd lanes) | check-clock-targets |
 | Partition utilization at RTL freeze | 53% | 53.07% | check-layout-targets |
 | Channels between partitions | at most 25 um | 24.96 um | check-layout-targets |
 | Static IR drop, partition / top | 1.5% / 1.5% | 0.12% / 0.32% | link-so-16, top-so-11 |
@@ -69,8 +87,8 @@ The figures below come from run release-3 unless a row names another run.
 | Stricter antenna deck, partition / top | ratio 200 | 0 markers on both levels | check-antenna-strict |
 | Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | shortest high 3.636 ns, low 3.636 ns, routed netlist without SDF delays | check-clock-switch |
 | Clock duty cycle through the tree | sign-off's pulse width | passes at every corner | top-so-11 |
-| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20, the rest argued in runs/mutants.rst | top-so-11, link-so-16 |
-| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | 45,277 logic cells; 69,344 placed cells with taps, clock and repair buffers (15,627 per partition, 6,836 at the top) | link-so-16, top-so-11 |
+| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20 in both releases, the rest argued in doc/design_review.rst, section 3 | top-so-12, link-so-17, eco-top-so-1, eco-link-so-1 |
+| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | release 1.2: 45,277 logic cells, 69,344 placed cells with taps, clock and repair buffers (15,627 per partition, 6,836 at the top); release 1.3: 15,717 placed per partition | link-so-17, top-so-12, eco-link-so-1 |
 
 ## Documents
 
@@ -80,7 +98,7 @@ The figures below come from run release-3 unless a row names another run.
 | doc/interface.rst | ports, registers and visible behaviour, for verification |
 | doc/design_review.rst | review findings with their fixes and covering tests, known weaknesses |
 | doc/integration.rst | views, pin timing, clock and reset requirements for chip integration |
-| doc/release_notes.rst | releases 1.0 to 1.2: views, run records, changes and open items |
+| doc/release_notes.rst | releases 1.0 to 1.3: views, run records, changes and open items |
 | runs/ | run table and the records of the runs that decided something |
 
 ## Building and testing
@@ -95,7 +113,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels side by side (6 jobs each, `CI_J`), the flow of `jrx_link` through
+levels and on both ECO configurations side by side (3 jobs each, `CI_J`),
+the ECO's on the patched copy of the sources, the flow of `jrx_link` through
 global placement beside them (stopping on an
 unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 an unconnected supply), the floorplan check, and `signoff run --early` on
@@ -105,13 +124,15 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level to GDS, `signoff run` on both levels, then every script below on the routed netlists; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
-| `make handoff` | GDS, netlists with and without supplies, SPEF (slow, typical, fast), per-mode SDC, LEF and Liberty (slow, typical, fast) of both levels and a manifest, in build/handoff |
+| `make signoff` | release 1.2 to GDS, `signoff run` on both levels and every script below on its routed netlists, then the lane polarity ECO, `signoff run` on both ECO configurations and the scripts on the ECO's netlists and layouts; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make handoff` | release 1.3, the lane polarity ECO partition under the released top: GDS, netlists with and without supplies, SPEF (slow, typical, fast), per-mode SDC, LEF and Liberty (slow, typical, fast) of both levels and a manifest, in build/handoff. It makes the flow and the ECO first, where they are not current |
+| `make handoff-1.2` | the same views of release 1.2, in build/handoff_1.2. `handoff-collect`, `top-views`, `check-abstracts`, `check-handoff-gds` and their `-fault` targets take the same suffix |
 | `make handoff-collect` | collects and checks the hand-off views from an existing build, without rebuilding |
 | `make link-final`, `make link-views` | jrx_link to routed database and GDS; its LEF and Liberty views, one corner per session |
 | `make top-final`, `make top-views` | jrx_top to routed database and GDS on the partition views; its LEF and Liberty views |
 | `make link-eco`, `make top-eco` | the ECO stage on the routed database: slew, setup and hold repair on extracted wires and incremental route |
 | `make top-picture` | the layout picture of the routed top |
+| `make eco-sources`, `make eco-link`, `make eco-link-views`, `make eco-top`, `make eco-picture` | the patched copy of rtl/, tb/ and tests/; the lane polarity ECO on the routed partition and its views; the top's GDS with it; the picture of the ECO's cells |
 | `make check-clock-switch` | netlist simulation without SDF delays, 50 clock switches each way with dev_clk_b running, stopped, and stopped while selected |
 | `make check-reset-x` | four-state reset simulation of the netlists |
 | `make check-scan-shift` | scan shift simulation through every chain |
