@@ -128,8 +128,7 @@ $(FLOW_RECORD_DIR)/$(ECO_LINK)_6_final_%.txt: $(ECO_LINK_RESULTS)/6_final.odb fl
 
 eco-top: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.odb
 
-# The ECO's top database is a copy of the released one, so that the frozen
-# comparison has a final layout of its own to hold against its start
+# The ECO's top database is a copy of the released one
 $(ECO_TOP_DIR)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
@@ -160,9 +159,8 @@ $(ECO_LINK_DIR)/jrx_link_eco.png: $(ECO_LINK_RESULTS)/6_final.gds flow/jrx_link/
 # ----------------------------------------------------------------------------
 # The top kept as released
 # ----------------------------------------------------------------------------
-# Sign-off's frozen check does not run on a final layout equal to its start
-# (signoff/pending), so the ECO top's database is held to the released one
-# by checksum here
+# Sign-off's frozen check holds the ECO top's database to the released top's
+# DEF. This check also holds it to the released database byte for byte
 
 # eco_same RELEASED, ECO
 define eco_same

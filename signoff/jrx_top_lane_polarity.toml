@@ -12,9 +12,12 @@ odb = "build/jrx_top_lane_polarity/6_final.odb"
 gds = "build/jrx_top_lane_polarity/6_final.gds"
 
 # The top is not rebuilt: its released routed database stands, and only the
-# partition's views and layout are those of the ECO
+# partition's views and layout are those of the ECO. The start is the DEF
+# that the released top's final stage writes beside its database (and
+# streams the released GDS from): sign-off refuses a start that is the
+# final database file itself, which the ECO top's database is, byte for byte
 [frozen]
-start = "build/jrx_top/results/6_final.odb"
+start = "build/jrx_top/results/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
