@@ -39,15 +39,20 @@ PASS on signoff/jrx_link_lane_polarity.toml (eco-link-so-1: setup +0.023
 ns, hold +0.041 ns, 84 cells added by sign-off's count, none removed,
 resized or moved, the netlist equivalent to the synthesized patched RTL) and
 judges the top on signoff/jrx_top_lane_polarity.toml in eco-top-so-1, where
-30 checks pass (setup +0.192 ns, hold +0.053 ns, as released) and the
-frozen check cannot run on a top that is byte for byte the released one;
-that item stands in signoff/pending as a tool row, and check-eco-top-frozen
-holds the database to the released one by checksum. Every project script passes on the ECO's netlists and layouts:
+30 checks passed (setup +0.192 ns, hold +0.053 ns, as released) and the
+frozen check could not run on a start that is the final database itself.
+With the released top's DEF as its start (commit a6f0a2e), the frozen check
+compares every layer, the netlist, placement, clock tree, pins and outline,
+and the top gives SIGNOFF PASS (eco-top-so-2). `signoff run --release`
+gives SIGNOFF PASS on both ECO configurations at commit a6f0a2e
+(eco-link-so-2, 31 checks; eco-top-so-3, 32 checks), with the figures of
+eco-link-so-1 and eco-top-so-1. check-eco-top-frozen also holds the ECO
+top's database to the released one by checksum. Every project script passes on the ECO's netlists and layouts:
 flat timing (setup +0.043 ns inside a partition, hold +0.019 ns), clock
 targets (core_clk 4.237 / 0.624 ns, rx_clk skew 0.464 ns), 504 core cycles
 in both modes, DDR skew and SYSREF capture as in release 1.2, scan shift
 through every chain with the 12 new scan flip-flops, four-state reset, clock
-switch and 0 markers of the strict antenna deck. `signoff run --release` was not run to the end on the ECO configurations.
+switch and 0 markers of the strict antenna deck.
 
 `make handoff` builds the 26 views of release 1.3 (section 1) in
 build/handoff: the ECO partition and its abstracts, the released top with

@@ -45,8 +45,11 @@ link-so-16    jrx_link  sign-off        +0.017    0         +0.041    0         
 top-so-11     jrx_top   sign-off        +0.192    0         +0.053    0         0      128,982     closure_pass3.rst
 link-so-17    jrx_link  sign-off        +0.017    0         +0.041    0         0      293,472     eco_lane_polarity.rst
 top-so-12     jrx_top   sign-off        +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
-eco-link-so-1 jrx_link  ECO sign-off    +0.023    0         +0.041    0         0      295,180     eco_lane_polarity.rst
+eco-link-so-1 jrx_link  ECO sign-off    +0.023    0         +0.041    0         0      295,185     eco_lane_polarity.rst
 eco-top-so-1  jrx_top   ECO sign-off    +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
+eco-top-so-2  jrx_top   ECO sign-off    +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
+eco-link-so-2 jrx_link  ECO release     +0.023    0         +0.041    0         0      295,185     eco_lane_polarity.rst
+eco-top-so-3  jrx_top   ECO release     +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -88,9 +91,13 @@ Runs link-so-17, top-so-12, eco-link-so-1 and eco-top-so-1 belong to run
 release-4 (eco_lane_polarity.rst). The build folder was empty at the start,
 make rebuilt release 1.2 from synthesis, and link-so-17 and top-so-12 gave
 SIGNOFF PASS with the figures of release-3. eco-link-so-1 (SIGNOFF PASS) and eco-top-so-1
-(30 checks passed, frozen could not run: signoff/pending) judge the lane
-polarity ECO (signoff/jrx_link_lane_polarity.toml and
-signoff/jrx_top_lane_polarity.toml) and ran with --record. The picture
+(30 checks passed, frozen could not run on a start equal to the final
+database) judge the lane polarity ECO (signoff/jrx_link_lane_polarity.toml
+and signoff/jrx_top_lane_polarity.toml) and ran with --record. On the same
+build, at commit a6f0a2e, whose top configuration starts its frozen check
+from the released top's DEF, eco-top-so-2 (--record) gave SIGNOFF PASS with
+31 checks, and the release runs eco-link-so-2 and eco-top-so-3 (`signoff run
+--release`, 31 and 32 checks, record included) gave SIGNOFF PASS. The picture
 runs/jrx_link_eco.png is written by `make eco-picture`
 (flow/jrx_link/eco_picture.py, KLayout) from the ECO partition's GDS of
 run release-4.

@@ -24,33 +24,31 @@ runs/jrx_link_eco.png) while the top's routed
 database stays as released. Run release-4 started from an empty build
 folder: release 1.2 was rebuilt and gave SIGNOFF PASS on `jrx_link` and
 `jrx_top` with the figures of run release-3, then the ECO gave SIGNOFF PASS
-on `jrx_link_lane_polarity` (eco-link-so-1). On `jrx_top_lane_polarity`
-(eco-top-so-1) 30 checks passed and the frozen check could not run,
-because sign-off refuses a final layout that equals its start and the
-ECO leaves the top byte for byte as released. That item stands in
-signoff/pending as a tool row, and `make check-eco-top-frozen` holds the
-ECO top's database to the released one by checksum in its place, so
-`jrx_top_lane_polarity` is not signed off (SIGNOFF OPEN). Every project
-script passed on the netlists of both releases. `signoff run --release`
-was not run to the end on the ECO configurations. The ECO's databases
-were built by the scripts of commit 688d599; the later commits add
-records, documents, CI targets and the checksum check, and point the ECO
-top's configuration at a copy of the released database.
+on `jrx_link_lane_polarity` (eco-link-so-1). On the same build, at commit
+a6f0a2e, `signoff run --release` gave SIGNOFF PASS on both ECO
+configurations: `jrx_link_lane_polarity` (eco-link-so-2, 31 checks) and
+`jrx_top_lane_polarity` (eco-top-so-3, 32 checks, its frozen check started
+from the released top's DEF, since sign-off refuses the final database
+itself as start). Every project script passed on the netlists of both
+releases in run release-4. The ECO's databases were built by the scripts of
+commit 688d599; the later commits add records, documents, CI targets and
+the checksum check, and change only the ECO top's sign-off configuration.
+`make signoff` has not been run as one command from a clean checkout with
+the ECO; its steps ran one by one, each as the target runs it.
 
 - Closed: RTL at full size (frozen, with three changes after the freeze,
   doc/specification.rst, section 14, and ECO 1, section 15), the
   specification and interface, the reference model and two Murphi models,
   the testbench and its ECO patch (12 runs per configuration and the model
   cases), both levels routed to GDS with DRC and LVS clean in both
-  releases, every sign-off check of three configurations and all but the
-  frozen check of the ECO top, the partition's frozen, equivalence and
-  cell-count targets, and the project's scripts for
+  releases, every sign-off check of all four configurations (the ECO's with
+  `--release`), the frozen, equivalence and cell-count targets of the ECO,
+  and the project's scripts for
   clock switching, four-state reset, scan shift through every chain (the
   ECO's 12 new scan flip-flops included), flat timing across the levels,
   core_clk and rx_clk insertion and skew, layout targets, DDR skew, SYSREF
   capture, the stricter antenna deck and the 20 resynchronizations per mode.
-- Open: the tool row of `jrx_top_lane_polarity` (frozen) and the ECO's
-  release runs (runs/eco_lane_polarity.rst, section 5). Nine mutants survive the released bench, and each is
+- Open: nine mutants survive the released bench, and each is
   argued in doc/design_review.rst, section 3, five of them with a run of
   their own. Five mutants planted by hand in the ECO's logic survive with
   written reasons, and two outcomes of the polarity table have no test of
@@ -59,20 +57,22 @@ top's configuration at a copy of the released database.
   inside link 3, and flat setup with the ECO partition is +0.043 ns inside
   a partition.
 
-The figures below come from run release-4 for release 1.3, the same as run
-release-3 for release 1.2 unless a row gives both.
+The figures below come from run release-4 for release 1.3 (the ECO's
+sign-off figures from its release runs eco-link-so-2 and eco-top-so-3, equal
+to those of eco-link-so-1 and eco-top-so-1), the same as run release-3 for
+release 1.2 unless a row gives both.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| ECO cells added per partition | at most 200, no start cell removed | 84 by sign-off's count (90 with the 6 diodes), 0 removed, resized or moved | eco-link-so-1 |
-| ECO frozen tables and equivalence | as configured | partition: ports, pins, pin order, outline, placement and clock tree kept but for the ECO's cells; top: its database byte for byte the released one (sign-off's frozen check open as a tool row); the ECO netlist equivalent to the synthesized patched RTL | eco-link-so-1, check-eco-top-frozen |
+| ECO cells added per partition | at most 200, no start cell removed | 84 by sign-off's count (90 with the 6 diodes), 0 removed, resized or moved | eco-link-so-2 |
+| ECO frozen tables and equivalence | as configured | partition: ports, pins, pin order, outline, placement and clock tree kept but for the ECO's cells; top: ports, netlist, clock tree, placement, base layers, every metal and via layer, pins, pin order and outline kept (21 of 21), and its database byte for byte the released one; the ECO netlist equivalent to the synthesized patched RTL | eco-link-so-2, eco-top-so-3, check-eco-top-frozen |
 | Samples per link in 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload |
 | Release to pin at zero sample delay | at most 16 core cycles | 12 | testbench, workload |
 | SYSREF-to-first-sample count, 20 resyncs per mode | one count, 504 as released | 504 core cycles in mode A and in mode B on the routed netlists of both releases, lane delays over the whole window (d from -7.9 to 239.9 frames of -8 to 240), spread 0 | check-resync |
-| jrx_link setup (slow) / hold (fast) | 0 ns | +0.017 / +0.041 ns (1.2); +0.023 / +0.041 ns (1.3) | link-so-17, eco-link-so-1 |
-| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.192 / +0.053 ns (1.2); +0.192 / +0.053 ns (1.3, frozen open as a tool row) | top-so-12, eco-top-so-1 |
+| jrx_link setup (slow) / hold (fast) | 0 ns | +0.017 / +0.041 ns (1.2); +0.023 / +0.041 ns (1.3) | link-so-17, eco-link-so-2 |
+| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.192 / +0.053 ns (1.2); +0.192 / +0.053 ns (1.3) | top-so-12, eco-top-so-3 |
 | Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.192 ns (1.2), +0.043 ns (1.3, inside a partition); hold +0.019 ns (every mode, fast, inside link 3, both releases); out_data_2 in shift +0.029 ns (fast) | check-flat-timing |
 | sysref from its pin, slow / fast | 0 ns | setup +0.441 / +2.418 ns, hold +2.263 / +1.179 ns (mode A) | check-flat-timing |
 | rx_data from its pin, every lane | 0 ns | hold +0.495 ns at least (rx_data_3, slow) | check-flat-timing |
@@ -87,8 +87,8 @@ release-3 for release 1.2 unless a row gives both.
 | Stricter antenna deck, partition / top | ratio 200 | 0 markers on both levels | check-antenna-strict |
 | Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | shortest high 3.636 ns, low 3.636 ns, routed netlist without SDF delays | check-clock-switch |
 | Clock duty cycle through the tree | sign-off's pulse width | passes at every corner | top-so-11 |
-| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20 in both releases, the rest argued in doc/design_review.rst, section 3 | top-so-12, link-so-17, eco-top-so-1, eco-link-so-1 |
-| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | release 1.2: 45,277 logic cells, 69,344 placed cells with taps, clock and repair buffers (15,627 per partition, 6,836 at the top); release 1.3: 15,717 placed per partition | link-so-17, top-so-12, eco-link-so-1 |
+| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20 in both releases, the rest argued in doc/design_review.rst, section 3 | top-so-12, link-so-17, eco-top-so-3, eco-link-so-2 |
+| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | release 1.2: 45,277 logic cells, 69,344 placed cells with taps, clock and repair buffers (15,627 per partition, 6,836 at the top); release 1.3: 15,717 placed per partition | link-so-17, top-so-12, eco-link-so-2 |
 
 ## Documents
 
