@@ -69,7 +69,28 @@
    endtask
 --- a/tb/jrx_tb.sv
 +++ b/tb/jrx_tb.sv
-@@ -196,6 +196,10 @@
+@@ -18,14 +18,18 @@
+   // Lanes
+   // ==========================================================================
+ 
+-  // Lane clocks at twice the device clock period, each with its own phase
++  // Lane clocks at twice the device clock period, each with its own phase.
++  // A PHY lane whose clock stops holds it low.
++  logic lane_clock_stop [8];
++
+   for (genvar lane = 0; lane < 8; lane++) begin : g_rx_clock
+     initial begin
++      lane_clock_stop[lane] = 1'b0;
+       rx_clk[lane] = 1'b0;
+       #(0.37 + 1.713 * lane);
+       forever begin
+         #((phy_mode == 1) ? period_b : period_a);
+-        rx_clk[lane] = ~rx_clk[lane];
++        rx_clk[lane] = lane_clock_stop[lane] ? 1'b0 : ~rx_clk[lane];
+       end
+     end
+   end
+@@ -196,6 +200,10 @@
        lane_offset[lane] = offsets[lane];
        force_align[lane] = 1'b1;
      end
@@ -80,7 +101,7 @@
      power_on();
      bring_up();
      check_links_clean();
-@@ -901,11 +905,11 @@
+@@ -901,11 +909,11 @@
      logic [31:0] data;
      int          response;
      restart(link);
@@ -95,7 +116,7 @@
        fail($sformatf("LINK_CTRL read in the first cycle after a soft reset: response %0d, 0x%08h", response, data));
      end
      wait_up(4'(1 << link));
-@@ -1188,7 +1192,11 @@
+@@ -1188,7 +1196,11 @@
        expect_register(link_register(link, EXPECT_ID), 32'h1F1F_0FFF);
        write_register(link_register(link, EXPECT_ID), 32'h0100_0000);
        write_register(link_register(link, LINK_CTRL), 32'hFFFF_FFFF);
@@ -108,7 +129,7 @@
        write_register(link_register(link, LINK_CTRL), 32'h04);
        expect_register(link_register(link, LINK_CTRL), 32'h04);
      end
-@@ -1655,6 +1663,351 @@
+@@ -1655,6 +1667,586 @@
    endtask
  
    // ==========================================================================
@@ -457,24 +478,263 @@
 +  endtask
 +
 +  // ==========================================================================
++  // Test: polarity change with a resynchronization
++  // ==========================================================================
++
++  // SYNC~ low periods of each link since its last clear
++  int  request_count [4];
++  real request_shortest [4];
++  real request_fall [4];
++
++  initial begin
++    for (int link = 0; link < 4; link++) begin
++      request_count[link] = 0;
++      request_shortest[link] = -1.0;
++      request_fall[link] = -1.0;
++    end
++  end
++
++  for (genvar link = 0; link < 4; link++) begin : g_request
++    always @(sync_n[link]) begin
++      if (sync_n[link] === 1'b0) begin
++        request_fall[link] = $realtime;
++        request_count[link]++;
++      end else if (sync_n[link] === 1'b1 && request_fall[link] >= 0.0) begin
++        if (request_shortest[link] < 0.0 || $realtime - request_fall[link] < request_shortest[link]) begin
++          request_shortest[link] = $realtime - request_fall[link];
++        end
++        request_fall[link] = -1.0;
++      end
++    end
++  end
++
++  task automatic clear_requests(input int link);
++    request_count[link] = 0;
++    request_shortest[link] = -1.0;
++    request_fall[link] = (sync_n[link] === 1'b0) ? $realtime : -1.0;
++  endtask
++
++  // Exactly one request since the clear, low for at least 12 frames
++  task automatic expect_one_request(input int link, input string what);
++    if (request_count[link] != 1) begin
++      fail($sformatf("%s: sync_n_%0d fell %0d times, expected once", what, link, request_count[link]));
++    end else if (request_shortest[link] < 24.0 * t_core - 0.01) begin
++      fail($sformatf("%s: sync_n_%0d low for %0.1f ns, less than 12 frames", what, link, request_shortest[link]));
++    end else begin
++      $display("NOTE %s: sync_n_%0d low once, for %0.1f frames", what, link, request_shortest[link] / (2.0 * t_core));
++    end
++  endtask
++
++  // Transmitter settings of a plain bring-up, whatever the run did before
++  task automatic plain_lanes();
++    periodic_multiframes = 0;
++    for (int lane = 0; lane < 8; lane++) begin
++      lane_delay[lane] = 2 * lane;
++      lane_offset[lane] = (7 * lane) % 20;
++      lane_phi[lane] = 0;
++      cgs_hold[lane] = 1'b0;
++    end
++  endtask
++
++  // Wrong polarity on one lane of every link, then one LINK_CTRL write per
++  // link sets the bit that matches the wires together with resync
++  task automatic test_polarity_resync();
++    logic [7:0]  swapped;
++    logic [7:0]  lane_status [2];
++    logic [31:0] control;
++    string       what;
++
++    swapped = 8'b1001_1001;
++    plain_lanes();
++    power_on_wired(swapped);
++    for (int link = 0; link < 4; link++) ignore_data[link] = 1'b1;
++    configure_links();
++    for (int link = 0; link < 4; link++) restart(link);
++    sysref_edge();
++    wait_link_data(4'hF);
++    wait_core(200);
++    for (int link = 0; link < 4; link++) begin
++      lane_status[0] = swapped[2 * link] ? LANE_MISMATCH_STATUS : 8'h1F;
++      lane_status[1] = swapped[2 * link + 1] ? LANE_MISMATCH_STATUS : 8'h1F;
++      expect_register(link_register(link, LINK_STATUS), {15'd0, 1'b1, lane_status[1], lane_status[0]});
++      write_register(link_register(link, LINK_ERRORS), 32'h0000_FFFF);
++      write_register(link_register(link, COUNT_CLEAR), 32'h1);
++    end
++    wait_core(20);
++
++    // read-modify-write of LINK_CTRL with the bit and resync
++    what = "bit changed with LINK_CTRL.resync";
++    for (int link = 0; link < 4; link++) begin
++      restart(link);
++      clear_requests(link);
++      read_register(link_register(link, LINK_CTRL), control);
++      if (control !== link_ctrl(link, LINK_ENABLE)) begin
++        fail($sformatf("LINK_CTRL of link %0d reads 0x%08h, expected 0x%08h", link, control, link_ctrl(link, LINK_ENABLE)));
++      end
++      link_polarity[link] = wiring(link);
++      write_register(link_register(link, LINK_CTRL), control | link_ctrl(link, LINK_RESYNC));
++    end
++    for (int link = 0; link < 4; link++) begin
++      for (int cycle = 0; cycle < 100 && request_count[link] == 0; cycle++) @(posedge core_ref);
++      if (request_count[link] == 0) fail($sformatf("%s: no request on sync_n_%0d", what, link));
++    end
++
++    // wrong frames still leave the pipeline for 12 core cycles
++    wait_core(40);
++    for (int link = 0; link < 4; link++) ignore_data[link] = 1'b0;
++    wait_up(4'hF);
++    wait_core(200);
++    for (int link = 0; link < 4; link++) expect_one_request(link, what);
++    expect_polarity_clean(what);
++  endtask
++
++  // ==========================================================================
++  // Test: polarity written while a lane clock is stopped
++  // ==========================================================================
++
++  real lane_clock_stopped_at [8];
++  int  lane_clock_missed [8];
++
++  initial begin
++    for (int lane = 0; lane < 8; lane++) begin
++      lane_clock_stopped_at[lane] = 0.0;
++      lane_clock_missed[lane] = 0;
++    end
++  end
++
++  task automatic stop_lane_clock(input int lane);
++    @(negedge rx_clk[lane]);
++    lane_clock_stopped_at[lane] = $realtime;
++    #0.01;
++    lane_clock_stop[lane] = 1'b1;
++  endtask
++
++  // The clock runs again after whole periods, so that its edges keep their
++  // phase. Whole multiframes in all keep the transmitter's multiframe on
++  // the counter, because the transmitter counts frames on this clock.
++  task automatic run_lane_clock(input int lane, input bit whole_multiframes);
++    real period;
++    int  periods;
++    period = 2.0 * ((phy_mode == 1) ? period_b : period_a);
++    periods = $rtoi($ceil(($realtime - lane_clock_stopped_at[lane]) / period));
++    if (whole_multiframes) periods += wrap(-(lane_clock_missed[lane] + periods), 32);
++    lane_clock_missed[lane] += periods;
++    wait_until(lane_clock_stopped_at[lane] + real'(periods) * period + 0.01);
++    lane_clock_stop[lane] = 1'b0;
++  endtask
++
++  // Lane clock stopped in user data and the bit written. Nothing may change
++  // at the link until the clock runs again.
++  task automatic write_while_stopped(input int link, input int lane, input string what);
++    logic [31:0] status;
++    logic [31:0] control;
++    write_register(link_register(link, LINK_ERRORS), 32'h0000_FFFF);
++    write_register(link_register(link, COUNT_CLEAR), 32'h1);
++    wait_core(20);
++    read_register(link_register(link, LINK_STATUS), status);
++    stop_lane_clock(2 * link + lane);
++    restart(link);
++    clear_requests(link);
++    read_register(link_register(link, LINK_CTRL), control);
++    control[8 + lane] = 1'b1;
++    link_polarity[link][lane] = 1'b1;
++    write_register(link_register(link, LINK_CTRL), control);
++    wait_core(100);
++    expect_register(link_register(link, LINK_CTRL), link_ctrl(link, LINK_ENABLE));
++    expect_register(link_register(link, LINK_STATUS), status);
++    expect_register(link_register(link, LINK_ERRORS), 32'h0, 32'h0000_FFFF);
++    if (request_count[link] != 0 || sync_n[link] !== 1'b1) begin
++      fail($sformatf("%s: sync_n_%0d changed while the lane clock was stopped", what, link));
++    end
++  endtask
++
++  task automatic expect_back_clean(input int link, input string what);
++    ignore_data[link] = 1'b0;
++    wait_up(4'(1 << link));
++    wait_core(200);
++    expect_one_request(link, what);
++    expect_register(link_register(link, LINK_STATUS), LINK_UP_STATUS);
++    expect_no_errors(link, what);
++  endtask
++
++  task automatic test_polarity_clock_stop();
++    int    cycles;
++    string what;
++
++    // Lane 0 of link 1 and lane 1 of link 2 swapped without their bits. A
++    // release delay of 224 frames keeps a lane inside the release window
++    // while its clock is stopped for up to 128 frames.
++    plain_lanes();
++    power_on_wired(8'b0010_0100);
++    for (int link = 1; link <= 2; link++) begin
++      ignore_data[link] = 1'b1;
++      set_release_delay(link, 224);
++    end
++    configure_links();
++    for (int link = 0; link < 4; link++) restart(link);
++    sysref_edge();
++    wait_up(4'b1001);
++    wait_link_data(4'b0110);
++    wait_core(200);
++
++    // lane 2: the synchronizer takes the bit once the clock runs, and that
++    // change restarts the lane
++    what = "bit written while the clock of lane 2 was stopped";
++    write_while_stopped(1, 0, what);
++    run_lane_clock(2, 1'b1);
++    cycles = 0;
++    while (sync_n[1] !== 1'b0 && cycles < 100) begin
++      @(posedge core_ref);
++      cycles++;
++    end
++    if (sync_n[1] !== 1'b0) begin
++      fail($sformatf("%s: no request within 100 core cycles of the clock running again", what));
++    end else begin
++      $display("NOTE %s: sync_n_1 low %0d core cycles after the clock runs again", what, cycles);
++    end
++    wait_core(40);
++    expect_back_clean(1, what);
++
++    // lane 5: the clock stops again in the third cycle after the bit
++    // arrives, while the restart holds, and a lane soft reset meets the hold
++    what = "lane soft reset during the restart, with the clock of lane 5 stopped";
++    write_while_stopped(2, 1, what);
++    run_lane_clock(5, 1'b0);
++    repeat (3) @(posedge rx_clk[5]);
++    stop_lane_clock(5);
++    write_register(link_register(2, LINK_CTRL), link_ctrl(2, LINK_ENABLE | 32'h40));
++    wait_core(20);
++    write_register(link_register(2, LINK_CTRL), link_ctrl(2, LINK_ENABLE));
++    wait_core(40);
++    if (request_count[2] != 1) fail($sformatf("%s: sync_n_2 fell %0d times in the lane reset", what, request_count[2]));
++    run_lane_clock(5, 1'b1);
++    expect_back_clean(2, what);
++    check_links_clean(4'b1001);
++  endtask
++
++  // ==========================================================================
    // Test: model vectors
    // ==========================================================================
  
-@@ -1701,6 +2054,8 @@
+@@ -1701,6 +2293,10 @@
        "window":      return 6.0e5;
        "counters":    return 3.0e6;
        "errors":      return 1.0e6;
 +      "polarity":    return 1.2e6;
 +      "polarity_resets": return 7.0e5;
++      "polarity_resync": return 4.0e5;
++      "polarity_clock_stop": return 4.0e5;
        default:       return 3.0e5;
      endcase
    endfunction
-@@ -1720,6 +2075,8 @@
+@@ -1720,6 +2316,10 @@
        "vectors":        test_vectors();
        "counters":       test_counters();
        "request_cut":    test_request_cut();
 +      "polarity":       test_polarity();
 +      "polarity_resets": test_polarity_resets();
++      "polarity_resync": test_polarity_resync();
++      "polarity_clock_stop": test_polarity_clock_stop();
        default:          fail($sformatf("unknown test %s", name));
      endcase
    endtask
