@@ -297,11 +297,11 @@ def make_sources(work):
 # Build and runs
 # ----------------------------------------------------------------------------
 
-def build(work, bench_top, bench_file, jobs):
+def build(work, bench_top, bench_file, jobs, source=ROOT):
     out = os.path.join(work, bench_top)
     rtl = sorted(os.path.join(work, "rtl", name) for name in os.listdir(os.path.join(work, "rtl")))
-    inputs = rtl + [os.path.join(ROOT, name) for name in BENCH_FILES + [bench_file, "tb/jrx_bench_common.svh"]] \
-        + [os.path.join(work, "jrx_port_log.sv")]
+    bench = [os.path.join(source, name) for name in BENCH_FILES + [bench_file]]
+    inputs = rtl + bench + [os.path.join(source, "tb/jrx_bench_common.svh"), os.path.join(work, "jrx_port_log.sv")]
     stamp = "\n".join(f"{name} {read(name)}" for name in inputs)
     stamp_file = os.path.join(out, "sources.stamp")
     if os.path.exists(os.path.join(out, "obj", "bench")) and os.path.exists(stamp_file) and read(stamp_file) == stamp:
@@ -314,7 +314,8 @@ def build(work, bench_top, bench_file, jobs):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--Mdir", os.path.join(out, "obj"),
                "--prefix", "Vbench", "--top-module", bench_top, "-o", "bench", "--x-initial", "unique",
                "--x-assign", "unique", "--output-groups", "4", "--output-split-cfuncs", "1000",
-               "-Itb", "-Irtl"] + srams + rtl + BENCH_FILES + [bench_file, os.path.join(work, "jrx_port_log.sv")]
+               "-I" + os.path.join(source, "tb"), "-I" + os.path.join(source, "rtl")] + srams + rtl + bench \
+        + [os.path.join(work, "jrx_port_log.sv")]
     with open(os.path.join(out, "build.log"), "w") as log:
         status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
         if status == 0:
@@ -341,30 +342,14 @@ def run(work, bench_top, plusargs, number):
     return ports, notes, verdict
 
 
-def main():
-    parser = argparse.ArgumentParser(description="directed runs of the mutants argued equivalent")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutant_reasons"))
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--only", type=int, nargs="*")
-    arguments = parser.parse_args()
-    work = os.path.abspath(arguments.work)
-    os.makedirs(work, exist_ok=True)
-    make_sources(work)
-
-    benches = {"jrx_tb": "tb/jrx_tb.sv", "jrx_model_cases_tb": "tests/jrx_model_cases_tb.sv"}
-    chosen = [mutant for mutant in MUTANTS if not arguments.only or mutant["number"] in arguments.only]
-    needed = sorted({bench for mutant in chosen for bench, _ in mutant["runs"]})
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        built = dict(zip(needed, pool.map(lambda bench: build(work, bench, benches[bench], arguments.jobs), needed)))
-    for bench, status in built.items():
-        if not status:
-            sys.exit(f"check-mutant-reasons: FAIL, build of {bench} (see {work}/{bench}/build.log)")
-
-    jobs = sorted({(bench, plusargs, 0) for mutant in chosen for bench, plusargs in mutant["runs"]}
+def run_all(work, chosen, jobs):
+    runs = sorted({(bench, plusargs, 0) for mutant in chosen for bench, plusargs in mutant["runs"]}
                   | {(bench, plusargs, mutant["number"]) for mutant in chosen for bench, plusargs in mutant["runs"]})
-    with ThreadPoolExecutor(max_workers=max(1, min(6, arguments.jobs))) as pool:
-        results = dict(zip(jobs, pool.map(lambda job: run(work, *job), jobs)))
+    with ThreadPoolExecutor(max_workers=max(1, min(6, jobs))) as pool:
+        return dict(zip(runs, pool.map(lambda job: run(work, *job), runs)))
 
+
+def report(chosen, results):
     failed = False
     print(f"{'Mutant':8}{'Run':44}{'Reference':12}{'Mutant run':12}{'Pins':8}{'Partitions':12}Condition")
     for mutant in chosen:
@@ -392,7 +377,30 @@ def main():
                 print(f"        {note}")
             if reference_verdict != "BENCH PASS":
                 failed = True
-    if failed:
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="directed runs of the mutants argued equivalent")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutant_reasons"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--only", type=int, nargs="*")
+    arguments = parser.parse_args()
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    make_sources(work)
+
+    benches = {"jrx_tb": "tb/jrx_tb.sv", "jrx_model_cases_tb": "tests/jrx_model_cases_tb.sv"}
+    chosen = [mutant for mutant in MUTANTS if not arguments.only or mutant["number"] in arguments.only]
+    needed = sorted({bench for mutant in chosen for bench, _ in mutant["runs"]})
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        built = dict(zip(needed, pool.map(lambda bench: build(work, bench, benches[bench], arguments.jobs), needed)))
+    for bench, status in built.items():
+        if not status:
+            sys.exit(f"check-mutant-reasons: FAIL, build of {bench} (see {work}/{bench}/build.log)")
+
+    results = run_all(work, chosen, arguments.jobs)
+    if report(chosen, results):
         print("check-mutant-reasons: FAIL, a reference run did not pass")
         return 1
     print("check-mutant-reasons: done")
