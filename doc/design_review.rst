@@ -484,12 +484,49 @@ snapshot copy on counter 7, whose high half a run does reach.
 
 The lane polarity ECO's logic was also mutated by hand in a copy of the
 patched RTL, beside the sign-off draw (which took one mutant there, top 110,
-killed by run delay_training,polarity). Of 13 such mutants, 8 are killed.
-Five survive and rest on reasoning: the restart hold loaded with 2 or 1 in
-place of 3 (a hold of one or two cycles already keeps the joined word out
-of CS_DATA, specification section 15.1), and a previous-value register, hold
-count or synchronizer that the lane reset does not clear (these differ only
-in the two or three cycles after a lane reset, when the lane is in CS_INIT
-in any case). Two outcomes of the interface's polarity table have no test
-of their own: a polarity change written together with LINK_CTRL.resync, and
-a write while the lane clock is stopped.
+killed by run resync_a,polarity_resync). Of 13 such mutants, 8 are killed
+by the bench. The other five are equivalent at the ports, and
+tests/check_eco_mutant_reasons.py plants each in every lane of a copy of
+the patched sources and runs the directed cases of its reason beside the
+unchanged copy, comparing every change of the pins and of the partitions'
+ports. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+     - Reason run
+   * - restart hold loaded with 2
+     - the joined word is never decoded in CS_DATA, since its first code
+       group is mixed or has the wrong disparity, so a shorter hold only
+       lets the lane find K28.5 a cycle sooner
+     - polarity, polarity_resync: hold shorter in 1 to 11 cycles a lane,
+       sync state different in 8 to 16 (polarity); pins and partition ports
+       unchanged
+   * - restart hold loaded with 1
+     - as above
+     - polarity, polarity_resync: hold shorter in 2 to 22 cycles a lane,
+       sync state different in 12 to 24 (polarity); pins and partition
+       ports unchanged
+   * - previous-value register without lane reset
+     - it settles in the two lane clock edges that the reset synchronizer
+       always gives under reset
+     - polarity_resets, polarity_clock_stop: differs for 1 or 2 cycles
+       under reset; pins and partition ports unchanged
+   * - hold count without lane reset
+     - as above, and the decode pipeline is still cleared in the one cycle
+       after the reset in which it differs
+     - polarity_clock_stop (a lane soft reset while the clock is stopped
+       inside the hold): differs for 3 cycles, 1 out of reset; pins and
+       partition ports unchanged (polarity_resets does not reach it)
+   * - polarity synchronizer without lane reset
+     - as above, with the lane in CS_INIT in the two cycles after the reset
+       in which it differs
+     - polarity_resets, polarity_clock_stop: differs for 31 and 4 cycles, 2
+       of them out of reset; pins and partition ports unchanged
+
+A scratch copy of the script with the hold loaded with 0 (no restart) shows
+the pins and the partition ports differing in the polarity case, and that
+copy was not kept. Every outcome of the interface's polarity table now has
+a test (specification, section 15.4).

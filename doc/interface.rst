@@ -489,6 +489,12 @@ write while the lane clock is stopped            the synchronizer takes the bit 
                                                  that change restarts the lane
 ===============================================  ===============================================================
 
+A lane clock that stops in user data stops the writes of that lane's
+buffer, whatever its polarity bits. The reads go on, and the underflow
+check of section 4.5 flags the lane once they reach frames that were not
+written. The restart that a polarity change brings when the clock runs
+again resynchronizes the link.
+
 A polarity bit is not a lane reset. LINK_ERRORS, the counters and the ILAS
 registers keep their values through a restart, so software clears them
 (LINK_ERRORS by W1C, the counters by COUNT_CLEAR) after a bring-up that

@@ -27,7 +27,9 @@ Top level                            routed database unchanged in every layer;
 ECO bench (patch of tb/)             every combination of inverted lanes, bits
                                      written before enable, during and after
                                      a lane soft reset, changed in user data,
-                                     each reset with the bits set
+                                     written with LINK_CTRL.resync and while
+                                     the lane clock is stopped, each reset
+                                     with the bits set
 Counters run (tb/)                   a snapshot taken below the carry into the
                                      high half must read back unchanged
 ===================================  ===========================================
@@ -44,8 +46,9 @@ frozen check could not run on a start that is the final database itself.
 With the released top's DEF as its start (commit a6f0a2e), the frozen check
 compares every layer, the netlist, placement, clock tree, pins and outline,
 and the top gives SIGNOFF PASS (eco-top-so-2). `signoff run --release`
-gives SIGNOFF PASS on both ECO configurations at commit a6f0a2e
-(eco-link-so-2, 31 checks; eco-top-so-3, 32 checks), with the figures of
+gives SIGNOFF PASS on both ECO configurations at commit 2132d28, whose
+bench adds the tests polarity_resync and polarity_clock_stop
+(eco-link-so-3, 31 checks; eco-top-so-4, 32 checks), with the figures of
 eco-link-so-1 and eco-top-so-1. check-eco-top-frozen also holds the ECO
 top's database to the released one by checksum. Every project script passes on the ECO's netlists and layouts:
 flat timing (setup +0.043 ns inside a partition, hold +0.019 ns), clock

@@ -1324,20 +1324,33 @@ line inversion per lane and makes every LINK_CTRL write carry the polarity
 bits. Its tests join existing runs, so that each ECO configuration keeps
 twelve runs. The runs of the ECO are listed below.
 
-=========================  ==============================================================
-Run                        Covers
-=========================  ==============================================================
-workload                   sustained traffic with lanes 1, 2, 5 and 6 inverted and their
-                           bits set
-delay_training,polarity    bring-up with every combination of inverted lanes on every
-                           link and the bits written before enable, the wiring changed
-                           inside a lane soft reset with the bits written during it or in
-                           the first cycle after it, each lane inverted without its bit,
-                           and the bit changed in user data on each lane, with the
-                           resynchronization and the samples after it
-resets,polarity_resets     each reset alone in traffic with the bits set (aresetn, each
-                           lane soft reset, each datapath soft reset, rst_n) and a clock
-                           switch both ways, with a LINK_CTRL access in the first cycle
-                           after each reset ends
-regmap                     LINK_CTRL bits 8 and 9 written and read back
-=========================  ==============================================================
+=================================  ==============================================================
+Run                                Covers
+=================================  ==============================================================
+workload                           sustained traffic with lanes 1, 2, 5 and 6 inverted and their
+                                   bits set
+delay_training,polarity            bring-up with every combination of inverted lanes on every
+                                   link and the bits written before enable, the wiring changed
+                                   inside a lane soft reset with the bits written during it or in
+                                   the first cycle after it, each lane inverted without its bit,
+                                   and the bit changed in user data on each lane, with the
+                                   resynchronization and the samples after it
+resets,polarity_resets             each reset alone in traffic with the bits set (aresetn, each
+                                   lane soft reset, each datapath soft reset, rst_n) and a clock
+                                   switch both ways, with a LINK_CTRL access in the first cycle
+                                   after each reset ends
+resync_a,polarity_resync           the bit changed and LINK_CTRL.resync written in one write on
+                                   lanes wired inverted, with one SYNC~ request of at least 12
+                                   frames, no error counted and correct samples after it
+mode_switch,polarity_clock_stop    the bit written while the lane clock is stopped in user data,
+                                   nothing seen until the clock runs again, then one restart and
+                                   resynchronization with correct samples and no error counted;
+                                   a lane soft reset while the clock is stopped inside the
+                                   restart hold
+regmap                             LINK_CTRL bits 8 and 9 written and read back
+=================================  ==============================================================
+
+The clock stop test raises RELEASE_DELAY on its links to 224 frames, so
+that the stopped lane stays inside the release window, and runs the clock
+again after whole multiframes, because the transmitter model counts its
+multiframe on the lane clock.

@@ -234,7 +234,41 @@ Every figure of both runs equals that of eco-link-so-1 and eco-top-so-1
 but for line coverage at the top (99.0% in eco-top-so-3, 99.3% in
 eco-top-so-2). The mutants that survive are those argued in
 doc/design_review.rst, section 3: top 2, 12, 92, 102 and 108, and link 94,
-99 and 103.
+99, 103 and 109.
+
+4.2 Release Runs With the Last Bench
+------------------------------------
+
+Commit 2132d28 adds two tests to the ECO bench patch, polarity_resync (the
+bit and LINK_CTRL.resync in one write) and polarity_clock_stop (the bit
+written while the lane clock is stopped), joined to the runs resync_a and
+mode_switch so that each configuration keeps 12 runs (specification,
+section 15.4). The patched sources changed, the ECO's synthesis ran again
+and gave the same netlist, and no later stage ran. `signoff run --release`
+then ran on both ECO configurations side by side on the same build, in 31
+minutes (partition) and 36 minutes (top):
+
+.. code-block:: text
+
+   eco-link-so-3 (jrx_link_lane_polarity, --release)
+   PASS  bench        17 of 17 items passed, 1073 s
+   PASS  coverage     3 of 3 items passed, 1082 s
+   PASS  mutants      2 of 2 items passed, 1639 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS jrx_link_lane_polarity: 31 passed; not applicable: rebuilt, levels, faults
+
+   eco-top-so-4 (jrx_top_lane_polarity, --release)
+   PASS  frozen       21 of 21 items passed, 155 s
+   PASS  bench        26 of 26 items passed, 1111 s
+   PASS  mutants      2 of 2 items passed, 2020 s
+   PASS  drc          3 of 3 items passed, 2162 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS jrx_top_lane_polarity: 32 passed; not applicable: rebuilt, faults
+
+The figures are those of section 4.1. The bench's 12 runs take 33.3 s in
+the partition's configuration and 34.4 s at the top, against a budget of
+40 s. Coverage reads 99.1% of lines and 98.7% of branches in the partition
+and 99.0% and 98.3% at the top. The mutants survive as in section 4.1.
 
 5 What Failed, What Was Not Run, and Open Items
 ===============================================
@@ -256,15 +290,25 @@ doc/design_review.rst, section 3: top 2, 12, 92, 102 and 108, and link 94,
   check-eco-top-frozen still holds the ECO top's database to the released
   one by sha256 (it fails on a copy with one byte changed).
 - The first release run of the partition, started after eco-link-so-1, was
-  stopped after about 20 minutes; eco-link-so-2 is the release run.
+  stopped after about 20 minutes. eco-link-so-3 and eco-top-so-4 are the
+  release runs of the committed bench.
 - An accidental dry run of make signoff (make -n runs recursive make lines)
   started the release partition's sign-off into build/signoff/jrx_link and
   was stopped at once. That folder's report of link-so-17 is lost, and its
   figures remain in runs/signoff.csv and in this record.
-- Five mutants planted by hand in the ECO's logic survive with written
-  reasons, and two outcomes of the interface's polarity table (a polarity
-  change written with LINK_CTRL.resync, and a write while the lane clock is
-  stopped) have no test of their own (doc/design_review.rst, section 3).
+- Five mutants planted by hand in the ECO's logic survive. Each is
+  equivalent at the ports, and a reason run of its own
+  (tests/check_eco_mutant_reasons.py) reaches its condition with the pins
+  and partition ports unchanged (doc/design_review.rst, section 3). The
+  script is run by hand, not by make or CI.
+- The "at least 12 frames" part of the one-request check of
+  polarity_resync was never seen failing: the request always ends at the
+  SYNC_CFG slot, so SYNC~ stayed low for 31 to 345 frames, and no one-line
+  change of the RTL shortened it.
+- Line coverage differs between runs of the same inputs: 99.3% at the top
+  in eco-top-so-2 and 99.0% in eco-top-so-3, and in the partition 99.1% in
+  eco-link-so-3 where a run of the same bench in another build folder read
+  99.6%. Every figure is above the 90% limit.
 - Flat setup with the ECO partition is +0.043 ns, against +0.192 ns in
   release 1.2, on a path inside a partition, which the partition's own
   sign-off times at +0.023 ns.

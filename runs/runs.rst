@@ -50,6 +50,8 @@ eco-top-so-1  jrx_top   ECO sign-off    +0.192    0         +0.053    0         
 eco-top-so-2  jrx_top   ECO sign-off    +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
 eco-link-so-2 jrx_link  ECO release     +0.023    0         +0.041    0         0      295,185     eco_lane_polarity.rst
 eco-top-so-3  jrx_top   ECO release     +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
+eco-link-so-3 jrx_link  ECO release     +0.023    0         +0.041    0         0      295,185     eco_lane_polarity.rst
+eco-top-so-4  jrx_top   ECO release     +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -97,7 +99,11 @@ and signoff/jrx_top_lane_polarity.toml) and ran with --record. On the same
 build, at commit a6f0a2e, whose top configuration starts its frozen check
 from the released top's DEF, eco-top-so-2 (--record) gave SIGNOFF PASS with
 31 checks, and the release runs eco-link-so-2 and eco-top-so-3 (`signoff run
---release`, 31 and 32 checks, record included) gave SIGNOFF PASS. The picture
+--release`, 31 and 32 checks, record included) gave SIGNOFF PASS. After the
+ECO bench gained the polarity_resync and polarity_clock_stop tests (commit
+2132d28, which changes no flow stage's output), the release runs
+eco-link-so-3 and eco-top-so-4 gave SIGNOFF PASS again on the same build
+with the same figures. The picture
 runs/jrx_link_eco.png is written by `make eco-picture`
 (flow/jrx_link/eco_picture.py, KLayout) from the ECO partition's GDS of
 run release-4.

@@ -25,14 +25,15 @@ database stays as released. Run release-4 started from an empty build
 folder: release 1.2 was rebuilt and gave SIGNOFF PASS on `jrx_link` and
 `jrx_top` with the figures of run release-3, then the ECO gave SIGNOFF PASS
 on `jrx_link_lane_polarity` (eco-link-so-1). On the same build, at commit
-a6f0a2e, `signoff run --release` gave SIGNOFF PASS on both ECO
-configurations: `jrx_link_lane_polarity` (eco-link-so-2, 31 checks) and
-`jrx_top_lane_polarity` (eco-top-so-3, 32 checks, its frozen check started
+2132d28, `signoff run --release` gave SIGNOFF PASS on both ECO
+configurations: `jrx_link_lane_polarity` (eco-link-so-3, 31 checks) and
+`jrx_top_lane_polarity` (eco-top-so-4, 32 checks, its frozen check started
 from the released top's DEF, since sign-off refuses the final database
 itself as start). Every project script passed on the netlists of both
 releases in run release-4. The ECO's databases were built by the scripts of
-commit 688d599; the later commits add records, documents, CI targets and
-the checksum check, and change only the ECO top's sign-off configuration.
+commit 688d599; the later commits add records, documents, CI targets, the
+checksum check and two bench tests, and change the ECO top's sign-off
+configuration, and no flow stage's output.
 `make signoff` has not been run as one command from a clean checkout with
 the ECO; its steps ran one by one, each as the target runs it.
 
@@ -50,15 +51,15 @@ the ECO; its steps ran one by one, each as the target runs it.
   capture, the stricter antenna deck and the 20 resynchronizations per mode.
 - Open: nine mutants survive the released bench, and each is
   argued in doc/design_review.rst, section 3, five of them with a run of
-  their own. Five mutants planted by hand in the ECO's logic survive with
-  written reasons, and two outcomes of the polarity table have no test of
-  their own (design review, section 3). Thin margins, all passing: the
+  their own. Five mutants planted by hand in the ECO's logic survive,
+  each equivalent at the ports with a reason run of its own (design
+  review, section 3). Thin margins, all passing: the
   top's clock pin slew is 144 ps against 150 ps, flat hold is +0.019 ns
   inside link 3, and flat setup with the ECO partition is +0.043 ns inside
   a partition.
 
 The figures below come from run release-4 for release 1.3 (the ECO's
-sign-off figures from its release runs eco-link-so-2 and eco-top-so-3, equal
+sign-off figures from its release runs eco-link-so-3 and eco-top-so-4, equal
 to those of eco-link-so-1 and eco-top-so-1), the same as run release-3 for
 release 1.2 unless a row gives both.
 
@@ -66,13 +67,13 @@ release 1.2 unless a row gives both.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| ECO cells added per partition | at most 200, no start cell removed | 84 by sign-off's count (90 with the 6 diodes), 0 removed, resized or moved | eco-link-so-2 |
-| ECO frozen tables and equivalence | as configured | partition: ports, pins, pin order, outline, placement and clock tree kept but for the ECO's cells; top: ports, netlist, clock tree, placement, base layers, every metal and via layer, pins, pin order and outline kept (21 of 21), and its database byte for byte the released one; the ECO netlist equivalent to the synthesized patched RTL | eco-link-so-2, eco-top-so-3, check-eco-top-frozen |
+| ECO cells added per partition | at most 200, no start cell removed | 84 by sign-off's count (90 with the 6 diodes), 0 removed, resized or moved | eco-link-so-3 |
+| ECO frozen tables and equivalence | as configured | partition: ports, pins, pin order, outline, placement and clock tree kept but for the ECO's cells; top: ports, netlist, clock tree, placement, base layers, every metal and via layer, pins, pin order and outline kept (21 of 21), and its database byte for byte the released one; the ECO netlist equivalent to the synthesized patched RTL | eco-link-so-3, eco-top-so-4, check-eco-top-frozen |
 | Samples per link in 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload |
 | Release to pin at zero sample delay | at most 16 core cycles | 12 | testbench, workload |
 | SYSREF-to-first-sample count, 20 resyncs per mode | one count, 504 as released | 504 core cycles in mode A and in mode B on the routed netlists of both releases, lane delays over the whole window (d from -7.9 to 239.9 frames of -8 to 240), spread 0 | check-resync |
 | jrx_link setup (slow) / hold (fast) | 0 ns | +0.017 / +0.041 ns (1.2); +0.023 / +0.041 ns (1.3) | link-so-17, eco-link-so-2 |
-| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.192 / +0.053 ns (1.2); +0.192 / +0.053 ns (1.3) | top-so-12, eco-top-so-3 |
+| jrx_top setup (slow) / hold (every corner) | 0 ns | +0.192 / +0.053 ns (1.2); +0.192 / +0.053 ns (1.3) | top-so-12, eco-top-so-4 |
 | Flat timing across both levels, every mode, slow and fast | 0 ns | setup +0.192 ns (1.2), +0.043 ns (1.3, inside a partition); hold +0.019 ns (every mode, fast, inside link 3, both releases); out_data_2 in shift +0.029 ns (fast) | check-flat-timing |
 | sysref from its pin, slow / fast | 0 ns | setup +0.441 / +2.418 ns, hold +2.263 / +1.179 ns (mode A) | check-flat-timing |
 | rx_data from its pin, every lane | 0 ns | hold +0.495 ns at least (rx_data_3, slow) | check-flat-timing |
@@ -87,8 +88,8 @@ release 1.2 unless a row gives both.
 | Stricter antenna deck, partition / top | ratio 200 | 0 markers on both levels | check-antenna-strict |
 | Glitch-free multiplexer, 50 switches each way | no phase under 3.636 ns | shortest high 3.636 ns, low 3.636 ns, routed netlist without SDF delays | check-clock-switch |
 | Clock duty cycle through the tree | sign-off's pulse width | passes at every corner | top-so-11 |
-| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20 in both releases, the rest argued in doc/design_review.rst, section 3 | top-so-12, link-so-17, eco-top-so-3, eco-link-so-2 |
-| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | release 1.2: 45,277 logic cells, 69,344 placed cells with taps, clock and repair buffers (15,627 per partition, 6,836 at the top); release 1.3: 15,717 placed per partition | link-so-17, top-so-12, eco-link-so-2 |
+| Mutants killed, top / partition | every survivor killed or argued | 28 of 30 and 17 of 20 / 30 of 30 and 16 of 20 in both releases, the rest argued in doc/design_review.rst, section 3 | top-so-12, link-so-17, eco-top-so-4, eco-link-so-3 |
+| Cells, 4 x jrx_link + jrx_top | about 57,000 (corrected to the measured size) | release 1.2: 45,277 logic cells, 69,344 placed cells with taps, clock and repair buffers (15,627 per partition, 6,836 at the top); release 1.3: 15,717 placed per partition | link-so-17, top-so-12, eco-link-so-3 |
 
 ## Documents
 
