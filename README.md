@@ -33,7 +33,7 @@ itself as start). Every project script passed on the netlists of both
 releases in run release-4. The ECO's databases were built by the scripts of
 commit 688d599; the later commits add records, documents, CI targets, the
 checksum check and two bench tests, and change the ECO top's sign-off
-configuration, and no flow stage's output.
+configuration. None of them changes the output of a flow stage.
 `make signoff` has not been run as one command from a clean checkout with
 the ECO; its steps ran one by one, each as the target runs it.
 
