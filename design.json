@@ -126,13 +126,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resync_a",
+      "+test=resync_a,polarity_resync",
       "+test=resync_b",
       "+test=sysref",
-      "+test=mode_switch",
+      "+test=mode_switch,polarity_clock_stop",
       "+test=errors",
-      "+test=resets",
-      "+test=delay_training",
+      "+test=resets,polarity_resets",
+      "+test=delay_training,polarity",
       "+test=regmap,request_cut",
       "+test=window",
       "+test=vectors",

@@ -75,13 +75,13 @@
     "instance": "dut.u_link_0",
     "plusargs": [
       "+test=workload",
-      "+test=resync_a",
+      "+test=resync_a,polarity_resync",
       "+test=resync_b",
       "+test=sysref",
-      "+test=mode_switch",
+      "+test=mode_switch,polarity_clock_stop",
       "+test=errors",
-      "+test=resets",
-      "+test=delay_training",
+      "+test=resets,polarity_resets",
+      "+test=delay_training,polarity",
       "+test=regmap",
       "+test=window",
       "+test=vectors",

@@ -8,6 +8,7 @@ module jrx_lane_rx #(
     input  logic         rx_clk,
     input  logic         rx_rst_n,
     input  logic [19:0]  rx_data,
+    input  logic         polarity,
     input  logic         sync_request,
     input  logic         error_clear_toggle,
     input  logic         snapshot_toggle,
@@ -99,6 +100,47 @@ module jrx_lane_rx #(
     assign clear_counts = count_clear_level ^ count_clear_previous;
 
     // ------------------------------------------------------------------------
+    // Polarity
+    // ------------------------------------------------------------------------
+
+    logic        polarity_level;
+    logic        polarity_previous;
+    logic [1:0]  polarity_hold;
+    logic        polarity_change;
+    logic        polarity_restart;
+    logic [19:0] line_data;
+
+    jrx_sync u_sync_polarity (
+        .clk   (rx_clk),
+        .rst_n (rx_rst_n),
+        .d     (polarity),
+        .q     (polarity_level)
+    );
+
+    assign polarity_change = polarity_level ^ polarity_previous;
+
+    // The word of the change pairs old and new bits in the comma window and
+    // reaches the code group sync three cycles later. The sync is held in
+    // CS_INIT for those three cycles, so that the word counts no error and
+    // the lane starts again on commas of the new polarity.
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            polarity_previous <= 1'b0;
+            polarity_hold     <= 2'd0;
+        end else begin
+            polarity_previous <= polarity_level;
+            if (polarity_change) begin
+                polarity_hold <= 2'd3;
+            end else if (polarity_hold != 2'd0) begin
+                polarity_hold <= polarity_hold - 2'd1;
+            end
+        end
+    end
+
+    assign polarity_restart = polarity_hold != 2'd0;
+    assign line_data        = rx_data ^ {20{polarity_level}};
+
+    // ------------------------------------------------------------------------
     // Comma alignment
     // ------------------------------------------------------------------------
 
@@ -109,7 +151,7 @@ module jrx_lane_rx #(
     jrx_comma_align u_comma_align (
         .clk          (rx_clk),
         .rst_n        (rx_rst_n),
-        .rx_data      (rx_data),
+        .rx_data      (line_data),
         .search       (cs_init),
         .code_group_0 (code_group_0),
         .code_group_1 (code_group_1)
@@ -186,12 +228,13 @@ module jrx_lane_rx #(
     assign comma[0] = pair_control[0] & (pair_octets[15:8] == 8'hBC) & ~pair_disparity[0];
     assign comma[1] = pair_control[1] & (pair_octets[7:0] == 8'hBC) & ~pair_disparity[1];
 
-    // An ILAS sequence error returns the lane to CS_INIT, so the link asks
-    // for resynchronization instead of running a multiframe off
+    // An ILAS sequence error or a change of polarity returns the lane to
+    // CS_INIT, so the link asks for resynchronization instead of running a
+    // multiframe off
     jrx_cgs u_cgs (
         .clk        (rx_clk),
         .rst_n      (rx_rst_n),
-        .restart    (sync_rise | (|sequence_error)),
+        .restart    (sync_rise | (|sequence_error) | polarity_restart),
         .comma      (comma),
         .invalid    (pair_disparity | pair_table),
         .cs_init    (cs_init),

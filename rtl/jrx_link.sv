@@ -123,6 +123,7 @@ module jrx_link #(
     logic [1:0][111:0] ilas_config;
     logic [1:0]        lane_snapshot_done;
     logic [1:0][255:0] snapshot_counts;
+    logic [1:0]        lane_polarity;
 
     jrx_lane_rx #(
         .MON_COUNTERS (MON_COUNTERS)
@@ -130,6 +131,7 @@ module jrx_link #(
         .rx_clk               (rx_clk_0),
         .rx_rst_n             (lane_rst_n[0]),
         .rx_data              (rx_data_0),
+        .polarity             (lane_polarity[0]),
         .sync_request         (sync_request),
         .error_clear_toggle   (error_clear_toggle[0]),
         .snapshot_toggle      (snapshot_toggle),
@@ -157,6 +159,7 @@ module jrx_link #(
         .rx_clk               (rx_clk_1),
         .rx_rst_n             (lane_rst_n[1]),
         .rx_data              (rx_data_1),
+        .polarity             (lane_polarity[1]),
         .sync_request         (sync_request),
         .error_clear_toggle   (error_clear_toggle[1]),
         .snapshot_toggle      (snapshot_toggle),
@@ -249,6 +252,7 @@ module jrx_link #(
         .report_enable      (report_enable),
         .datapath_reset     (datapath_reset),
         .lane_reset         (lane_reset),
+        .lane_polarity      (lane_polarity),
         .sync_slot          (sync_slot),
         .sync_offset        (sync_offset),
         .release_delay      (release_delay),

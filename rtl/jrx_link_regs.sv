@@ -21,6 +21,7 @@ module jrx_link_regs #(
     output logic              report_enable,
     output logic              datapath_reset,
     output logic [1:0]        lane_reset,
+    output logic [1:0]        lane_polarity,
     output logic [2:0]        sync_slot,
     output logic [4:0]        sync_offset,
     output logic [7:0]        release_delay,
@@ -91,6 +92,7 @@ module jrx_link_regs #(
             report_enable  <= 1'b1;
             datapath_reset <= 1'b0;
             lane_reset     <= 2'b00;
+            lane_polarity  <= 2'b00;
             sync_slot      <= 3'd0;
             sync_offset    <= 5'd8;
             release_delay  <= 8'h40;
@@ -106,6 +108,7 @@ module jrx_link_regs #(
                 report_enable  <= bus_write_data[2];
                 datapath_reset <= bus_write_data[4];
                 lane_reset     <= bus_write_data[6:5];
+                lane_polarity  <= bus_write_data[9:8];
             end
             if (write_sync_cfg) begin
                 sync_slot   <= bus_write_data[2:0];
@@ -274,7 +277,7 @@ module jrx_link_regs #(
     always_comb begin
         case (bus_address)
             ADDRESS_LINK_CTRL: begin
-                read_value = {25'd0, lane_reset, datapath_reset, 1'b0, report_enable, 1'b0, link_enable};
+                read_value = {22'd0, lane_polarity, 1'b0, lane_reset, datapath_reset, 1'b0, report_enable, 1'b0, link_enable};
             end
             ADDRESS_SYNC_CFG: begin
                 read_value = {19'd0, sync_offset, 5'd0, sync_slot};

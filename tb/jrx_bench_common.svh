@@ -225,6 +225,7 @@
   logic [4:0]  lane_lid [8];
   logic        cgs_hold [8];
   logic        force_align [8];
+  logic        line_invert [8];
   logic        playback [8];
   string       word_file [8];
   int          align_request [8];
@@ -259,6 +260,7 @@
       lane_lid[lane] = 5'(lane);
       cgs_hold[lane] = 1'b0;
       force_align[lane] = 1'b0;
+      line_invert[lane] = 1'b0;
       playback[lane] = 1'b0;
       word_file[lane] = "";
       align_request[lane] = 0;
@@ -280,6 +282,7 @@
       .lid             (lane_lid[lane]),
       .cgs_hold        (cgs_hold[lane]),
       .force_align     (force_align[lane]),
+      .line_invert     (line_invert[lane]),
       .playback        (playback[lane]),
       .word_file       (word_file[lane]),
       .align_request   (align_request[lane]),
@@ -434,6 +437,7 @@
 
   int link_slot [4];
   int link_offset [4];
+  logic [1:0] link_polarity [4];
   int link_release [4];
   int link_sample_delay [4];
   int link_first_address [4];
@@ -450,9 +454,15 @@
       link_sample_delay[link] = 0;
       link_first_address[link] = 160;
       link_training[link] = 0;
+      link_polarity[link] = 2'b00;
     end
     train_pattern = 8'h35;
   endtask
+
+  // LINK_CTRL is written whole, so every write carries the polarity bits
+  function automatic logic [31:0] link_ctrl(input int link, input logic [31:0] bits);
+    return bits | {22'd0, link_polarity[link], 8'd0};
+  endfunction
 
   task automatic set_sync_config(input int link, input int slot, input int offset);
     link_slot[link] = slot;
@@ -699,7 +709,7 @@
     for (int link = 0; link < 4; link++) begin
       if (mask[link]) begin
         write_register(link_register(link, EXPECT_ID), expect_id_value(link));
-        write_register(link_register(link, LINK_CTRL), LINK_ENABLE);
+        write_register(link_register(link, LINK_CTRL), link_ctrl(link, LINK_ENABLE));
       end
     end
   endtask
@@ -802,7 +812,7 @@
     cgs_hold[2 * link] = 1'b1;
     cgs_hold[2 * link + 1] = 1'b1;
     restart(link);
-    write_register(link_register(link, LINK_CTRL), LINK_RESYNC);
+    write_register(link_register(link, LINK_CTRL), link_ctrl(link, LINK_RESYNC));
     wait_tx_cgs(link);
     wait_core(16);
   endtask

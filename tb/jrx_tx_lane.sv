@@ -18,6 +18,7 @@ module jrx_tx_lane #(
   input  logic [4:0]  lid,
   input  logic        cgs_hold,
   input  logic        force_align,
+  input  logic        line_invert,
   input  logic        playback,
   input  string       word_file,
 
@@ -663,9 +664,10 @@ module jrx_tx_lane #(
     end
   end
 
-  // Data change half a lane period after the capture edge
+  // Data change half a lane period after the capture edge. line_invert
+  // stands for swapped P and N wires and acts on whole words.
   always @(negedge rx_clk) begin
-    rx_data <= next_output;
+    rx_data <= line_invert ? ~next_output : next_output;
     sample_sync();
   end
 
