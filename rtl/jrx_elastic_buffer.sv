@@ -5,6 +5,7 @@
 module jrx_elastic_buffer (
     input  logic        write_clk,
     input  logic        write_rst_n,
+    input  logic        toggle_rst_n,
     input  logic        buffer_write,
     input  logic        buffer_first,
     input  logic [15:0] buffer_data,
@@ -64,13 +65,21 @@ module jrx_elastic_buffer (
         if (!write_rst_n) begin
             write_pointer <= 8'd0;
             first_written <= 1'b0;
-            start_toggle  <= 1'b0;
         end else begin
             if (write_enable) begin
                 write_pointer <= write_address ^ {1'b0, write_address[7:1]};
             end
             first_written <= write_enable & write_first;
-            start_toggle  <= start_toggle ^ first_written;
+        end
+    end
+
+    // The toggle keeps its value through a lane soft reset, as the core side
+    // does, so that the reset itself is never seen as a start.
+    always_ff @(posedge write_clk or negedge toggle_rst_n) begin
+        if (!toggle_rst_n) begin
+            start_toggle <= 1'b0;
+        end else begin
+            start_toggle <= start_toggle ^ first_written;
         end
     end
 

@@ -7,6 +7,7 @@ module jrx_lane_monitor #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         handshake_rst_n,
     input  logic         clear_errors,
     input  logic         clear_counts,
     input  logic         snapshot,
@@ -87,22 +88,28 @@ module jrx_lane_monitor #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            report_toggle <= 1'b0;
-            reported      <= 1'b0;
+            reported <= 1'b0;
         end else begin
             reported <= report_request & ~reported;
-            if (report_request && !reported) begin
-                report_toggle <= ~report_toggle;
-            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
+            report_toggle <= 1'b0;
+        end else if (report_request && !reported) begin
+            report_toggle <= ~report_toggle;
         end
     end
 
     // Snapshot and clear timing of the high halves
+    // These keep their values through a lane soft reset, so that a snapshot
+    // taken while the lane is reset is still answered by its done toggle.
     logic copy_high;
     logic clear_high;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
             copy_high            <= 1'b0;
             clear_high           <= 1'b0;
             snapshot_done_toggle <= 1'b0;

@@ -7,6 +7,7 @@ module jrx_lane_rx #(
 ) (
     input  logic         rx_clk,
     input  logic         rx_rst_n,
+    input  logic         handshake_rst_n,
     input  logic [19:0]  rx_data,
     input  logic         polarity,
     input  logic         sync_request,
@@ -50,21 +51,21 @@ module jrx_lane_rx #(
 
     jrx_sync u_sync_error_clear (
         .clk   (rx_clk),
-        .rst_n (rx_rst_n),
+        .rst_n (handshake_rst_n),
         .d     (error_clear_toggle),
         .q     (error_clear_level)
     );
 
     jrx_sync u_sync_snapshot (
         .clk   (rx_clk),
-        .rst_n (rx_rst_n),
+        .rst_n (handshake_rst_n),
         .d     (snapshot_toggle),
         .q     (snapshot_level)
     );
 
     jrx_sync u_sync_count_clear (
         .clk   (rx_clk),
-        .rst_n (rx_rst_n),
+        .rst_n (handshake_rst_n),
         .d     (count_clear_toggle),
         .q     (count_clear_level)
     );
@@ -77,12 +78,18 @@ module jrx_lane_rx #(
 
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
-            sync_previous        <= 1'b1;
+            sync_previous <= 1'b1;
+        end else begin
+            sync_previous <= sync_level;
+        end
+    end
+
+    always_ff @(posedge rx_clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
             error_clear_previous <= 1'b0;
             snapshot_previous    <= 1'b0;
             count_clear_previous <= 1'b0;
         end else begin
-            sync_previous        <= sync_level;
             error_clear_previous <= error_clear_level;
             snapshot_previous    <= snapshot_level;
             count_clear_previous <= count_clear_level;
@@ -319,6 +326,7 @@ module jrx_lane_rx #(
     jrx_lane_monitor #(.MON_COUNTERS(MON_COUNTERS)) u_monitor (
         .clk                  (rx_clk),
         .rst_n                (rx_rst_n),
+        .handshake_rst_n      (handshake_rst_n),
         .clear_errors         (clear_errors),
         .clear_counts         (clear_counts),
         .snapshot             (snapshot),

@@ -42,6 +42,7 @@ module jrx_link #(
     logic [1:0] lane_reset;
     logic [1:0] lane_reset_raw_n;
     logic [1:0] lane_rst_n;
+    logic [1:0] handshake_rst_n;
 
     jrx_reset_sync u_core_reset (
         .clk       (core_clk),
@@ -66,6 +67,23 @@ module jrx_link #(
         .rst_n     (lane_reset_raw_n[1]),
         .test_mode (test_mode),
         .rst_n_out (lane_rst_n[1])
+    );
+
+    // The lane halves of the handshakes with the core take the chip reset
+    // alone, as the core halves do. A soft reset that cleared only the lane
+    // half would lose or invent a snapshot, clear, report or buffer start.
+    jrx_reset_sync u_handshake_reset_0 (
+        .clk       (rx_clk_0),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (handshake_rst_n[0])
+    );
+
+    jrx_reset_sync u_handshake_reset_1 (
+        .clk       (rx_clk_1),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (handshake_rst_n[1])
     );
 
     // ------------------------------------------------------------------------
@@ -130,6 +148,7 @@ module jrx_link #(
     ) u_lane_0 (
         .rx_clk               (rx_clk_0),
         .rx_rst_n             (lane_rst_n[0]),
+        .handshake_rst_n      (handshake_rst_n[0]),
         .rx_data              (rx_data_0),
         .polarity             (lane_polarity[0]),
         .sync_request         (sync_request),
@@ -158,6 +177,7 @@ module jrx_link #(
     ) u_lane_1 (
         .rx_clk               (rx_clk_1),
         .rx_rst_n             (lane_rst_n[1]),
+        .handshake_rst_n      (handshake_rst_n[1]),
         .rx_data              (rx_data_1),
         .polarity             (lane_polarity[1]),
         .sync_request         (sync_request),
@@ -315,6 +335,7 @@ module jrx_link #(
     jrx_elastic_buffer u_buffer_0 (
         .write_clk    (rx_clk_0),
         .write_rst_n  (lane_rst_n[0]),
+        .toggle_rst_n (handshake_rst_n[0]),
         .buffer_write (buffer_write[0]),
         .buffer_first (buffer_first[0]),
         .buffer_data  (buffer_data[0]),
@@ -334,6 +355,7 @@ module jrx_link #(
     jrx_elastic_buffer u_buffer_1 (
         .write_clk    (rx_clk_1),
         .write_rst_n  (lane_rst_n[1]),
+        .toggle_rst_n (handshake_rst_n[1]),
         .buffer_write (buffer_write[1]),
         .buffer_first (buffer_first[1]),
         .buffer_data  (buffer_data[1]),
