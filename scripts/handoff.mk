@@ -2,37 +2,16 @@
 # handoff.mk  Hand-off views of both levels and their checks
 # ============================================================================
 
-# Release 1.3 is the lane polarity ECO on the partition, under the released
-# top whose GDS is streamed again around it. HANDOFF_RELEASE=1.2 builds the
-# views of the released databases by the same rules.
-HANDOFF_RELEASE ?= 1.3
-
-ifeq ($(HANDOFF_RELEASE),1.2)
-RELEASE_NOTE         := release 1.2
-RELEASE_SUFFIX       := -1.2
+# The release is the routed build of rtl/ at both levels
+HANDOFF_RELEASE      := 1.4
+RELEASE_NOTE         := release 1.4
 RELEASE_LINK_RESULTS := $(LINK_RESULTS)
 RELEASE_LINK_VIEWS   := $(LINK_VIEWS)
 RELEASE_TOP_GDS      := $(TOP_RESULTS)/6_final.gds
 RELEASE_PARASITICS   := $(BUILD_DIR)/flat
 RELEASE_MADE_BY      := make link-final link-views top-final flat-parasitics
 RELEASE_BUILD        := link-final link-views top-final flat-parasitics
-HANDOFF_DIR          ?= $(BUILD_DIR)/handoff_1.2
-else ifeq ($(HANDOFF_RELEASE),1.3)
-RELEASE_NOTE         := release 1.3, lane polarity ECO
-RELEASE_SUFFIX       :=
-RELEASE_LINK_RESULTS := $(ECO_LINK_RESULTS)
-RELEASE_LINK_VIEWS   := $(ECO_LINK_VIEWS)
-RELEASE_TOP_GDS      := $(ECO_TOP_DIR)/6_final.gds
-RELEASE_PARASITICS   := $(BUILD_DIR)/flat_eco
-RELEASE_MADE_BY      := make eco-link eco-link-views eco-top, then make flat-parasitics \
-                        FLAT_DIR=$(BUILD_DIR)/flat_eco FLAT_LINK_DB=$(ECO_LINK_RESULTS)/6_final.odb
-RELEASE_BUILD        := link-final link-views top-final eco-link eco-link-views eco-top && \
-                        $(MAKE) --no-print-directory flat-parasitics \
-                        FLAT_DIR=$(BUILD_DIR)/flat_eco FLAT_LINK_DB=$(ECO_LINK_RESULTS)/6_final.odb
 HANDOFF_DIR          ?= $(BUILD_DIR)/handoff
-else
-$(error HANDOFF_RELEASE is 1.2 or 1.3, not $(HANDOFF_RELEASE))
-endif
 
 RELEASE_DIR     := $(BUILD_DIR)/release_$(HANDOFF_RELEASE)
 HANDOFF_WORK    := $(RELEASE_DIR)/work
@@ -49,11 +28,7 @@ PIN_MAP         := $(PLATFORM_DIR)/sg13g2.map
 HANDOFF_TARGETS := handoff handoff-views handoff-collect top-views check-abstracts check-abstracts-fault \
                    check-handoff-gds check-handoff-gds-fault
 
-.PHONY: $(HANDOFF_TARGETS) $(addsuffix -1.2,$(HANDOFF_TARGETS))
-
-# Release 1.2 in build/handoff_1.2
-$(addsuffix -1.2,$(HANDOFF_TARGETS)):
-	@$(MAKE) --no-print-directory $(patsubst %-1.2,%,$@) HANDOFF_RELEASE=1.2
+.PHONY: $(HANDOFF_TARGETS)
 
 # handoff_session LEVEL, LOG, SCRIPT, environment
 define handoff_session
@@ -70,7 +45,7 @@ endef
 # ----------------------------------------------------------------------------
 # The sessions run in build/release_N, whose files are links to the routed
 # results. flow.tcl takes the partition's views from the folder beside the
-# stage folder, so the top of release 1.3 is timed on the patched partition.
+# stage folder, so the top is timed on the release's partition views.
 # The links depend on no flow target, because the flow's stage checksums
 # hold paths and would rebuild the databases under another folder.
 
@@ -173,14 +148,14 @@ endef
 # flow's stage checksums leave current stages alone, then its views
 handoff:
 	@$(MAKE) --no-print-directory $(RELEASE_BUILD)
-	@$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=$(HANDOFF_RELEASE)
+	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views: $(RELEASE_LINKS) $(HANDOFF_SOURCES)
-	$(call handoff_collect,views rebuilt by make handoff$(RELEASE_SUFFIX))
+	$(call handoff_collect,views rebuilt by make handoff)
 
 # Collects and checks what the release folder holds, without rebuilding
 handoff-collect: $(RELEASE_LINKS)
-	$(call handoff_collect,collected by make handoff-collect$(RELEASE_SUFFIX) and not rebuilt)
+	$(call handoff_collect,collected by make handoff-collect and not rebuilt)
 
 # ----------------------------------------------------------------------------
 # Merged GDS

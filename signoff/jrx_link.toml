@@ -166,8 +166,13 @@ reason = "toggles and levels between core_clk and the lane clocks pass two-flop 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_lane_reset_*.stage*"]
-reason = "the raw reset clears each domain's reset synchronizer asynchronously and is released through it (specification, section 3.5)"
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_lane_reset_*.stage*", "u_handshake_reset_*.stage*"]
+reason = "the raw reset clears each domain's reset synchronizers asynchronously and is released through them (specification, section 3.5)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_polarity"]
+reason = "each lane polarity bit of LINK_CTRL passes a two-flop synchronizer on its lane clock, and a change of the synchronized bit restarts the lane (interface, section 4.8)"
 
 [[crossing]]
 scheme = "reset"
