@@ -48,17 +48,22 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/5_2_route.sum
 	$(call openroad_stage,jrx_top,route,flow/lib/detail_route.tcl)
 
 # Repair on the extracted wires, rerouted in place, one corner per session
-# as for the trees: slew, setup and hold at the slow corner, then hold at
-# the fast corner
+# as for the trees: slew, setup and hold at the slow corner, hold at the
+# fast corner, then hold at the slow corner again
 $(TOP_STAMPS)/5_3_eco_slow.sum: $(TOP_RESULTS)/5_2_route.odb flow/lib/eco.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corner.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(TOP_CONFIG) $(TOP_SDC) FORCE
 	$(stage_checksum)
 $(TOP_RESULTS)/5_3_eco_slow.odb: $(TOP_STAMPS)/5_3_eco_slow.sum
 	$(call openroad_stage,jrx_top,eco_slow,flow/lib/eco.tcl,CORNER=slow FROM_STAGE=5_2_route TO_STAGE=5_3_eco_slow)
 
-$(TOP_STAMPS)/5_3_eco.sum: $(TOP_RESULTS)/5_3_eco_slow.odb flow/lib/eco.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corner.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(TOP_CONFIG) $(TOP_SDC) FORCE
+$(TOP_STAMPS)/5_3_eco_fast.sum: $(TOP_RESULTS)/5_3_eco_slow.odb flow/lib/eco.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corner.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(TOP_CONFIG) $(TOP_SDC) FORCE
+	$(stage_checksum)
+$(TOP_RESULTS)/5_3_eco_fast.odb: $(TOP_STAMPS)/5_3_eco_fast.sum
+	$(call openroad_stage,jrx_top,eco_fast,flow/lib/eco.tcl,CORNER=fast FROM_STAGE=5_3_eco_slow TO_STAGE=5_3_eco_fast)
+
+$(TOP_STAMPS)/5_3_eco.sum: $(TOP_RESULTS)/5_3_eco_fast.odb flow/lib/eco.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corner.tcl scripts/flat_extract.tcl $(FLOW_LIB) $(TOP_CONFIG) $(TOP_SDC) FORCE
 	$(stage_checksum)
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_STAMPS)/5_3_eco.sum
-	$(call openroad_stage,jrx_top,eco_fast,flow/lib/eco.tcl,CORNER=fast FROM_STAGE=5_3_eco_slow TO_STAGE=5_3_eco)
+	$(call openroad_stage,jrx_top,eco_hold,flow/lib/eco.tcl,CORNER=slow FROM_STAGE=5_3_eco_fast TO_STAGE=5_3_eco)
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

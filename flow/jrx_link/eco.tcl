@@ -37,8 +37,11 @@ set eco_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the levels (run link-so-14, target 0.5 ns), 0.48 ns in the partition
 # alone. In the first pass, after the upsizing above has sped up some of
 # the branches, the flip-flops of each clock net more than eco_skew_target
-# ahead get one buffer of their own. Their new wires are
-# only timed in the second pass, which repairs hold again.
+# ahead get one buffer of their own, one for each group of them within
+# 150 um: a monitor counter leaf also reaches one flip-flop 340 um away, and
+# one buffer for all of them left it 185 ps of clock slew at the typical
+# corner (run link-so-18, limit 150 ps). Their new wires are only timed in
+# the second pass, which repairs hold again.
 set eco_skew_clocks  {rx_clk_0 rx_clk_1}
 set eco_skew_target  0.42
 set eco_skew_reserve 0.30

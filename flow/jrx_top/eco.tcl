@@ -5,10 +5,15 @@
 source [file join [file dirname [info script]] corner.tcl]
 
 # One corner per session, as for the tree repair: slew, setup and hold at
-# the slow corner, then hold at the fast corner
+# the slow corner, then hold at the fast corner, then hold at the slow
+# corner once more. The first session's hold buffers are timed on wires
+# that are only estimated until the reroute, and one partition output into
+# a DDR register came out of it at -0.017 ns (run release-5, from +0.042 ns
+# before the reroute).
 set eco_corners      [list $::env(CORNER)]
-set eco_stages       {5_3_eco_slow 5_3_eco}
-set eco_repairs      [expr {$::env(CORNER) eq "slow" ? {design setup hold} : {hold}}]
+set eco_stages       {5_3_eco_slow 5_3_eco_fast 5_3_eco}
+set eco_first        [expr {$::env(TO_STAGE) eq "5_3_eco_slow"}]
+set eco_repairs      [expr {$eco_first ? {design setup hold} : {hold}}]
 
 set eco_setup_margin 0.02
 set eco_hold_margin  0.04
@@ -108,7 +113,7 @@ proc eco_before_repair {} {
     global kept_objects
     # Clock changes first, while the DDR registers are free
     set clock_lines {}
-    if {$::env(CORNER) eq "slow"} {
+    if {$::eco_first} {
         lappend clock_lines [upsize_clock_drivers $::eco_clock_slew $::eco_clock_sizes 1]
         lappend clock_lines [delay_ddr_clock_leaves $::eco_ddr_clusters $::eco_ddr_delay_cell]
     }

@@ -38,9 +38,11 @@ proc upsize_clock_drivers {limit sizes {registers_only 0}} {
 # Puts a buffer of cell ahead of the flip-flops of each clock net that
 # reach the clock more than target (ns, slow corner) before its latest
 # flip-flop. Buffers on the same net keep their branch. A net is left alone
-# where one of those flip-flops lies within reserve of the latest. Returns
-# a line for the record.
-proc delay_early_clock_leaves {clocks target reserve cell} {
+# where one of those flip-flops lies within reserve of the latest. The
+# flip-flops of a net are grouped by place, a group taking those within
+# reach (um) of its centre, and each group gets a buffer of its own, so that
+# no delay buffer drives a long wire. Returns a line for the record.
+proc delay_early_clock_leaves {clocks target reserve cell {reach 150.0}} {
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     set delayed {}
     foreach clock $clocks {
@@ -60,21 +62,38 @@ proc delay_early_clock_leaves {clocks target reserve cell} {
             set times [lmap entry $entries {lindex $entry 1}]
             if {[tcl::mathfunc::min {*}$times] >= $latest - $target} continue
             if {[tcl::mathfunc::max {*}$times] > $latest - $reserve} continue
-            set loads {}
-            set x 0
-            set y 0
+            # Groups by place: sums of x and y, and the pins
+            set groups {}
             foreach entry $entries {
-                lappend loads [lindex $entry 0]
                 lassign [[lindex $entry 2] getAvgXY] found load_x load_y
-                incr x $load_x
-                incr y $load_y
+                set chosen -1
+                for {set index 0} {$index < [llength $groups]} {incr index} {
+                    lassign [lindex $groups $index] sum_x sum_y pins
+                    set count [llength $pins]
+                    set distance [expr {abs($sum_x / $count - $load_x) + abs($sum_y / $count - $load_y)}]
+                    if {$distance <= [to_dbu $reach]} {
+                        set chosen $index
+                        break
+                    }
+                }
+                if {$chosen < 0} {
+                    lappend groups [list $load_x $load_y [list [lindex $entry 0]]]
+                } else {
+                    lset groups $chosen [list [expr {$sum_x + $load_x}] [expr {$sum_y + $load_y}] \
+                        [concat $pins [list [lindex $entry 0]]]]
+                }
             }
-            set location [list [to_um [expr {$x / [llength $loads]}]] [to_um [expr {$y / [llength $loads]}]]]
-            set index [llength $delayed]
-            insert_buffer -net $name -load_pins $loads -buffer_cell $cell -location $location \
-                -buffer_name clock_delay_$index -net_name clock_delay_net_$index
-            lappend delayed [format "%s %s (%d flip-flops) %.3f to %.3f ns" $clock $name [llength $loads] \
-                [tcl::mathfunc::min {*}$times] $latest]
+
+            foreach group $groups {
+                lassign $group sum_x sum_y loads
+                set count [llength $loads]
+                set location [list [to_um [expr {$sum_x / $count}]] [to_um [expr {$sum_y / $count}]]]
+                set index [llength $delayed]
+                insert_buffer -net $name -load_pins $loads -buffer_cell $cell -location $location \
+                    -buffer_name clock_delay_$index -net_name clock_delay_net_$index
+                lappend delayed [format "%s %s (%d flip-flops) %.3f to %.3f ns" $clock $name $count \
+                    [tcl::mathfunc::min {*}$times] $latest]
+            }
         }
     }
     return "Early clock leaves delayed: [llength $delayed] ([join $delayed {, }])"
