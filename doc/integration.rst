@@ -282,8 +282,10 @@ sync_n_N          core_clk, mean arrival       output delay 3.6 ns              
 s_axi_* inputs    aclk, mean arrival           input delay 7.3 ns max, 0 ns min                 requirements
 s_axi_* outputs   aclk, mean arrival           output delay 6.5 ns max, 0 ns min                requirements
 out_data_N        out_clk_N, at the pins       data to clock skew within 1.0 ns on both edges   requirements
-scan_in, scan_en  scan_clk (shift)             input delay 0 to 12.0 ns                         specification 9.4
-scan_out          scan_clk (shift)             output delay 12.0 ns                             specification 9.4
+scan_in           scan_clk (shift)             input delay 0 to 16.0 ns                         specification 9.4
+scan_out          scan_clk (shift)             output delay 16.0 ns                             specification 9.4
+scan_en           none, static                 no window, changed only while scan_clk is        specification 9.4
+                                               stopped
 rst_n, aresetn    asynchronous                 section 5                                        specification 9.4
 ================  ===========================  ===============================================  ==========================
 
@@ -351,8 +353,9 @@ rst_n                every core_clk and rx_clk domain,   all links resynchronize
                      the clock select                    select returns to dev_clk_a
 aresetn              the AXI4-Lite slave and the aclk    links keep running, an access in flight is lost without a
                      registers except CLOCK_SELECT       response
-lane soft reset      one lane's rx_clk domain            that link resynchronizes alone and comes back aligned
-(LINK_CTRL[5], [6])
+lane soft reset      one lane's rx_clk domain (set by    that link resynchronizes alone and comes back aligned
+                     LINK_CTRL[5] for lane 0 and [6]
+                     for lane 1)
 datapath soft reset  the link's release, buffer checks   frame_valid falls, the link resynchronizes alone when the bit
 (LINK_CTRL[4])       and sample delay state              returns to 0
 ===================  ==================================  ===============================================================
@@ -449,7 +452,7 @@ Port       Use
 test_mode  static and high for the whole test, selects scan_clk in every domain's
            test multiplexer, bypasses the reset synchronizers, opens the clock gates
            and blocks the lane soft resets
-scan_en    high while shifting
+scan_en    high for the whole shift, changed only while scan_clk is stopped
 scan_clk   25 MHz shift clock, 40 ns
 =========  ==========================================================================
 

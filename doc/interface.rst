@@ -251,9 +251,9 @@ CS_CHECK    Counts consecutive K28.5 octets. Any other octet returns to
             CS_INIT and counts no error. The fourth K28.5 moves to CS_DATA:
             the lane's code group sync is complete.
 CS_DATA     An invalid octet (disparity or not-in-table) adds one to an error
-            count, and four valid octets in a row take one off (not below
-            zero). A count of three returns to CS_INIT and is a code group
-            synchronization error.
+            count. Four valid octets in a row take one off (not below zero),
+            and the run then starts again. A count of three returns to
+            CS_INIT and is a code group synchronization error.
 ==========  ===================================================================
 
 Once both lanes are in CS_DATA and the 12 frames have passed, the link ends
@@ -332,7 +332,8 @@ zero gives correct data from the first frame. In user data, K28.7 is accepted
 only in octet 1 (the last octet of a frame) and stands for the data octet
 0xFC, and K28.3 only in octet 1 of the last frame of a multiframe and stands
 for 0x7C. Every other control character in user data is an unexpected
-control character and enters the descrambler as 0x00. A user data octet that
+control character and enters the descrambler as 0x00. A code group with a
+disparity error gives the octet of its table entry. A user data octet that
 is not in the code table enters the descrambler with an undefined value.
 
 4.4 Required Errors and Their Actions
@@ -379,11 +380,12 @@ synchronization request and does not wrap, so a lane a whole buffer lap off
 is flagged as well. No lane inside the window is flagged. A lane more than
 two frames outside the window flags an overflow (a write reaches unread
 data) or an underflow (a read reaches an address that has not been
-written). Within two frames outside the window either outcome can occur,
-and the data read there is still the right frame. Both checks are masked
-from SYNC~ assertion until the lane's first ILAS frame has been written. A
-lane delay outside the window therefore shows as a flag and a count, never
-as silently wrong latency.
+written) within 11 core cycles (5.5 frames) after the lane clock edge at
+which it writes its first ILAS frame. Within two frames outside the window
+either outcome can occur, and the data read there is still the right frame.
+Both checks are masked from SYNC~ assertion until the lane's first ILAS
+frame has been written. A lane delay outside the window therefore shows as
+a flag and a count, never as silently wrong latency.
 
 The checks take RELEASE_DELAY and SYNC_CFG.offset when the link ends its
 synchronization request. A change of RELEASE_DELAY moves the read address at
@@ -473,8 +475,7 @@ bit changed in user data                         the lane leaves CS_DATA within 
                                                  resynchronizes. Frames read out before frame_valid falls were
                                                  written before the change, and the samples after the
                                                  resynchronization are correct
-bit changed and LINK_CTRL.resync written in the  one resynchronization, with the lane on the new polarity
-same write
+bit and LINK_CTRL.resync changed in one write    one resynchronization, with the lane on the new polarity
 lane soft reset with the bit at 1                the lane comes out of reset on plain words for 2 to 3 lane clock
                                                  cycles, then the bit arrives and restarts it; the link
                                                  resynchronizes as after any lane soft reset, with no error counted
@@ -495,10 +496,10 @@ check of section 4.5 flags the lane once they reach frames that were not
 written. The restart that a polarity change brings when the clock runs
 again resynchronizes the link.
 
-A polarity bit is not a lane reset. LINK_ERRORS, the counters and the ILAS
-registers keep their values through a restart, so software clears them
-(LINK_ERRORS by W1C, the counters by COUNT_CLEAR) after a bring-up that
-started with the wrong polarity.
+A polarity bit is not a lane reset. LINK_ERRORS and the counters keep their
+values through a restart, and the ILAS registers read zero until the next
+ILAS is done. Software therefore clears LINK_ERRORS (by W1C) and the counters
+(by COUNT_CLEAR) after a bring-up that started with the wrong polarity.
 
 5 Multiframe Counter
 ====================
@@ -531,7 +532,11 @@ rst_n                every core_clk and rx_clk domain,   all links resynchronize
 aresetn              the AXI4-Lite slave and the aclk    links keep running, clock select and all core and link
                      registers except CLOCK_SELECT       registers kept, an access in flight is lost without a response
 lane soft reset      one lane's rx_clk domain (lane      that link resynchronizes alone and comes back aligned with the
-(LINK_CTRL[5], [6])  receiver, buffer write side)        others, the other links are not disturbed
+                     receiver, buffer write side, set    others, the other links are not disturbed. Snapshots, counter
+                     by LINK_CTRL[5] for lane 0 and [6]  and flag clears and error reports of the other lane are served
+                     for lane 1), except the lane's      as usual, and none is lost or made by the reset
+                     halves of its toggle handshakes
+                     with core_clk
 datapath soft reset  the link's release, buffer checks   frame_valid falls, the link requests synchronization while the
 (LINK_CTRL[4])       and sample delay valid state        bit is 1, then resynchronizes alone and comes back aligned
 ===================  ==================================  ===============================================================
@@ -545,14 +550,16 @@ access after a reset ends is served normally.
 7.1 AXI4-Lite Slave
 -------------------
 
-The slave serves one access at a time. If a write (address and data both
-valid) and a read are both waiting in one aclk cycle, the write is served
-first, so a read of the same register returns the new value. The exception is
-a write to a core or link register that is held by the core reset (below),
-while the read can be served, which happens only for a read of an aclk
-register. Writes always write the whole word, s_axi_wstrb and address bits
-[1:0] are ignored, and a write to a read-only register is answered OKAY and
-has no effect. awready and wready rise together in one cycle for one write.
+The slave serves one access at a time. It chooses the next access in a
+cycle in which it is idle, and raises the ready signals of that access one
+cycle later. If a write (address and data both valid) and a read are both
+waiting in that cycle, the write is served first, so a read of the same
+register returns the new value. The exception is a write to a core or link
+register that is held by the core reset (below), while the read can be
+served, which happens only for a read of an aclk register. Writes always
+write the whole word, s_axi_wstrb and address bits [1:0] are ignored, and a
+write to a read-only register is answered OKAY and has no effect. awready
+and wready rise together in one cycle for one write.
 Responses are OKAY (00) or SLVERR (10), and an SLVERR read returns 0.
 
 The outcome of each kind of access is given below. A response comes within
@@ -599,7 +606,8 @@ a later access.
 Addresses are byte addresses. Link n's block starts at 0x400 + 0x100 x n, and
 the link register offsets below are added to it. Registers reset to the
 values shown by the reset that clears their domain (section 6). W1C bits are
-cleared by writing 1, W1 bits act on a write of 1 and read 0.
+cleared by writing 1, W1 bits act on a write of 1 and read 0. Bits that hold
+no field read 0 and ignore writes.
 
 aclk registers (always served):
 
@@ -608,7 +616,8 @@ Address  Name            Access  Reset     Fields
 =======  ==============  ======  ========  ============================================
 0x000    ID              RO      --        identification, 0x4A525801
 0x004    CLOCK_SELECT    RW      0         [0] select: 0 dev_clk_a, 1 dev_clk_b (reset by rst_n only)
-0x008    CLOCK_STATUS    RO      --        [0] select in effect, [1] core_clk running,
+0x008    CLOCK_STATUS    RO      --        [0] 1 while the dev_clk_b branch of the
+                                           multiplexer is enabled, [1] core_clk running,
                                            [2] core in reset, [3] switch in progress
 0x00C    ACCESS_STATUS   W1C     0         [0] timeout seen, [1] stale handshake pending (RO)
 0x010    SCRATCH         RW      0         [31:0] free for software
@@ -643,14 +652,17 @@ Offset  Name            Access  Reset       Fields
                                             [28:24] LID of lane 1
 0x14    LINK_STATUS     RO      --          lane 0 in [7:0], lane 1 in [15:8]: [0] CS_DATA,
                                             [1] frame aligned, [2] ILAS done, [3] config
-                                            match, [4] buffer started; [16] frame_valid,
-                                            [17] sync_req
+                                            match, [4] buffer started (the lane's first
+                                            ILAS frame has been written since the link
+                                            ended its request, 0 while the link requests
+                                            synchronization or LINK_CTRL[4] is 1);
+                                            [16] frame_valid, [17] sync_req
 0x18    LINK_ERRORS     W1C     0           lane 0 in [7:0], lane 1 in [15:8]: [0] disparity,
                                             [1] not-in-table, [2] unexpected control, [3] code
                                             group sync, [4] config mismatch, [5] overflow,
                                             [6] underflow, [7] ILAS sequence
-0x1C    SNAPSHOT        W1/RO   0           write: copy every counter of both lanes;
-                                            read [0] snapshot in progress
+0x1C    SNAPSHOT        W1/RO   0           [0] write 1: copy every counter of both
+                                            lanes, read: snapshot in progress
 0x20    ILAS_LANE0_0    RO      0           configuration octets 3..0 of lane 0 (octet 0 in [7:0])
 0x24    ILAS_LANE0_1    RO      0           octets 7..4
 0x28    ILAS_LANE0_2    RO      0           octets 11..8
@@ -661,7 +673,7 @@ Offset  Name            Access  Reset       Fields
 0x3C    ILAS_LANE1_3    RO      0
 0x40    COUNT_LANE0_i   RO      0           counter i of lane 0 at 0x40 + 4i, i = 0 .. 9
 0x80    COUNT_LANE1_i   RO      0           counter i of lane 1 at 0x80 + 4i
-0xC0    COUNT_CLEAR     W1      --          write: clear every counter of both lanes
+0xC0    COUNT_CLEAR     W1      --          [0] write 1: clear every counter of both lanes
 ======  ==============  ======  ==========  ==================================================
 
 Each lane has MON_COUNTERS monitor counters (parameter, 4 to 10) of 32 bits
@@ -713,7 +725,8 @@ buffer write and read on one address   never in one cycle within the window (4 f
                                        and outside it an overflow or underflow is flagged and
                                        the data of that frame is not defined
 sample delay SRAM write and read       write in phase 0, read in phase 1, never together
-AXI write and read, one register       write first, the read returns the new value
+AXI write and read, one register       if both wait in a cycle in which the slave is idle, the
+                                       write is served first and the read returns the new value
 W1C write and a flag being set         the set wins, the flag stays 1
 counter snapshot and increment         the increment goes to the live counter and shows in the
                                        next snapshot
@@ -722,7 +735,8 @@ counter clear and increment            the clear wins, that event is dropped
 SYSREF_CTRL.arm and an aligning edge   the arm wins, the counter is armed again after the edge
 SYNC_CFG write during synchronization  takes effect at the next deassertion check
 RELEASE_DELAY write, link running      moves the read address, not the buffer checks (4.5)
-lane soft reset and a counter or ILAS  the read data of that lane is not defined
-read of that lane
+counter or ILAS read, lane in reset    the read data of that lane is not defined
+SNAPSHOT write, a lane in reset        the write is served: the other lane's counters are copied
+                                       and SNAPSHOT[0] reads 1 until they are
 register write and reset               the reset wins, and the write waits or is refused (7.1)
 =====================================  ===========================================================

@@ -332,6 +332,14 @@ crossings check.
 The partition receives the raw rst_n and contains the reset synchronizers for
 core_clk and for each lane clock. A lane soft reset bit joins rst_n in front
 of the synchronizer of its lane, and the lane leaves reset on its own clock.
+Each lane has a second synchronizer of rst_n alone for the lane halves of
+its toggle handshakes with core_clk: the synchronizers and edge registers of
+the snapshot, counter clear and flag clear toggles, the copy and clear
+timing of the counters' high halves, the snapshot done and error report
+toggles and the buffer start toggle. Their core halves are cleared by rst_n
+only, so a lane soft reset that cleared one half would lose or make an
+event. A snapshot written while one lane is in reset is then answered by
+both lanes, the reset lane copying its cleared counters.
 The soft reset bits are blocked while test_mode is 1, because a shift of the
 core chain would otherwise reset the lane chains asynchronously. The datapath
 soft reset is not a reset. It holds the synchronization request of the link
@@ -849,14 +857,18 @@ checks in every run that these registers change only on their load phase.
 9.4 Reset and Test Ports
 ------------------------
 
-The reset and test ports are budgeted as listed below. The scan budgets are
-30% of the 40 ns shift period.
+The reset and test ports are budgeted as listed below. In shift the scan
+wiring gets 40% of the 40 ns shift period on each side, and rst_n gets 30%.
 
 ==================  ============  ================================================
 Port                Mode          Budget
 ==================  ============  ================================================
-scan_in, scan_en    shift         input 0.0 to 12.0 ns on scan_clk
-scan_out            shift         output 12.0 ns on scan_clk
+scan_in             shift         input 0.0 to 16.0 ns on scan_clk
+scan_out            shift         output 16.0 ns on scan_clk
+scan_en             all           static during shift and changed only while
+                                  scan_clk is stopped, set by case analysis (1 in
+                                  shift, 0 in mode_a and mode_b), so no window is
+                                  checked
 rst_n               shift         input 0.0 to 12.0 ns on scan_clk, synchronizers
                                   bypassed
 rst_n, aresetn      mode_a,       asynchronous, bounded by a maximum delay of one
@@ -1221,6 +1233,15 @@ in CS_DATA only             receiver look only for /K/ until four have arrived
                             the check. A K28.7 in leftover user data after a
                             request could otherwise lock a false comma in
                             CS_INIT and add error counts in CS_CHECK.
+Lane halves of the toggle   A lane soft reset cleared the lane half of each
+handshakes with core_clk    handshake but not the core half. A SNAPSHOT write
+cleared by rst_n alone      during the reset or just after it was dropped for
+(``jrx_link``,              both lanes, and a counter clear, flag clear, error
+``jrx_lane_rx``,            report or buffer start could be lost or made
+``jrx_lane_monitor``,       (section 3.5).
+``jrx_elastic_buffer``)
+Lane polarity inversion     A board may route a lane with its wires swapped
+(LINK_CTRL[9:8])            (section 15).
 ==========================  =====================================================
 
 The figures marked as estimates are those of the plan and the kit data.
@@ -1228,14 +1249,14 @@ The first synthesis has given the cell counts of section 1.2, before
 buffering and scan. The placed partition and the testbench replace the
 other estimates with measured values.
 
-15 ECO 1: Lane Polarity Inversion
-==================================
+15 Lane Polarity Inversion
+==========================
 
 15.1 Function
 -------------
 
 A board may route a lane with its P and N wires swapped, and the PHY passes
-the line bits as received. Release 1.3 adds a polarity inversion per lane,
+the line bits as received. Each lane therefore has a polarity inversion,
 LINK_CTRL[8] for lane 0 and LINK_CTRL[9] for lane 1 of each link. What is
 seen at the ports and registers is given in the interface specification,
 section 4.8.
@@ -1274,55 +1295,24 @@ of CS_DATA, because CS_DATA takes at least two words of commas from
 CS_INIT, so the third cycle is margin. The lane's return to CS_INIT makes
 the link request synchronization as after a lane soft reset (section 6).
 
-15.2 Method
------------
+15.2 Implementation
+-------------------
 
-The change is an ECO on the routed databases of release 1.2, so rtl/ and
-tb/ stay as released and make still builds and signs off release 1.2. The
-RTL and testbench changes are patches under eco/lane_polarity/, applied to a
-copy of the sources. The copy is synthesized as the reference of the
-equivalence check, but its changed cones are not imported: the comma search
-and the read multiplexer alone would add about 300 cells and move cells in
-the lane area. The routed partition is patched at the cut instead
-(flow/jrx_link/eco_lane_polarity.tcl, run by the flow library's ECO
-stage):
+The inversion is part of the RTL and is synthesized, placed and routed with
+the rest of the partition. It was first built as an ECO on the routed
+databases of release 1.2 (release 1.3). The ECO's patches
+(eco/lane_polarity/), its patch script (flow/jrx_link/eco_lane_polarity.tcl
+with flow/eco.mk) and its sign-off configurations
+(signoff/jrx_link_lane_polarity.toml, signoff/jrx_top_lane_polarity.toml)
+are kept but are no longer part of the build or of CI. They run at commit
+cbcef02, whose rtl/ is release 1.2.
 
-- one XOR2 behind each rx_data input buffer, driving that buffer's former
-  net and its loads, and four buffers of the synchronized bit per lane;
-- the synchronizer, the previous-value register, the change gate and the
-  two-bit count per lane, and an OR2 between the sync's restart gate and
-  its loads;
-- two LINK_CTRL register bits with their write multiplexers, an address
-  decode of LINK_CTRL from the registered bus, and one AND2 and OR2 per bit
-  ahead of the D input of reg_rdata bits 8 and 9, which the released logic
-  holds at 0 for LINK_CTRL.
+15.3 Verification
+-----------------
 
-The new flip-flops are scan cells. Each domain's new flip-flops join that
-domain's chain as one run after the nearest released register, so that one
-scan connection of the release is cut per chain. The new cells are
-legalized among the locked released cells, with only the fill cells around
-them taken out, their nets are routed incrementally, and the flow library's
-repair runs with a setup margin of zero so that released cells keep their
-sizes. The partition's views are written again, one corner per session.
-The top's routed database is not rebuilt. Its GDS is streamed again with
-the patched partition.
-
-15.3 Targets of the ECO
------------------------
-
-Every target of the release stands. In addition, each partition takes at
-most 200 new cells, no released logic cell is removed, the placement, clock
-tree, pins and outline of the partition are those of release 1.2 except for
-the new cells and the fill around them, the top is unchanged in every layer,
-and the resynchronization count stays at 504 core cycles in both modes.
-
-15.4 Verification of the ECO
-----------------------------
-
-The bench patch (eco/lane_polarity/tb.patch) gives the transmitter model a
-line inversion per lane and makes every LINK_CTRL write carry the polarity
-bits. Its tests join existing runs, so that each ECO configuration keeps
-twelve runs. The runs of the ECO are listed below.
+The transmitter model has a line inversion per lane, and every LINK_CTRL
+write of the testbench carries the polarity bits. The polarity tests join
+existing runs, so that each level keeps twelve runs. They are listed below.
 
 =================================  ==============================================================
 Run                                Covers
