@@ -31,14 +31,14 @@ lead grows, and the DDR registers are the earliest of the top. The arrivals
 of run release-2 (check-flat-timing, mode A, mean of early and late arrival)
 show it.
 
-=====================  ==============  ==============
-core_clk registers     slow (ns)       fast (ns)
-=====================  ==============  ==============
-Partitions (2,996)     3.943 mean      1.644 mean
-DDR clusters (288)     3.868 mean      1.466 mean
-Other top registers    3.93 mean       1.52 mean
-DDR lead on partitions 0.075           0.178
-=====================  ==============  ==============
+=======================  ==============  ==============
+core_clk registers       slow (ns)       fast (ns)
+=======================  ==============  ==============
+Partitions (2,996)       3.943 mean      1.644 mean
+DDR clusters (288)       3.868 mean      1.466 mean
+Other top registers      3.93 mean       1.52 mean
+DDR lead on partitions   0.075           0.178
+=======================  ==============  ==============
 
 The path of out_data_2[13] is a register, an output buffer and the pin
 (0.20 ns at the fast corner), launched at 1.455 ns (early arrival) against

@@ -70,7 +70,7 @@ script:
 - The partition's database keeps the RTL's module hierarchy. New cells and
   nets named with the hierarchy separator (u_lane_0/...) were not found by
   the parasitics reader (1,001 warnings) and timed without wires. The ECO's
-  names carry no separator (eco_lane0_..., eco_regs_...), and a net never
+  names carry no separator (``eco_lane0_...``, ``eco_regs_...``), and a net never
   takes its cell's name, since the reader then takes the net's nodes for
   that cell's pins.
 - Diodes inserted by repair_antennas in the patched database made the final

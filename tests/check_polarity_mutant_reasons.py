@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_eco_mutant_reasons.py  Directed runs of the lane polarity ECO mutants
+# check_polarity_mutant_reasons.py  Directed runs of lane polarity mutants
 # ============================================================================
 
 import argparse
@@ -11,7 +11,6 @@ import sys
 from check_mutant_reasons import ROOT, SELECT, build, monitor, read, replace_once, insert_before, port_names, \
     report, run_all, write
 
-ECO_SOURCE = os.path.join(ROOT, "build", "lane_polarity", "src")
 
 
 # ----------------------------------------------------------------------------
@@ -191,7 +190,7 @@ MUTANTS = [
 def make_sources(work):
     rtl = os.path.join(work, "rtl")
     shutil.rmtree(rtl, ignore_errors=True)
-    shutil.copytree(os.path.join(ECO_SOURCE, "rtl"), rtl)
+    shutil.copytree(os.path.join(ROOT, "rtl"), rtl)
     lane = os.path.join(rtl, "jrx_lane_rx.sv")
     write(lane, edit_lane_rx(read(lane)))
 
@@ -209,28 +208,26 @@ def make_sources(work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="directed runs of the lane polarity ECO mutants")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "eco_mutant_reasons"))
+    parser = argparse.ArgumentParser(description="directed runs of the lane polarity mutants")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "polarity_mutant_reasons"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--only", type=int, nargs="*")
     arguments = parser.parse_args()
-    if not os.path.exists(os.path.join(ECO_SOURCE, "patched.sum")):
-        sys.exit("check-eco-mutant-reasons: FAIL, no patched sources (make eco-sources)")
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
     make_sources(work)
 
-    if not build(work, "jrx_tb", "tb/jrx_tb.sv", arguments.jobs, ECO_SOURCE):
-        sys.exit(f"check-eco-mutant-reasons: FAIL, build of jrx_tb (see {work}/jrx_tb/build.log)")
+    if not build(work, "jrx_tb", "tb/jrx_tb.sv", arguments.jobs):
+        sys.exit(f"check-polarity-mutant-reasons: FAIL, build of jrx_tb (see {work}/jrx_tb/build.log)")
 
     chosen = [mutant for mutant in MUTANTS if not arguments.only or mutant["number"] in arguments.only]
     for mutant in chosen:
         print(f"mutant {mutant['number']}: {mutant['name']}")
     results = run_all(work, chosen, arguments.jobs)
     if report(chosen, results):
-        print("check-eco-mutant-reasons: FAIL, a reference run did not pass")
+        print("check-polarity-mutant-reasons: FAIL, a reference run did not pass")
         return 1
-    print("check-eco-mutant-reasons: done")
+    print("check-polarity-mutant-reasons: done")
     return 0
 
 
