@@ -109,6 +109,151 @@ proc delay_ddr_clock_leaves {clusters cell} {
     return "DDR clock leaves delayed: $index buffers of $cell ahead of $count registers"
 }
 
+# ----------------------------------------------------------------------------
+# Partition branch on routed wires
+# ----------------------------------------------------------------------------
+# The tree is balanced on placement estimates, which make the long H-tree
+# wires to the partitions far slower than they route. In run release-6 the
+# partition pins came 3.55 ns after the tree was built and 2.33 ns once
+# routed, while a DDR register moved only from 4.91 to 4.12 ns, so the
+# partitions' registers arrived about 0.45 ns ahead of the top's and the
+# core_clk skew across the levels read 1.000 ns (limit 0.8 ns). Routed, the
+# two middle pins also came about 0.2 ns after the outer ones, because the
+# delay cells that the tree put ahead of them are no longer needed.
+#
+# The slow session therefore first takes out each pin delay cell whose
+# removal narrows the spread of the four pins, then tries each cell of
+# eco_partition_root_cells as the branch's root buffer and keeps the one
+# with the least skew over the top's registers and the partitions'
+# registers, which the view's clock tree paths place behind each pin. Only
+# masters are swapped during the trial, so it is timed on extracted wires.
+# A pin whose delay cell goes is taken at that cell's input.
+set eco_partition_root       partition_clock_root
+set eco_partition_root_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1
+                              sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Shortest and longest clock tree path behind a partition pin in its slow
+# view (ns)
+proc view_tree_paths {pin_name} {
+    set handle [open [abstract_path [lindex $::hard_blocks 0] _slow.lib]]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} { error "pin $pin_name not found in the partition's slow view" }
+    set times {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $type" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+            error "no $type for $pin_name in the partition's slow view"
+        }
+        lappend times $value
+    }
+    return $times
+}
+
+# core_clk arrival of every register clock pin and partition pin (ns)
+proc core_clock_latencies {} {
+    sta::worst_slack_cmd max
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+        dict set times [get_full_name $pin] [expr {[lindex [dict values $corners] 0] * 1e9}]
+    }
+    return $times
+}
+
+# Earliest and latest core_clk register over both levels (ns). savings
+# gives the time that each partition pin loses with its delay cell taken out.
+proc core_clock_range {tree_paths savings} {
+    lassign $tree_paths shortest longest
+    set registers {}
+    dict for {name time} [core_clock_latencies] {
+        if {[dict exists $savings $name]} {
+            set time [expr {$time - [dict get $savings $name]}]
+            lappend registers [expr {$time + $shortest}] [expr {$time + $longest}]
+        } else {
+            lappend registers $time
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+}
+
+proc pin_delay_cell {partition} {
+    return [[block] findInst partition_pin_delay_${partition}_0]
+}
+
+# Takes a pin delay cell out, with its net
+proc remove_pin_delay {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+proc balance_partition_branch {root_name cells} {
+    set root [[block] findInst $root_name]
+    if {$root eq "NULL"} { error "partition branch root $root_name not found" }
+    set tree_paths [view_tree_paths core_clk]
+    set lines {}
+
+    # Pin delay cells
+    set partitions [lmap inst [macro_instances] {$inst getName}]
+    set latencies [core_clock_latencies]
+    set delays [dict create]
+    foreach partition $partitions {
+        set buffer [pin_delay_cell $partition]
+        if {$buffer eq "NULL"} continue
+        dict set delays $partition/core_clk [expr {[get_property [get_pins $partition/core_clk] arrival_max_rise]
+            - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    }
+    set pins [dict keys $delays]
+    set best_spread ""
+    for {set subset 0} {$subset < (1 << [llength $pins])} {incr subset} {
+        set savings {}
+        set taken {}
+        foreach pin $pins {
+            if {($subset >> [lsearch -exact $pins $pin]) & 1} {
+                dict set savings $pin [dict get $delays $pin]
+                lappend taken [file dirname $pin]
+            }
+        }
+        set times {}
+        foreach partition $partitions {
+            set pin $partition/core_clk
+            set saving [expr {[dict exists $savings $pin] ? [dict get $savings $pin] : 0.0}]
+            dict set savings $pin $saving
+            lappend times [expr {[dict get $latencies $pin] - $saving}]
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        lappend lines [format "  pin spread %.3f ns with delay cells taken out at: %s" $spread \
+            [expr {[llength $taken] ? [join $taken ", "] : "none"}]]
+        if {$best_spread eq "" || $spread < $best_spread - 0.005} {
+            set best_spread $spread
+            set best_savings $savings
+            set dropped $taken
+        }
+    }
+
+    # Root buffer
+    set before [[$root getMaster] getName]
+    set trials {}
+    foreach cell $cells {
+        $root swapMaster [[ord::get_db] findMaster $cell]
+        lassign [core_clock_range $tree_paths $best_savings] earliest latest
+        lappend trials [list [expr {$latest - $earliest}] $cell $earliest $latest]
+        lappend lines [format "  root %-22s skew %.3f ns (%.3f to %.3f ns)" $cell [expr {$latest - $earliest}] $earliest $latest]
+    }
+    set best [lindex [lsort -real -index 0 [lsort -index 1 $trials]] 0]
+    $root swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    foreach partition $dropped { remove_pin_delay [pin_delay_cell $partition] }
+    return [join [concat [list [format "Partition branch: pin delay cells taken out at %s, pin spread %.3f ns, root %s (was %s), core_clk skew %.3f ns" \
+        [expr {[llength $dropped] ? [join $dropped ", "] : "none"}] $best_spread [lindex $best 1] $before [lindex $best 0]]] $lines] \n]
+}
+
 proc eco_before_repair {} {
     global kept_objects
     # Clock changes first, while the DDR registers are free
@@ -116,6 +261,7 @@ proc eco_before_repair {} {
     if {$::eco_first} {
         lappend clock_lines [upsize_clock_drivers $::eco_clock_slew $::eco_clock_sizes 1]
         lappend clock_lines [delay_ddr_clock_leaves $::eco_ddr_clusters $::eco_ddr_delay_cell]
+        lappend clock_lines [balance_partition_branch $::eco_partition_root $::eco_partition_root_cells]
     }
     foreach bterm [[block] getBTerms] {
         if {![string match out_data_* [$bterm getName]] && ![string match out_clk_* [$bterm getName]]} continue
