@@ -135,7 +135,7 @@
       "+test=delay_training,polarity",
       "+test=regmap,request_cut",
       "+test=window",
-      "+test=vectors",
+      "+test=vectors,snapshot_soft_reset",
       "+test=counters"
     ]
   },

@@ -84,7 +84,7 @@
       "+test=delay_training,polarity",
       "+test=regmap",
       "+test=window",
-      "+test=vectors",
+      "+test=vectors,snapshot_soft_reset",
       "+test=counters"
     ]
   },

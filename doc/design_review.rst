@@ -395,6 +395,25 @@ The known weaknesses of the RTL as built are listed below with their status.
        be an error report.
      - model_cases run short_request, the short-pulse count at the end of
        every run
+   * - W11
+     - A lane soft reset cleared the lane half of each toggle handshake with
+       core_clk but not the core half. After an odd number of snapshots, a
+       SNAPSHOT write during the reset or up to 11 core cycles after it was
+       dropped for both lanes while SNAPSHOT[0] fell as if it had been
+       served, and a counter clear, flag clear, error report or buffer start
+       could be lost or made in the same way.
+     - fixed: the lane halves take a reset synchronizer of rst_n alone
+       (specification, sections 3.5 and 14)
+     - vectors,snapshot_soft_reset (41 errors on the RTL before the fix,
+       passes at both levels). An access reaches the partition 30 core
+       cycles after the previous one at the earliest, so the writes after
+       the release come 30 and 31 cycles after it, outside the 11 cycles in
+       which the old RTL dropped them, and the writes in the reset come 30
+       to 50 cycles before it. SNAPSHOT[0] reading 1 is not seen, because
+       the copy ends before the next read arrives, and counters 8 and 9 can
+       only be checked at 0. The counter clear, flag clear, error report
+       and buffer start handshakes have no directed test at a soft reset,
+       only the runs resets and resets,polarity_resets.
 
 3 Surviving Mutants
 ===================
@@ -482,14 +501,12 @@ snapshot copy on counter 7, whose high half a run does reach.
        reset, never while frame_valid is 1; pins and partition ports
        unchanged
 
-The lane polarity ECO's logic was also mutated by hand in a copy of the
-patched RTL, beside the sign-off draw (which took one mutant there, top 110,
-killed by run resync_a,polarity_resync). Of 13 such mutants, 8 are killed
-by the bench. The other five are equivalent at the ports, and
-tests/check_eco_mutant_reasons.py plants each in every lane of a copy of
-the patched sources and runs the directed cases of its reason beside the
-unchanged copy, comparing every change of the pins and of the partitions'
-ports. The results are listed below.
+The lane polarity logic was also mutated by hand, beside the sign-off
+draw. Of 13 such mutants, 8 are killed by the bench. The other five are
+equivalent at the ports, and tests/check_polarity_mutant_reasons.py plants
+each in every lane of a copy of rtl/ and runs the directed cases of its
+reason beside the unchanged copy, comparing every change of the pins and of
+the partitions' ports. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -529,4 +546,4 @@ ports. The results are listed below.
 A scratch copy of the script with the hold loaded with 0 (no restart) shows
 the pins and the partition ports differing in the polarity case, and that
 copy was not kept. Every outcome of the interface's polarity table now has
-a test (specification, section 15.4).
+a test (specification, section 15.3).

@@ -1029,15 +1029,21 @@ the registers on port paths keep the rule of section 9.1. Each out_clk_N is
 made by a core_clk flip-flop in its DDR cluster beside the data flip-flops.
 The skew at the pins is then set within the cluster and not by the tree.
 
-The top's H-tree is balanced at the slow corner, and at the fast corner its
-buffered branches reach the top's registers further ahead of the
-partitions' registers (0.08 ns at the slow corner, 0.18 ns at the fast
-corner for the DDR clusters). In shift the DDR outputs are timed from the
-register nearest the mean arrival of the whole design, so the first pass of
-the top's ECO stage puts one buffer ahead of the DDR registers of each
-clock net. Every register of a cluster is delayed alike, and the latest
-DDR register stays ahead of the latest core_clk register at the slow
-corner.
+The top's H-tree is built on placement estimates, which make the long
+branches to the partitions far slower than they route. The first pass of
+the top's ECO stage therefore balances the partition branch again on the
+extracted wires. It takes out the delay cell ahead of a partition pin where
+that narrows the spread of the four pins, and gives the branch's root the
+buffer or delay cell that leaves the least core_clk skew over both levels,
+with the partitions' registers placed behind their pins by the clock tree
+paths of the timing view.
+
+The same pass first puts one buffer ahead of the DDR registers of each
+clock net. In shift the DDR outputs are timed from the register nearest the
+mean arrival of the whole design, and at the fast corner the top's buffered
+branches reach the top's registers further ahead of the partitions'
+registers than at the slow corner. Every register of a cluster is delayed
+alike.
 
 12 Power Grid
 =============
@@ -1173,6 +1179,14 @@ counters        32 configuration mismatches in a row on link 0, and more than 65
                 frames a lane on links 1 to 3, read through snapshots across the carry of
                 the split counters
 ==============  ==============================================================================
+
+The vectors run also carries the test snapshot_soft_reset. On link 0 it
+places a SNAPSHOT write from 50 to 30 core cycles before the write that ends
+a lane soft reset, and 30 and 31 core cycles after it, which is the first
+access that can reach the partition after that write. Each placement is
+run with each lane in reset, after an odd and after an even number of
+earlier snapshots, and the counters of the lane that was not reset must be
+copied with the two errors injected on it just before.
 
 The transmitter model takes a synchronization request after SYNC~ has been
 low for 5 frames and 9 octets, and every shorter low pulse must be an error

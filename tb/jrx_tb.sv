@@ -2281,6 +2281,180 @@ module jrx_tb;
   endtask
 
   // ==========================================================================
+  // Test: snapshot around a lane soft reset
+  // ==========================================================================
+
+  // Accesses reach the partition 30 core cycles apart at the earliest,
+  // because the four-phase register handshake crosses between aclk and
+  // core_clk four times per access and holds each answer for three aclk
+  // cycles. A write issued in the aclk cycle in which the previous access
+  // ends is the first that can arrive after it.
+  localparam int ACCESS_SPACING = 30;
+
+  int snapshots_served;
+  int errors_sent [2];
+  int frames_copied [2];
+
+  // Lengthens one low phase of aclk by a core period, the one after the next
+  // write response when after_response is set. aclk runs at half the core
+  // clock, so this is the only way to move an access by an odd number of
+  // core cycles.
+  task automatic aclk_step(input bit after_response);
+    real normal;
+    normal = period_aclk;
+    do @(posedge aclk); while (after_response && s_axi_bvalid !== 1'b1);
+    period_aclk = normal + 2.0 * t_core;
+    @(negedge aclk);
+    period_aclk = normal;
+  endtask
+
+  // Two writes, the second issued delay core cycles after the earliest
+  task automatic write_pair(input int first_offset, input logic [31:0] first_data, input int second_offset,
+                            input logic [31:0] second_data, input int delay);
+    int response;
+    fork
+      if (delay % 2 == 1) aclk_step(1);
+      axi.write(link_register(0, first_offset), first_data, response, 1);
+    join
+    if (response != OKAY) fail($sformatf("link 0 write 0x%02h: response %0d", first_offset, response));
+    repeat (delay / 2) @(negedge aclk);
+    axi.write(link_register(0, second_offset), second_data, response, 1);
+    if (response != OKAY) fail($sformatf("link 0 write 0x%02h: response %0d", second_offset, response));
+  endtask
+
+  task automatic plain_snapshot();
+    logic [31:0] data;
+    write_register(link_register(0, SNAPSHOT), 32'h1);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      read_register(link_register(0, SNAPSHOT), data);
+      if (data[0] == 1'b0) break;
+      if (attempt == 19) fail("link 0 snapshot still in progress");
+    end
+    snapshots_served++;
+  endtask
+
+  // One SNAPSHOT write of link 0 placed around a soft reset of one lane. In
+  // the reset it comes ACCESS_SPACING + delay core cycles before the write
+  // that ends the reset, otherwise as long after it.
+  task automatic snapshot_around_reset(input int reset_lane, input bit during, input int delay, input bit odd);
+    int          read_lane;
+    int          read_base;
+    int          reset_base;
+    logic [31:0] data;
+    logic [31:0] errors;
+    logic [31:0] frames;
+    logic [31:0] overflows;
+    logic [31:0] underflows;
+    int          response;
+    string       what;
+
+    read_lane = 1 - reset_lane;
+    read_base = (read_lane == 0) ? COUNT_LANE0 : COUNT_LANE1;
+    reset_base = (reset_lane == 0) ? COUNT_LANE0 : COUNT_LANE1;
+    if (snapshots_served % 2 != int'(odd)) plain_snapshot();
+    what = $sformatf("SNAPSHOT %0d core cycles %0s the end of a lane %0d soft reset, snapshot count %0d",
+                     ACCESS_SPACING + delay, during ? "before" : "after", reset_lane, snapshots_served);
+
+    // two not-in-table code groups on the other lane
+    report_allowed[0] = 1'b1;
+    inject(read_lane, INJECT_NOT_IN_TABLE);
+    wait_core(12);
+    inject(read_lane, INJECT_NOT_IN_TABLE);
+    errors_sent[read_lane] += 2;
+
+    // The error report must end before the soft reset makes the link
+    // request synchronization.
+    wait_core(80);
+    report_allowed[0] = 1'b0;
+
+    // soft reset and SNAPSHOT write
+    // A read of the reset lane is answered, but its data is not defined.
+    restart(0);
+    write_register(link_register(0, LINK_CTRL), link_ctrl(0, LINK_ENABLE | (32'h20 << reset_lane)));
+    axi.read(link_register(0, reset_base + 4), data, response, 1);
+    if (response != OKAY) fail($sformatf("%s: counter read in the reset, response %0d", what, response));
+    if (during) begin
+      write_pair(SNAPSHOT, 32'h1, LINK_CTRL, link_ctrl(0, LINK_ENABLE), delay);
+    end else begin
+      write_pair(LINK_CTRL, link_ctrl(0, LINK_ENABLE), SNAPSHOT, 32'h1, delay);
+    end
+    errors_sent[reset_lane] = 0;
+
+    // SNAPSHOT[0] reads 1 until the copy is made
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      read_register(link_register(0, SNAPSHOT), data);
+      if (data[0] == 1'b0) break;
+      if (attempt == 19) fail($sformatf("%s: snapshot still in progress", what));
+    end
+
+    // copies of the lane that kept running
+    read_register(link_register(0, read_base + 4), errors);
+    read_register(link_register(0, read_base + 4 * 7), frames);
+    read_register(link_register(0, read_base + 4 * 8), overflows);
+    read_register(link_register(0, read_base + 4 * 9), underflows);
+    if (errors != errors_sent[read_lane]) begin
+      fail($sformatf("%s: lane %0d counter 1 reads %0d once SNAPSHOT[0] is 0, expected %0d", what, read_lane, errors,
+                     errors_sent[read_lane]));
+    end else begin
+      snapshots_served++;
+    end
+    if (frames <= frames_copied[read_lane]) begin
+      fail($sformatf("%s: lane %0d counter 7 reads %0d, no more than its last copy %0d", what, read_lane, frames,
+                     frames_copied[read_lane]));
+    end
+    if (overflows != 0 || underflows != 0) begin
+      fail($sformatf("%s: lane %0d counters 8 and 9 read %0d and %0d, expected 0", what, read_lane, overflows, underflows));
+    end
+    frames_copied[read_lane] = int'(frames);
+
+    // copy of the reset lane, made from its cleared counters in the reset
+    read_register(link_register(0, reset_base + 4 * 7), frames);
+    if (during && frames != 0) fail($sformatf("%s: lane %0d counter 7 copied in its reset reads %0d", what, reset_lane, frames));
+    frames_copied[reset_lane] = int'(frames);
+
+    // usual aclk phase again
+    if (delay % 2 == 1) aclk_step(0);
+    wait_up(4'b0001);
+  endtask
+
+  task automatic test_snapshot_soft_reset();
+    // plain transmitters and checkers, whatever ran before
+    for (int lane = 0; lane < 8; lane++) begin
+      playback[lane] = 1'b0;
+      word_file[lane] = "";
+    end
+    for (int link = 0; link < 4; link++) begin
+      vectors_mode[link] = 1'b0;
+      vectors_file[link] = "";
+    end
+    plain_lanes();
+    power_on_wired(8'h00);
+    bring_up();
+    check_links_clean();
+    snapshots_served = 0;
+    errors_sent = '{0, 0};
+    frames_copied = '{0, 0};
+    write_register(link_register(0, COUNT_CLEAR), 32'h1);
+
+    // In the reset, ACCESS_SPACING + 20 down to ACCESS_SPACING core cycles
+    // before its end. At each placement one lane goes after an odd and the
+    // other after an even number of snapshots, and they swap at the next.
+    for (int delay = 20; delay >= 0; delay--) begin
+      snapshot_around_reset(1 - delay % 2, 1'b1, delay, 1'b1);
+      snapshot_around_reset(delay % 2, 1'b1, delay, 1'b0);
+    end
+
+    // first access after the reset, and one core cycle later
+    for (int delay = 0; delay < 2; delay++) begin
+      snapshot_around_reset(1 - delay % 2, 1'b0, delay, 1'b1);
+      snapshot_around_reset(delay % 2, 1'b0, delay, 1'b0);
+    end
+
+    write_register(link_register(0, LINK_ERRORS), 32'h0000_FFFF);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2297,6 +2471,7 @@ module jrx_tb;
       "polarity_resets": return 7.0e5;
       "polarity_resync": return 4.0e5;
       "polarity_clock_stop": return 4.0e5;
+      "snapshot_soft_reset": return 1.1e6;
       default:       return 3.0e5;
     endcase
   endfunction
@@ -2320,6 +2495,7 @@ module jrx_tb;
       "polarity_resets": test_polarity_resets();
       "polarity_resync": test_polarity_resync();
       "polarity_clock_stop": test_polarity_clock_stop();
+      "snapshot_soft_reset": test_snapshot_soft_reset();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
