@@ -418,17 +418,19 @@ The known weaknesses of the RTL as built are listed below with their status.
 3 Surviving Mutants
 ===================
 
-The release runs of sign-off's mutant check left six mutants alive at the
-top and four in the partition. One is now killed by a directed test, and the
-others are listed below with the reason why no bench run can tell them from
-the RTL. The full reasons and the runs are in runs/mutants.rst. The reasons
-were worked out from the RTL and the specification. tests/check_mutant_reasons.py
-then plants each argued mutant in a copy of the RTL and runs the directed
-case of its reason beside the unchanged RTL, comparing every change of the
-pins and of the four partitions' ports. Its results are in the last column.
-The two counter mutants (top 108, link 103) stay out of reach of any bench
-run: 2^32 configuration mismatches need about 31 s of simulated traffic at
-one event per lane cycle, and 65,536 ILAS sequence errors at least 121 ms,
+The sign-off runs of release 1.4 (top-so-17 and link-so-20, and link-fn-1
+with the final bench) left six mutants alive at the top and four in the
+partition. Mutant numbers are those of these draws. One earlier survivor is
+killed by a directed test, and the others are listed below with the reason
+why no bench run can tell them from the RTL. The reasons were worked out
+from the RTL and the specification, and runs/mutants.rst gives them in full
+for the survivors of release 1.0. tests/check_mutant_reasons.py then plants
+each argued mutant in a copy of the RTL and runs the directed case of its
+reason beside the unchanged RTL, comparing every change of the pins and of
+the four partitions' ports. Its results are in the last column. The two
+counter mutants (top 111, link 102) stay out of reach of any bench run:
+2^32 configuration mismatches need about 31 s of simulated traffic at one
+event per lane cycle, and 65,536 ILAS sequence errors at least 121 ms,
 against 40 s of wall time for all runs. The counters run checks the same
 snapshot copy on counter 7, whose high half a run does reach.
 
@@ -465,16 +467,27 @@ snapshot copy on counter 7, whose high half a run does reach.
      - reason run (sysref, mode_switch): pins unchanged, the partition's
        frame_data differs; the alignment while frames are valid was not
        shown to occur
-   * - top 102
+   * - top 104
      - write_first of an elastic buffer stuck at 1
      - equivalent: the extra start toggles reach the core side only while the
        lane has started or is held clear by a request
      - reason run (resync_a): condition reached, pins and partition ports
        unchanged
-   * - top 108
+   * - top 111
      - bit 3 of a saturated monitor count stuck at 0
      - not reached: needs 2^32 configuration mismatches
      - out of reach of a bench run (see above)
+   * - top 106
+     - count_clear_previous of a lane never reset
+     - equivalent: without its reset the register follows the counter
+       clear synchronizer, which the same handshake reset holds at 0, on
+       every lane clock edge, and that reset lasts at least two lane edges.
+       It differs only inside rst_n, where the clear it can make acts on
+       counters that rst_n holds clear
+     - reason run (resets,polarity_resets, delay_training,polarity,
+       counters): condition not reached, since no run takes rst_n after an
+       odd number of COUNT_CLEAR writes to link 0; pins and partition ports
+       unchanged
    * - link 94
      - overflow check not masked by the clear of a request
      - equivalent under the specification: differs only when a request starts
@@ -482,13 +495,13 @@ snapshot copy on counter 7, whose high half a run does reach.
        frames
      - reason run (window, window_edges): condition reached for one cycle
        each, pins and partition ports unchanged
-   * - link 99
-     - test_mode bypass of a lane reset synchronizer stuck off
+   * - link 103
+     - test_mode bypass of the core reset synchronizer stuck off
      - equivalent for RTL runs: shows only with test_mode at 1, which the
        netlist cannot run functionally
      - scan shift simulation on the netlist; the reason run does not reach
        test_mode at 1
-   * - link 103
+   * - link 102
      - snapshot high half of a monitor counter copied every cycle
      - not reached: needs 65,536 ILAS sequence errors on one lane, about
        0.12 s of traffic

@@ -24,15 +24,12 @@ unless a run is named.
 1.1 Files
 ---------
 
-`make handoff` builds every view of release 1.3 from the routed databases
+`make handoff` builds every view of release 1.4 from the routed databases
 of both levels and collects them in build/handoff, the folder named by
-``HANDOFF_DIR``. Release 1.3 is the lane polarity ECO partition (built by
-`make eco-link eco-link-views`) under the released top, whose GDS `make
-eco-top` streams again around the new partition. `make handoff-1.2` builds
-the same views of release 1.2 in build/handoff_1.2. One `make handoff` from
-a clean checkout runs the whole flow and the ECO first, and it fails on any
-missing file. `make handoff-collect` collects and checks what the
-build folder already holds, without rebuilding, and its MANIFEST says so.
+``HANDOFF_DIR``. One `make handoff` from a clean checkout runs the whole
+flow first, and it fails on any missing file. `make handoff-collect`
+collects and checks what the build folder already holds, without
+rebuilding, and its MANIFEST says so.
 The files are listed below, with LEVEL standing for ``jrx_top`` or
 ``jrx_link``.
 
@@ -214,8 +211,8 @@ scan_clk     25 MHz         scan shift only
 core_clk is made inside the block by the glitch-free multiplexer from
 dev_clk_a or dev_clk_b, and from scan_clk while test_mode is high. Its tree
 starts at the southwest corner and reaches every core_clk register of the
-block at most 4.24 ns after the device clock pin at the slow corner, with
-0.74 ns of skew (check-clock-targets). The lane clocks
+block at most 4.34 ns after the device clock pin at the slow corner, with
+0.78 ns of skew (check-clock-targets). The lane clocks
 must be frequency-locked and not merely close, because a frequency offset
 walks the write address against the read address until the lane leaves the
 release window.
@@ -379,7 +376,7 @@ are those of the interface specification, section 7.2.
    then dev_clk_a.
 3. Read ID (0x000, 0x4A525801). For mode B, write 1 to CLOCK_SELECT and
    wait for the switch to complete (section 3.2).
-4. Program each link as section 8 gives. From release 1.3, set the
+4. Program each link as section 8 gives. Set the
    polarity bit of every lane whose P and N wires the board swaps
    (LINK_CTRL[8] for lane 0, [9] for lane 1) in this step, before the link
    is enabled.
@@ -481,8 +478,8 @@ RELEASE_DELAY     0x08    64          frames [7:0], at least the largest lane de
                                       link whose samples leave together
 SAMPLE_DELAY      0x0C    0           frames [7:0], 0 to 255, adds 2 core cycles per frame
 EXPECT_ID         0x10    0x01000000  DID, BID and the LID of each lane for the ILAS check
-LINK_CTRL         0x00    0x04        [0] enable, [1] resync, [2] error report enable, and from
-                                      release 1.3 [8] and [9], the polarity of lanes 0 and 1
+LINK_CTRL         0x00    0x04        [0] enable, [1] resync, [2] error report enable, [8] and
+                                      [9] the polarity of lanes 0 and 1
 ================  ======  ==========  ===========================================================
 
 Every write of LINK_CTRL is a read-modify-write, so that a change of one
@@ -510,32 +507,29 @@ cycles after its release edge at a sample delay of 0.
 9 Measurements and Open Items
 =============================
 
-The figures below come from run release-3 (runs/closure_pass3.rst), which
-rebuilt the top on the partition of a clean checkout and signed both levels
-off. Run release-4 rebuilt release 1.2 with the same figures and measured
-release 1.3 (runs/eco_lane_polarity.rst): the ECO moves none of the figures
-below except the worst flat setup, which falls from +0.192 to +0.043 ns
-inside a partition, and rx_clk skew, which rises from 0.451 to 0.464 ns.
+The figures below come from run release-6 (runs/release_1_4.rst), which
+built release 1.4 from an empty build folder and signed both levels off.
 
 ========================================  ======================================  ======================
 Item                                      Value                                   Run
 ========================================  ======================================  ======================
-DDR skew at the pins, data minus clock,   -0.470 to +0.031 ns, at least 0.480 ns  check-ddr-skew
+DDR skew at the pins, data minus clock,   -0.316 to +0.038 ns, at least 0.634 ns  check-ddr-skew
 every link, both modes and corners        inside the window
 SYSREF capture phase, slow and fast       one capture edge and counter phase per  check-sysref-capture
 corners, both modes                       mode for arrivals of 0.4 and 3.3 ns
-rx_data pin timing, worst lane            hold +0.495 ns (slow), +0.550 ns        check-flat-timing
-                                          (fast), setup +7.0 ns at least
-sysref pin timing, mode A                 hold +2.263 / +1.179 ns, setup +0.441   check-flat-timing
-                                          / +2.418 ns (slow / fast)
+rx_data pin timing, worst lane            hold +0.241 ns (slow), +0.426 ns        check-flat-timing
+                                          (fast), setup +6.6 ns at least
+sysref pin timing, mode A                 hold +2.074 / +1.075 ns, setup +0.743   check-flat-timing
+                                          / +2.563 ns (slow / fast)
 Clock switching, shortest core_clk        3.636 ns high and low, without SDF      check-clock-switch
 phase over 50 switches each way           delays
 Resynchronization count, 20 per mode      504 core cycles in both modes, lane     check-resync
                                           delays across the whole window
-Sign-off verdicts                         SIGNOFF PASS for jrx_link and jrx_top   link-so-16, top-so-11
+Sign-off verdicts                         SIGNOFF PASS for jrx_link and jrx_top   link-so-20, top-so-17
 ========================================  ======================================  ======================
 
 None of the project's own targets is missed. In shift mode out_data_N is
 timed against the core_clk register nearest the mean arrival of the whole
-design, and its hold at the fast corner is +0.029 ns (out_data_2), since the
-DDR clusters' clock leaves are delayed by one buffer each.
+design, and every hold path of the flat design passes at the fast corner
+with +0.047 ns at least. The core_clk skew of 0.78 ns leaves 0.02 ns to its
+limit of 0.8 ns.

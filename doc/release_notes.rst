@@ -1,10 +1,44 @@
 .. ============================================================================
-.. release_notes.rst  Releases 1.0 to 1.3 of Divot-JRX
+.. release_notes.rst  Releases 1.0 to 1.4 of Divot-JRX
 .. ============================================================================
 
 =========================
 Divot-JRX Release Notes
 =========================
+
+Release 1.4 (run release-6, runs/release_1_4.rst) lays out both levels
+again from rtl/, which now holds the lane polarity inversion of release 1.3
+and a mended reset of the lane halves of the toggle handshakes with
+core_clk. The build folder was empty, and make built both levels from
+synthesis at 8 threads.
+
+===================================  ===========================================
+Change                               Result
+===================================  ===========================================
+Lane polarity inversion in rtl/      built with the partition; the ECO's
+and tb/                              patches and configurations stay in the
+                                     tree and run at commit cbcef02 only
+Handshake reset of each lane         a SNAPSHOT write in or just after a lane
+(u_handshake_reset_0 and _1)         soft reset is served for the other lane;
+                                     test snapshot_soft_reset fails on the
+                                     RTL before the change and passes
+Delay buffers of early lane clock    clock pin slew 122 ps at the typical
+leaves, one per group within 150 um  corner (limit 150 ps, was 185 ps)
+Third routed repair session at the   slow hold of the top +0.174 ns
+top (slow hold after fast hold)
+Partition clock branch balanced on   flat core_clk skew 0.784 ns (limit 0.8
+routed wires at the top              ns, 1.000 ns before), flat hold +0.047 ns
+===================================  ===========================================
+
+Both levels give SIGNOFF PASS in run release-6 (link-so-20, top-so-17,
+both with --record), and the partition's function checks passed again on
+the final bench (link-fn-1). Every project script passes on the routed
+netlists and layouts, with flat setup +0.229 ns, flat hold +0.047 ns and
+core_clk skew 0.784 ns across both levels (limit 0.8 ns). `make handoff`
+collected the 26 views of section 1 from the release-6 build, rebuilding
+no flow stage. `signoff run --release` has not been run on release 1.4. The ECO files of release 1.3 stay in the
+tree outside the build and CI and run at commit cbcef02. Open items are
+listed in runs/release_1_4.rst, section 4.
 
 Release 1.3 (run release-4, runs/eco_lane_polarity.rst) adds ECO 1, a
 polarity inversion per lane, for boards that swap the P and N wires of a

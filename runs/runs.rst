@@ -52,6 +52,15 @@ eco-link-so-2 jrx_link  ECO release     +0.023    0         +0.041    0         
 eco-top-so-3  jrx_top   ECO release     +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
 eco-link-so-3 jrx_link  ECO release     +0.023    0         +0.041    0         0      295,185     eco_lane_polarity.rst
 eco-top-so-4  jrx_top   ECO release     +0.192    0         +0.053    0         0      128,982     eco_lane_polarity.rst
+link-so-18    jrx_link  sign-off        +0.218    0         +0.050    0         0      --          release_1_4.rst
+link-so-19    jrx_link  sign-off        --        --        --        --        --     --          release_1_4.rst
+top-so-13     jrx_top   sign-off        --        --        --        --        --     --          release_1_4.rst
+top-so-14     jrx_top   sign-off        --        --        --        --        --     --          release_1_4.rst
+top-so-15     jrx_top   sign-off        --        --        --        --        --     --          release_1_4.rst
+top-so-16     jrx_top   sign-off        --        --        --        --        --     --          release_1_4.rst
+link-so-20    jrx_link  sign-off        +0.229    0         +0.052    0         0      292,287     release_1_4.rst
+top-so-17     jrx_top   sign-off        +0.450    0         +0.047    0         0      130,731     release_1_4.rst
+link-fn-1     jrx_link  function        --        --        --        --        --     --          release_1_4.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -76,7 +85,7 @@ update and stopped in coverage and mutants). The partition of the release
 run is the database of link-so-12, rebuilt from a clean checkout.
 
 The layout picture runs/jrx_top_routed.png is written by `make top-picture`
-(flow/jrx_top/picture.py, KLayout) from the GDS of run release-3 and reduced
+(flow/jrx_top/picture.py, KLayout) from the GDS of run release-6 and reduced
 with ImageMagick (`convert -resize 900x -strip -colors 64`).
 
 Runs link-so-15 and top-so-10 belong to run release-2, the second closure
@@ -108,3 +117,19 @@ runs/jrx_link_eco.png is written by `make eco-picture`
 (flow/jrx_link/eco_picture.py, KLayout) from the ECO partition's GDS of
 run release-4.
 
+Runs link-so-18 to top-so-16 belong to run release-5, the first build of
+release 1.4. link-so-18 failed its clock pin slew check at the typical
+corner (185 ps against 150 ps), which the flow of commit 5380c13 mends.
+link-so-19 passed every check it reached on the mended partition and was
+stopped before it ended. top-so-13 to top-so-15 were stopped before a
+verdict, and top-so-16 stopped with an error, because no partition run had
+ended and nothing showed that the partition was clean. No figure was taken
+from these runs.
+
+Runs link-so-20, top-so-17 and link-fn-1 belong to run release-6
+(release_1_4.rst), which rebuilt both levels from an empty build folder on
+the flow of commit e2eaee2. link-so-20 and top-so-17 ran with --record and
+gave SIGNOFF PASS. link-so-20 read the bench's list of runs before the test
+snapshot_soft_reset joined the vectors run, so link-fn-1 ran the
+partition's lock, design, bench, netlist simulation, mutant and coverage
+checks again at commit f2ff1ac.

@@ -107,9 +107,9 @@ def edit_buffer_94(text):
     return insert_before(text, "endmodule", body)
 
 
-def edit_buffer_102(text):
+def edit_buffer_104(text):
     old = "write_first  <= buffer_write & buffer_first;"
-    new = "write_first  <= (mutant_select == 102) | (buffer_write & buffer_first);"
+    new = "write_first  <= (mutant_select == 104) | (buffer_write & buffer_first);"
     text = replace_once(text, old, new)
     body = """
     logic write_first_released;
@@ -121,15 +121,34 @@ def edit_buffer_102(text):
             write_first_released <= buffer_write & buffer_first;
         end
     end
-""" + monitor(102, "write_clk", "write_first !== write_first_released", "write_first differs from the released flip-flop")
+""" + monitor(104, "write_clk", "write_first !== write_first_released", "write_first differs from the released flip-flop")
     return insert_before(text, "endmodule", body)
 
 
-def edit_reset_sync_99(text):
+def edit_lane_106(text):
+    text = replace_once(text, "count_clear_previous <= 1'b0;", "count_clear_previous_reset <= 1'b0;")
+    text = replace_once(text, "count_clear_previous <= count_clear_level;", "count_clear_previous_reset <= count_clear_level;")
+    body = SELECT + """
+    logic count_clear_previous_reset;
+    logic count_clear_previous_free;
+
+    always_ff @(posedge rx_clk) begin
+        count_clear_previous_free <= count_clear_level;
+    end
+
+    assign count_clear_previous = (mutant_select == 106) ? count_clear_previous_free : count_clear_previous_reset;
+""" + monitor(106, "rx_clk", "count_clear_previous_free !== count_clear_previous_reset",
+              "count_clear_previous differs from the released register") \
+      + monitor(106, "rx_clk", "handshake_rst_n && (count_clear_previous_free !== count_clear_previous_reset)",
+                "count_clear_previous differs out of reset", "_released")
+    return insert_before(text, "    logic sync_rise;", body)
+
+
+def edit_reset_sync_103(text):
     old = "assign rst_n_out = test_mode ? rst_n : stage2;"
-    new = "assign rst_n_out = (test_mode && mutant_select != 99) ? rst_n : stage2;"
+    new = "assign rst_n_out = (test_mode && mutant_select != 103) ? rst_n : stage2;"
     text = replace_once(text, old, new)
-    body = SELECT + monitor(99, "clk", "test_mode && (rst_n !== stage2)", "bypassed reset differs from the synchronized one")
+    body = SELECT + monitor(103, "clk", "test_mode && (rst_n !== stage2)", "bypassed reset differs from the synchronized one")
     return insert_before(text, "endmodule", body)
 
 
@@ -160,11 +179,14 @@ MUTANTS = [
      "condition": "a false comma (K28.7 then D20.1) in the frames left after a request"},
     {"number": 92, "level": "top", "runs": [("jrx_tb", "+test=sysref"), ("jrx_tb", "+test=mode_switch")],
      "condition": "SYSREF aligns an armed counter while frames are valid"},
-    {"number": 102, "level": "top", "runs": [("jrx_tb", "+test=resync_a")],
+    {"number": 104, "level": "top", "runs": [("jrx_tb", "+test=resync_a")],
      "condition": "extra start toggles of lane 0 of link 1 through 20 resynchronizations"},
+    {"number": 106, "level": "top", "runs": [("jrx_tb", "+test=resets,polarity_resets"),
+                                             ("jrx_tb", "+test=delay_training,polarity"), ("jrx_tb", "+test=counters")],
+     "condition": "rst_n after an odd number of COUNT_CLEAR writes, so that the lane half's edge register holds 1"},
     {"number": 94, "level": "link", "runs": [("jrx_tb", "+test=window"), ("jrx_model_cases_tb", "+test=window_edges")],
      "condition": "a request starting in the cycle of a lane's first check, with that lane above the window"},
-    {"number": 99, "level": "link", "runs": [("jrx_tb", "+test=resets")],
+    {"number": 103, "level": "link", "runs": [("jrx_tb", "+test=resets")],
      "condition": "test_mode at 1 while rst_n rises (not driven by the functional benches)"},
     {"number": 109, "level": "link", "runs": [("jrx_tb", "+test=resets")],
      "condition": "a lane soft reset or rst_n while frame_valid is 1 (run resets)"},
@@ -240,35 +262,37 @@ def make_sources(work):
     # partition mutants, in every link
     added["jrx_elastic_buffer_m94"] = rename_module(edit_buffer_94(source["jrx_elastic_buffer"]),
                                                     "jrx_elastic_buffer", "jrx_elastic_buffer_m94")
-    added["jrx_reset_sync_m99"] = rename_module(edit_reset_sync_99(source["jrx_reset_sync"]),
-                                                "jrx_reset_sync", "jrx_reset_sync_m99")
+    added["jrx_reset_sync_m103"] = rename_module(edit_reset_sync_103(source["jrx_reset_sync"]),
+                                                "jrx_reset_sync", "jrx_reset_sync_m103")
     added["jrx_ilas_check_m109"] = rename_module(edit_ilas_109(source["jrx_ilas_check"]),
                                                  "jrx_ilas_check", "jrx_ilas_check_m109")
     lane_109 = point_instance(source["jrx_lane_rx"], "jrx_ilas_check", "u_ilas_check", "jrx_ilas_check_m109")
     added["jrx_lane_rx_m109"] = rename_module(lane_109, "jrx_lane_rx", "jrx_lane_rx_m109")
     link = source["jrx_link"]
     link = point_instance(link, "jrx_elastic_buffer", "u_buffer_0", "jrx_elastic_buffer_m94")
-    link = point_instance(link, "jrx_reset_sync", "u_lane_reset_1", "jrx_reset_sync_m99")
+    link = point_instance(link, "jrx_reset_sync", "u_core_reset", "jrx_reset_sync_m103")
     link = point_instance(link, "jrx_lane_rx", "u_lane_0", "jrx_lane_rx_m109")
     write(os.path.join(rtl, "jrx_link.sv"), link)
 
-    # top mutants 2 and 12 in link 0
+    # top mutants 2, 12 and 106 in link 0
     added["jrx_release_m2"] = rename_module(edit_release_2(source["jrx_release"]), "jrx_release", "jrx_release_m2")
     added["jrx_comma_align_m12"] = rename_module(edit_comma_12(source["jrx_comma_align"]),
                                                  "jrx_comma_align", "jrx_comma_align_m12")
     lane_12 = point_instance(added["jrx_lane_rx_m109"], "jrx_comma_align", "u_comma_align", "jrx_comma_align_m12")
     added["jrx_lane_rx_m12"] = rename_module(lane_12, "jrx_lane_rx_m109", "jrx_lane_rx_m12")
+    added["jrx_lane_rx_m106"] = rename_module(edit_lane_106(source["jrx_lane_rx"]), "jrx_lane_rx", "jrx_lane_rx_m106")
     link_0 = point_instance(link, "jrx_release", "u_release", "jrx_release_m2")
+    link_0 = point_instance(link_0, "jrx_lane_rx", "u_lane_1", "jrx_lane_rx_m106")
     link_0 = point_instance(link_0, "jrx_lane_rx_m109", "u_lane_0", "jrx_lane_rx_m12")
     added["jrx_link_u0"] = rename_module(link_0, "jrx_link", "jrx_link_u0")
 
-    # top mutants 92 and 102 in link 1
+    # top mutants 92 and 104 in link 1
     added["jrx_sample_delay_m92"] = rename_module(edit_sample_delay_92(source["jrx_sample_delay"]),
                                                   "jrx_sample_delay", "jrx_sample_delay_m92")
-    buffer_102 = edit_buffer_102(added["jrx_elastic_buffer_m94"])
-    added["jrx_elastic_buffer_m102"] = rename_module(buffer_102, "jrx_elastic_buffer_m94", "jrx_elastic_buffer_m102")
+    buffer_104 = edit_buffer_104(added["jrx_elastic_buffer_m94"])
+    added["jrx_elastic_buffer_m104"] = rename_module(buffer_104, "jrx_elastic_buffer_m94", "jrx_elastic_buffer_m104")
     link_1 = point_instance(link, "jrx_sample_delay", "u_sample_delay", "jrx_sample_delay_m92")
-    link_1 = point_instance(link_1, "jrx_elastic_buffer_m94", "u_buffer_0", "jrx_elastic_buffer_m102")
+    link_1 = point_instance(link_1, "jrx_elastic_buffer_m94", "u_buffer_0", "jrx_elastic_buffer_m104")
     added["jrx_link_u1"] = rename_module(link_1, "jrx_link", "jrx_link_u1")
 
     top = source["jrx_top"]
