@@ -35,8 +35,8 @@ both with --record), and the partition's function checks passed again on
 the final bench (link-fn-1). Every project script passes on the routed
 netlists and layouts, with flat setup +0.229 ns, flat hold +0.047 ns and
 core_clk skew 0.784 ns across both levels (limit 0.8 ns). `make handoff`
-collected the 26 views of section 1 from the release-6 build, rebuilding
-no flow stage. `signoff run --release` has not been run on release 1.4. The ECO files of release 1.3 stay in the
+collected the 26 views of section 1 from the release-6 build at commit
+d179372, rebuilding no flow stage. `signoff run --release` gives SIGNOFF PASS on both levels at commit d179372, with every figure within its bound of runs/signoff.csv: link-so-21 (30 checks) and top-so-18 (31 checks). The ECO files of release 1.3 stay in the
 tree outside the build and CI and run at commit cbcef02. Open items are
 listed in runs/release_1_4.rst, section 4.
 

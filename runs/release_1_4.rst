@@ -167,6 +167,15 @@ snapshot_soft_reset joined the vectors run. link-fn-1 ran the partition's
 lock, design, bench, netlist simulation, mutant and coverage checks again
 at commit f2ff1ac: all six passed, with the same mutant survivors and coverage as link-so-20. top-so-17 ran the final bench.
 
+At commit d179372, which adds the records of these runs, `signoff run
+--release` gives SIGNOFF PASS on both levels on the same build, with the
+record check comparing every figure with runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS jrx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults   (link-so-21)
+   SIGNOFF PASS jrx_top: 31 passed; not applicable: frozen, rebuilt, faults            (top-so-18)
+
 Every project script passed on the routed netlists and layouts of run
 release-6, with the results below.
 
@@ -218,6 +227,8 @@ alone.
 
 - `make signoff` was not run as one command. Its steps ran one by one, as
   the target runs them, on the same build.
+- CI ran on a clean clone with an empty HOME at commit d179372 and passed
+  in 21 minutes, beside a sign-off run.
 - Six mutants survive at the top and four in the partition, each argued in
   the design review, section 3. Top mutant 106 is new with the handshake
   reset.
@@ -234,5 +245,18 @@ alone.
   no budget is given for the scan ports in the
   functional modes or for out_data_N in shift; the interface specification
   does not say that a K28.5 with a disparity error is not taken as a comma.
-  The 16.0 ns shift budget of the hand-off SDC was not checked on a written
-  file, since `make handoff` was not run for this release.
+
+5 Hand-off
+==========
+
+`make handoff` collected the 26 views of release 1.4 from the release-6
+build at commit d179372, rebuilding no flow stage, and its GDS and pin
+checks passed:
+
+.. code-block:: text
+
+   pins: PASS, jrx_top: 453 LEF pins with 578 shapes, 578 GDS pin shapes and 453 labels, 0 faults
+   handoff: PASS, 26 files in build/handoff, commit d17937271c6be87ed741ec826d3124859fb50fe9
+
+The shift constraints written for the top give scan_in 0.0 to 16.0 ns on
+scan_clk, the budget of the specification, section 9.4.

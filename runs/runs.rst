@@ -61,6 +61,8 @@ top-so-16     jrx_top   sign-off        --        --        --        --        
 link-so-20    jrx_link  sign-off        +0.229    0         +0.052    0         0      292,287     release_1_4.rst
 top-so-17     jrx_top   sign-off        +0.450    0         +0.047    0         0      130,731     release_1_4.rst
 link-fn-1     jrx_link  function        --        --        --        --        --     --          release_1_4.rst
+link-so-21    jrx_link  release         +0.229    0         +0.052    0         0      292,287     release_1_4.rst
+top-so-18     jrx_top   release         +0.450    0         +0.047    0         0      130,731     release_1_4.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -132,4 +134,6 @@ the flow of commit e2eaee2. link-so-20 and top-so-17 ran with --record and
 gave SIGNOFF PASS. link-so-20 read the bench's list of runs before the test
 snapshot_soft_reset joined the vectors run, so link-fn-1 ran the
 partition's lock, design, bench, netlist simulation, mutant and coverage
-checks again at commit f2ff1ac.
+checks again at commit f2ff1ac. link-so-21 and top-so-18 are
+`signoff run --release` on the same build at commit d179372, both SIGNOFF
+PASS with every figure within its bound of runs/signoff.csv.

@@ -26,10 +26,14 @@ Both levels give SIGNOFF PASS: jrx_link in link-so-20 (29 checks) and
 jrx_top in top-so-17 (30 checks), both with --record. link-so-20 read the
 bench's run list before the test snapshot_soft_reset joined the vectors
 run, so the partition's bench, netlist simulation, mutant and coverage
-checks ran again at commit f2ff1ac in link-fn-1 (all six passed, with the same mutant survivors and coverage as link-so-20); top-so-17
-ran the final bench. Every project script passed on the routed netlists and
-layouts of run release-6. `signoff run --release` has not been run on release 1.4.
-`make signoff` was not run as one command for this release; its steps ran
+checks ran again at commit f2ff1ac in link-fn-1 (all six passed, with the
+same mutant survivors and coverage as link-so-20); top-so-17 ran the final
+bench. At commit d179372, which adds these records, `signoff run
+--release` gives SIGNOFF PASS on both levels, with every figure within its
+bound of runs/signoff.csv: link-so-21 (30 checks) and top-so-18 (31
+checks). Every project script passed on the routed netlists and layouts of
+run release-6, and `make handoff` collected the 26 views of release 1.4
+from the same build. `make signoff` was not run as one command for this release; its steps ran
 one by one, each as the target runs it.
 
 The lane polarity ECO of release 1.3 (eco/lane_polarity/, flow/eco.mk,
