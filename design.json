@@ -128,10 +128,10 @@
       "+test=workload",
       "+test=resync_a,polarity_resync",
       "+test=resync_b",
-      "+test=sysref",
+      "+test=sysref,ilas_unused_bits",
       "+test=mode_switch,polarity_clock_stop",
       "+test=errors",
-      "+test=resets,polarity_resets",
+      "+test=resets,polarity_resets,clock_in_reset",
       "+test=delay_training,polarity",
       "+test=regmap,request_cut",
       "+test=window",

@@ -77,7 +77,7 @@
       "+test=workload",
       "+test=resync_a,polarity_resync",
       "+test=resync_b",
-      "+test=sysref",
+      "+test=sysref,ilas_unused_bits",
       "+test=mode_switch,polarity_clock_stop",
       "+test=errors",
       "+test=resets,polarity_resets",

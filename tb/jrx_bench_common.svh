@@ -223,6 +223,7 @@
   logic [7:0]  lane_did [8];
   logic [3:0]  lane_bid [8];
   logic [4:0]  lane_lid [8];
+  logic [7:0]  lane_config_bits [8][14];
   logic        cgs_hold [8];
   logic        force_align [8];
   logic        line_invert [8];
@@ -258,6 +259,7 @@
       lane_did[lane] = 8'h00;
       lane_bid[lane] = 4'h0;
       lane_lid[lane] = 5'(lane);
+      for (int index = 0; index < 14; index++) lane_config_bits[lane][index] = 8'h00;
       cgs_hold[lane] = 1'b0;
       force_align[lane] = 1'b0;
       line_invert[lane] = 1'b0;
@@ -280,6 +282,7 @@
       .did             (lane_did[lane]),
       .bid             (lane_bid[lane]),
       .lid             (lane_lid[lane]),
+      .config_bits     (lane_config_bits[lane]),
       .cgs_hold        (cgs_hold[lane]),
       .force_align     (force_align[lane]),
       .line_invert     (line_invert[lane]),

@@ -2455,6 +2455,268 @@ module jrx_tb;
   endtask
 
   // ==========================================================================
+  // Test: clock and register access during rst_n
+  // ==========================================================================
+
+  // CLOCK_STATUS while rst_n is low: core_clk running from the dev_clk_a
+  // branch, core in reset, no switch in progress
+  localparam logic [31:0] RESET_CLOCK_STATUS = 32'h0000_0006;
+
+  // rst_n is held for 200 aclk cycles, well past the 16 quiet cycles after
+  // which core_clk counts as stopped
+  localparam int CHIP_RESET_CYCLES = 200;
+
+  real chip_reset_fall;
+  real chip_reset_rise;
+
+  task automatic expect_clock_status(input logic [31:0] expected, input string what);
+    logic [31:0] status;
+    int          response;
+    axi.read(CLOCK_STATUS, status, response);
+    if (response != OKAY || status !== expected) begin
+      fail($sformatf("%s: CLOCK_STATUS response %0d, 0x%08h, expected 0x%08h", what, response, status, expected));
+    end
+  endtask
+
+  // rst_n alone, with aresetn high and the links in traffic
+  task automatic assert_chip_reset();
+    for (int link = 0; link < 4; link++) restart(link);
+    timing_on = 1'b0;
+    wait_core(13);
+    #0.9;
+    rst_n = 1'b0;
+    chip_reset_fall = $realtime;
+    core_registers_reset();
+    phy_mode = 0;
+    set_mode(0);
+    armed = 1'b1;
+    counter_valid = 1'b0;
+  endtask
+
+  task automatic release_chip_reset();
+    while ($realtime < chip_reset_fall + CHIP_RESET_CYCLES * period_aclk) @(negedge aclk);
+    rst_n = 1'b1;
+    chip_reset_rise = $realtime;
+  endtask
+
+  // Time of the first address handshake on the write or the read channel
+  task automatic watch_handshake(input bit write, output real handshake);
+    handshake = -1.0;
+    for (int cycle = 0; cycle < 2 * CHIP_RESET_CYCLES; cycle++) begin
+      @(posedge aclk);
+      if ((write && s_axi_awready === 1'b1) || (!write && s_axi_arready === 1'b1)) begin
+        handshake = $realtime;
+        return;
+      end
+    end
+  endtask
+
+  // A core or link access made during rst_n waits with its ready low until
+  // the reset ends, then is served and answered within 64 aclk cycles
+  task automatic expect_held_access(input string what, input real handshake, input real answer, input int response);
+    if (handshake < 0.0) begin
+      fail($sformatf("%s: never accepted", what));
+    end else if (handshake < chip_reset_rise) begin
+      fail($sformatf("%s: accepted %0.1f aclk cycles after rst_n fell, while the core was in reset", what,
+                     (handshake - chip_reset_fall) / period_aclk));
+    end else begin
+      $display("NOTE %s: accepted %0.1f aclk cycles after rst_n rose", what, (handshake - chip_reset_rise) / period_aclk);
+      if (answer - handshake > 64.0 * period_aclk) begin
+        fail($sformatf("%s: answered %0.1f aclk cycles after its address handshake", what,
+                       (answer - handshake) / period_aclk));
+      end
+    end
+    if (response != OKAY) fail($sformatf("%s: response %0d", what, response));
+  endtask
+
+  task automatic test_clock_in_reset();
+    logic [31:0] data;
+    int          response;
+    int          cycles;
+    real         handshake;
+    real         answer;
+
+    power_on_wired(8'h00);
+    bring_up();
+
+    // rst_n in mode A, with a core register write made during it
+    assert_chip_reset();
+    repeat (40) @(posedge aclk);
+    expect_clock_status(RESET_CLOCK_STATUS, "rst_n held in mode A");
+    fork
+      begin
+        axi.write_strobe(TRAIN_PATTERN, 32'h0000_00C3, 4'hF, response, cycles);
+        answer = $realtime;
+      end
+      watch_handshake(1'b1, handshake);
+      begin
+        // aclk registers are served while the write waits
+        for (int i = 0; i < 4; i++) begin
+          repeat (20) @(posedge aclk);
+          expect_clock_status(RESET_CLOCK_STATUS, "rst_n held in mode A, TRAIN_PATTERN write waiting");
+        end
+        expect_register(CLOCK_SELECT, 32'h0);
+        release_chip_reset();
+      end
+    join
+    expect_held_access("TRAIN_PATTERN write made during rst_n", handshake, answer, response);
+    expect_register(TRAIN_PATTERN, 32'h0000_00C3);
+    write_register(TRAIN_PATTERN, 32'h0000_0035);
+    expect_clock_status(32'h0000_0002, "after rst_n in mode A");
+    wait_core(32);
+    timing_on = 1'b1;
+
+    // rst_n with dev_clk_b selected and running: core_clk returns to
+    // dev_clk_a at once, and keeps running when dev_clk_b stops
+    switch_clock(1);
+    bring_up();
+    expect_clock_status(32'h0000_0003, "dev_clk_b selected");
+    assert_chip_reset();
+    repeat (40) @(posedge aclk);
+    expect_clock_status(RESET_CLOCK_STATUS, "rst_n held with dev_clk_b selected");
+    expect_register(CLOCK_SELECT, 32'h0);
+    stop_b = 1'b1;
+    repeat (40) @(posedge aclk);
+    expect_clock_status(RESET_CLOCK_STATUS, "rst_n held with dev_clk_b selected, then stopped");
+    fork
+      begin
+        axi.read_timed(link_register(2, RELEASE_DELAY), data, response, cycles);
+        answer = $realtime;
+      end
+      watch_handshake(1'b0, handshake);
+      release_chip_reset();
+    join
+    expect_held_access("link 2 RELEASE_DELAY read made during rst_n", handshake, answer, response);
+    if (data !== 32'h40) begin
+      fail($sformatf("link 2 RELEASE_DELAY read made during rst_n returned 0x%08h, expected 0x00000040", data));
+    end
+    expect_register(CLOCK_SELECT, 32'h0);
+    expect_clock_status(32'h0000_0002, "after rst_n with dev_clk_b selected");
+    stop_b = 1'b0;
+    wait_core(32);
+    timing_on = 1'b1;
+    bring_up();
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
+  // Test: configuration bits that hold no field
+  // ==========================================================================
+
+  // Configuration bits to set on a lane: bit 5 of octet 7, the other bits
+  // that hold no field (octets 2, 3, 5 and 10, and octets 11 and 12 whole),
+  // or bit 4 of octet 7, which is part of N-1
+  typedef enum int {
+    SPARE_OCTET_7,
+    SPARE_OTHERS,
+    SPARE_ALL,
+    FIELD_N
+  } config_setting_t;
+
+  function automatic void set_config_bits(input int lane, input config_setting_t setting);
+    for (int index = 0; index < 14; index++) lane_config_bits[lane][index] = 8'h00;
+    if (setting == SPARE_OCTET_7 || setting == SPARE_ALL) lane_config_bits[lane][7] = 8'h20;
+    if (setting == SPARE_OTHERS || setting == SPARE_ALL) begin
+      lane_config_bits[lane][2] = 8'h80;
+      lane_config_bits[lane][3] = 8'h60;
+      lane_config_bits[lane][5] = 8'hE0;
+      lane_config_bits[lane][10] = 8'h60;
+      lane_config_bits[lane][11] = 8'hFF;
+      lane_config_bits[lane][12] = 8'hFF;
+    end
+    if (setting == FIELD_N) lane_config_bits[lane][7] = 8'h10;
+  endfunction
+
+  function automatic string setting_text(input config_setting_t setting);
+    case (setting)
+      SPARE_OCTET_7: return "bit 5 of octet 7";
+      SPARE_OTHERS:  return "the bits outside the fields of octets 2, 3, 5 and 10 to 12";
+      SPARE_ALL:     return "every bit outside the fields";
+      default:       return "bit 4 of octet 7 (N-1)";
+    endcase
+  endfunction
+
+  function automatic logic [7:0] sent_octet(input int lane, input int index);
+    logic [7:0] fields [14];
+    fields = '{lane_did[lane], {4'd0, lane_bid[lane]}, {3'd0, lane_lid[lane]}, 8'h81, 8'h01, 8'h1F, 8'h01, 8'h0F,
+               8'h2F, 8'h20, 8'h00, 8'h00, 8'h00, 8'(lane_did[lane] + lane_bid[lane] + lane_lid[lane] + 67)};
+    return fields[index] | lane_config_bits[lane][index];
+  endfunction
+
+  // Lane 6 has N-1 of 31 and must fail the check alone
+  localparam int FIELD_LANE = 6;
+
+  task automatic test_ilas_unused_bits();
+    config_setting_t settings [8] = '{SPARE_OCTET_7, SPARE_OTHERS, SPARE_OTHERS, SPARE_OCTET_7,
+                                      SPARE_ALL, SPARE_ALL, FIELD_N, SPARE_ALL};
+    counter_set_t    counters;
+    int              mismatches;
+    int              lane;
+    string           what;
+    logic [31:0]     data;
+    logic [31:0]     expected;
+
+    power_on_wired(8'h00);
+    bring_up();
+
+    for (int lane = 0; lane < 8; lane++) set_config_bits(lane, settings[lane]);
+    for (int link = 0; link < 4; link++) begin
+      restart(link);
+      write_register(link_register(link, LINK_CTRL), link_ctrl(link, LINK_RESYNC));
+    end
+    wait_up(4'hF);
+    wait_core(100);
+
+    // rst_n cleared the counters, so they hold this resynchronization alone
+    for (int link = 0; link < 4; link++) begin
+      snapshot(link, counters);
+      note_counters_built(counters);
+      for (int side = 0; side < 2; side++) begin
+        lane = 2 * link + side;
+        what = $sformatf("lane %0d with %0s set", lane, setting_text(settings[lane]));
+        read_register(link_register(link, LINK_STATUS), data);
+        expected = {15'd0, 1'b1, 16'h1F1F};
+        if (lane == FIELD_LANE) expected[8 * side +: 8] = LANE_MISMATCH_STATUS;
+        if (data[8 * side +: 8] !== expected[8 * side +: 8] || data[17:16] !== expected[17:16]) begin
+          fail($sformatf("%s: LINK_STATUS 0x%08h, expected 0x%08h", what, data, expected));
+        end
+        read_register(link_register(link, LINK_ERRORS), data);
+        expected = (lane == FIELD_LANE) ? 32'h10 : 32'h0;
+        if (data[8 * side +: 8] !== expected[7:0]) begin
+          fail($sformatf("%s: LINK_ERRORS lane byte 0x%02h, expected 0x%02h", what, data[8 * side +: 8], expected[7:0]));
+        end
+        mismatches = (lane == FIELD_LANE && counters_built > 4) ? 1 : 0;
+        for (int i = 0; i < 6; i++) begin
+          if (counters[side][i] != ((i == 4) ? mismatches : 0)) begin
+            fail($sformatf("%s: counter %0d is %0d", what, i, counters[side][i]));
+          end
+        end
+
+        // ILAS_LANE registers: the octets as sent
+        for (int word = 0; word < 4; word++) begin
+          expected = 32'h0;
+          for (int octet = 0; octet < 4 && 4 * word + octet < 14; octet++) begin
+            expected[8 * octet +: 8] = sent_octet(lane, 4 * word + octet);
+          end
+          read_register(link_register(link, (side == 0 ? ILAS_LANE0 : ILAS_LANE1) + 4 * word), data);
+          if (data !== expected) begin
+            fail($sformatf("%s: ILAS_LANE%0d_%0d 0x%08h, expected 0x%08h", what, side, word, data, expected));
+          end
+        end
+      end
+    end
+
+    // the failed lane again with N-1 of 15 and every bit outside the fields set
+    set_config_bits(FIELD_LANE, SPARE_ALL);
+    write_register(link_register(FIELD_LANE / 2, LINK_ERRORS), 32'h0000_FFFF);
+    restart(FIELD_LANE / 2);
+    write_register(link_register(FIELD_LANE / 2, LINK_CTRL), link_ctrl(FIELD_LANE / 2, LINK_RESYNC));
+    wait_up(4'(1 << (FIELD_LANE / 2)));
+    wait_core(100);
+    check_links_clean();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2496,6 +2758,8 @@ module jrx_tb;
       "polarity_resync": test_polarity_resync();
       "polarity_clock_stop": test_polarity_clock_stop();
       "snapshot_soft_reset": test_snapshot_soft_reset();
+      "clock_in_reset": test_clock_in_reset();
+      "ilas_unused_bits": test_ilas_unused_bits();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask

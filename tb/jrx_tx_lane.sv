@@ -16,6 +16,7 @@ module jrx_tx_lane #(
   input  logic [7:0]  did,
   input  logic [3:0]  bid,
   input  logic [4:0]  lid,
+  input  logic [7:0]  config_bits [14],
   input  logic        cgs_hold,
   input  logic        force_align,
   input  logic        line_invert,
@@ -243,25 +244,29 @@ module jrx_tx_lane #(
   // Configuration octets
   // ==========================================================================
 
+  // config_bits sets bits on top of the octets as sent. FCHK stays the sum
+  // of the fields, because the receiver checks it against the fields.
   function automatic logic [7:0] config_octet(input int index);
     logic [7:0] checksum;
+    logic [7:0] fields;
     checksum = did + 8'(bid) + 8'(lid) + 8'd67;
     case (index)
-      0:  return did;
-      1:  return {4'd0, bid};
-      2:  return {3'd0, lid};
-      3:  return 8'h81;
-      4:  return 8'h01;
-      5:  return 8'h1F;
-      6:  return 8'h01;
-      7:  return 8'h0F;
-      8:  return 8'h2F;
-      9:  return 8'h20;
-      10: return 8'h00;
-      11: return 8'h00;
-      12: return 8'h00;
-      default: return checksum;
+      0:  fields = did;
+      1:  fields = {4'd0, bid};
+      2:  fields = {3'd0, lid};
+      3:  fields = 8'h81;
+      4:  fields = 8'h01;
+      5:  fields = 8'h1F;
+      6:  fields = 8'h01;
+      7:  fields = 8'h0F;
+      8:  fields = 8'h2F;
+      9:  fields = 8'h20;
+      10: fields = 8'h00;
+      11: fields = 8'h00;
+      12: fields = 8'h00;
+      default: fields = checksum;
     endcase
+    return fields | config_bits[index];
   endfunction
 
   // ==========================================================================
