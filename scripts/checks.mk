@@ -33,3 +33,16 @@ check-reset-x: $(CHECK_TOP_NETLIST) $(CHECK_LINK_NETLIST)
 # Must fail: one output flop of the AXI slave loses its reset
 check-reset-x-fault: $(CHECK_TOP_NETLIST) $(CHECK_LINK_NETLIST)
 	@CHECK_DIR=$(CHECK_DIR) bash scripts/check_reset_x.sh --fault $(CHECK_TOP_NETLIST) $(CHECK_LINK_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Bench tests against planted RTL faults (outside make signoff)
+# ----------------------------------------------------------------------------
+
+.PHONY: check-fault-tests check-fault-tests-fault
+
+check-fault-tests:
+	@python3 tests/check_fault_tests.py --jobs 4 --work build/fault_tests
+
+# Must fail: each fault line is planted unchanged, so every faulted run passes
+check-fault-tests-fault:
+	@python3 tests/check_fault_tests.py --jobs 4 --inert --work build/fault_tests_inert
