@@ -419,7 +419,8 @@ The known weaknesses of the RTL as built are listed below with their status.
 ===================
 
 The sign-off runs of release 1.4 (top-so-17 and link-so-20, and link-fn-1
-with the final bench) left six mutants alive at the top and four in the
+with the final bench), and again link-so-22 and top-fn-1 on the bench of
+release 1.4.1, left six mutants alive at the top and four in the
 partition. Mutant numbers are those of these draws. One earlier survivor is
 killed by a directed test, and the others are listed below with the reason
 why no bench run can tell them from the RTL. The reasons were worked out
@@ -560,3 +561,28 @@ A scratch copy of the script with the hold loaded with 0 (no restart) shows
 the pins and the partition ports differing in the polarity case, and that
 copy was not kept. Every outcome of the interface's polarity table now has
 a test (specification, section 15.3).
+
+Two one-line faults outside the sign-off draws passed every run of
+release 1.4. Each now has a test, listed below, and
+tests/check_fault_tests.py plants each fault in a copy of rtl/, selected
+at run time, and runs its test alone and in its run beside the unchanged
+copy. Every faulted run fails and every unchanged run passes
+(runs/fault_tests.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault
+     - What the ports show
+     - Test
+   * - branch A enable of the clock multiplexer reset to 0
+       (jrx_clock_switch)
+     - core_clk stops while rst_n is low, so CLOCK_STATUS reads core_clk
+       not running during the reset, and a core or link access made then
+       is answered SLVERR at once instead of waiting for the reset to end
+     - clock_in_reset, in run resets,polarity_resets,clock_in_reset (top)
+   * - bit 5 of configuration octet 7 checked (jrx_ilas_check)
+     - a lane whose transmitter sets that bit, which holds no field, is
+       flagged and counted as a configuration mismatch
+     - ilas_unused_bits, in run sysref,ilas_unused_bits (both levels)

@@ -1,10 +1,32 @@
 .. ============================================================================
-.. release_notes.rst  Releases 1.0 to 1.4 of Divot-JRX
+.. release_notes.rst  Releases 1.0 to 1.4.1 of Divot-JRX
 .. ============================================================================
 
 =========================
 Divot-JRX Release Notes
 =========================
+
+Release 1.4.1 (run release-7, runs/release_1_4_1.rst) adds two bench tests
+and changes no RTL, constraint or flow file. The views of release 1.4 stand.
+
+===================================  ===========================================
+Change                               Result
+===================================  ===========================================
+Test clock_in_reset (top, run        a branch A enable reset to 0 in the clock
+resets,polarity_resets,              multiplexer fails it with 13 errors
+clock_in_reset)
+Test ilas_unused_bits (both levels,  bit 5 of configuration octet 7 checked
+run sysref,ilas_unused_bits)         fails it with 23 errors
+make check-fault-tests               plants both faults and runs each test
+                                     beside rtl/; every faulted run fails
+===================================  ===========================================
+
+Run release-7 built both levels again from an empty build folder on a new
+machine at 8 threads, and every project script gives the figures of
+release 1.4. jrx_link gives SIGNOFF PASS in link-so-22 with --record, and
+runs/signoff.csv is unchanged. The function group of jrx_top ran again in
+top-fn-1 (every check of the group passed, with the mutant survivors and coverage of release 1.4); the full sign-off of jrx_top was not run on the
+release-7 build.
 
 Release 1.4 (run release-6, runs/release_1_4.rst) lays out both levels
 again from rtl/, which now holds the lane polarity inversion of release 1.3

@@ -1162,12 +1162,17 @@ resync_a        20 resynchronizations in mode A at RELEASE_DELAY 244, lane delay
                 the DDR phase at the pins
 resync_b        the same in mode B
 sysref          one-shot SYSREF, periodic SYSREF of 1, 2, 4 and 8 multiframes, an off-phase edge
+                (ilas_unused_bits) the configuration bits that hold no field set on each
+                lane, FCHK unchanged, and one lane with N-1 of 31
 mode_switch     switches both ways with the DDR phase checked after each, a stopped dev_clk_b,
                 timed-out and stale accesses, aresetn alone in both modes
 errors          each required error injected, with its counter and SYNC~ response, and the
                 optional errors
 resets          each reset alone in traffic with an access in the first cycle after it ends,
                 rst_n while core_clk is stopped
+                (clock_in_reset, top only) rst_n alone for 200 aclk cycles, from dev_clk_a and
+                from a running dev_clk_b, with CLOCK_STATUS read and a register access held
+                during it
 delay_training  sample delay over its range, training pattern
 regmap          all registers, access types, reset values and unmapped addresses, then
                 (request_cut) twelve register writes cut by aresetn around the core

@@ -63,6 +63,8 @@ top-so-17     jrx_top   sign-off        +0.450    0         +0.047    0         
 link-fn-1     jrx_link  function        --        --        --        --        --     --          release_1_4.rst
 link-so-21    jrx_link  release         +0.229    0         +0.052    0         0      292,287     release_1_4.rst
 top-so-18     jrx_top   release         +0.450    0         +0.047    0         0      130,731     release_1_4.rst
+link-so-22    jrx_link  sign-off        +0.229    0         +0.052    0         0      292,287     release_1_4_1.rst
+top-fn-1      jrx_top   function        --        --        --        --        --     --          release_1_4_1.rst
 ============  ========  ==============  ========  ========  ========  ========  =====  ==========  ====================
 
 The hold figure of top-so-1 is the worst at any corner (sysref at the slow
@@ -137,3 +139,11 @@ partition's lock, design, bench, netlist simulation, mutant and coverage
 checks again at commit f2ff1ac. link-so-21 and top-so-18 are
 `signoff run --release` on the same build at commit d179372, both SIGNOFF
 PASS with every figure within its bound of runs/signoff.csv.
+
+Runs link-so-22 and top-fn-1 belong to run release-7
+(release_1_4_1.rst), which built both levels again from an empty build
+folder on a new machine with the flow of release 1.4, and ran on the bench
+of commit 902898b. link-so-22 is a full sign-off of the partition with
+--record, and its figures left runs/signoff.csv unchanged. top-fn-1 ran
+the function group of the top alone (lock, design, bench, coverage,
+mutants and netlist simulation).

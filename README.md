@@ -14,6 +14,23 @@ the DDR output clusters and an AXI4-Lite register interface.
 
 ## Status
 
+Release 1.4.1 (run release-7, runs/release_1_4_1.rst) adds two bench tests
+to release 1.4 and changes no RTL, constraint or flow file: clock_in_reset
+(CLOCK_STATUS and held register accesses while rst_n alone is low, top
+only) and ilas_unused_bits (configuration bits outside the ILAS fields,
+both levels). `make check-fault-tests` plants the two one-line faults that
+passed the bench of release 1.4, and each faulted run fails. Run release-7
+built both levels again from an empty build folder on a new machine, at 8
+threads with the flow of release 1.4, and every project script gives the
+figures of release 1.4 on it. jrx_link gives SIGNOFF PASS in link-so-22
+(29 checks, --record, runs/signoff.csv unchanged) on the bench of commit
+902898b. For jrx_top, only the function group ran again, in top-fn-1:
+design, bench, coverage, netlist simulation and mutants passed, with the
+mutant survivors and coverage of release 1.4. The full sign-off of jrx_top
+was not run on the release-7 build, so its layout and timing figures below
+come from top-so-17 on the
+release-6 build, whose project script figures release-7 repeats.
+
 Release 1.4 (run release-6, runs/release_1_4.rst) lays out both levels
 again from rtl/, which now holds the lane polarity inversion (LINK_CTRL bits
 8 and 9, doc/interface.rst, section 4.8) and a reset synchronizer of rst_n
@@ -51,7 +68,9 @@ cbcef02 only (runs/eco_lane_polarity.rst).
   across the levels, core_clk and rx_clk insertion and skew, layout
   targets, DDR skew, SYSREF capture, the stricter antenna deck and the 20
   resynchronizations per mode.
-- Open: ten mutants survive the bench (six at the top, four in the
+- Open: the full sign-off of jrx_top and `signoff run --release` were not
+  run on the release-7 build (release 1.4.1 changes only the bench, and
+  the top's function group passed in top-fn-1). Ten mutants survive the bench (six at the top, four in the
   partition), each argued in doc/design_review.rst, section 3, and five
   mutants planted by hand in the polarity logic survive, each equivalent at
   the ports with a reason run of its own. The directed test of the lane
@@ -64,7 +83,7 @@ cbcef02 only (runs/eco_lane_polarity.rst).
   listed in runs/release_1_4.rst, section 4.
 
 The figures below come from run release-6 (sign-off runs link-so-20 and
-top-so-17, scripts on the same build).
+top-so-17, scripts on the same build). Run release-7 repeats every project script figure, and link-so-22 every recorded figure of jrx_link.
 
 ## Targets and results
 
@@ -100,7 +119,7 @@ top-so-17, scripts on the same build).
 | doc/interface.rst | ports, registers and visible behaviour, for verification |
 | doc/design_review.rst | review findings with their fixes and covering tests, known weaknesses |
 | doc/integration.rst | views, pin timing, clock and reset requirements for chip integration |
-| doc/release_notes.rst | releases 1.0 to 1.4: views, run records, changes and open items |
+| doc/release_notes.rst | releases 1.0 to 1.4.1: views, run records, changes and open items |
 | runs/ | run table and the records of the runs that decided something |
 
 ## Building and testing
@@ -142,6 +161,7 @@ Other targets:
 | `make check-sysref-capture` | netlist simulation with SDF delays at the slow and fast corners, SYSREF 0.4 and 3.3 ns after the device clock edge at its pin |
 | `make check-antenna-strict` | the kit's antenna deck made stricter (a driver joined only on a higher metal does not count) on the GDS of both levels |
 | `make check-abstracts`, `make check-handoff-gds` | the top's LEF against its GDS and its Liberty against flat timing; the merged GDS against the databases |
+| `make check-fault-tests` | plants two one-line RTL faults that passed the bench of release 1.4 and runs the test written for each, which must fail on the fault and pass on rtl/ (outside make signoff) |
 | `make model` | reference model self-test and the Murphi models (outside CI) |
 
 Each check has a `-fault` target that feeds it a bad input and must fail.
